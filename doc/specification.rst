@@ -93,9 +93,7 @@ A block is dropped, counted in ``DROP_COUNT`` and its buffer freed when
 any of its cycles 1 to 287 other than 256 (the new ``rx_sob`` starts a new
 block), when it has no tail estimate by cycle 304, or when no buffer is free in
 its cycle 0. Samples with ``rx_valid`` high that belong to no block are
-ignored. A dropped block produces no ``eq1`` or ``eq2`` output; if it was
-dropped after its ``eq1`` output began, that output is cut short and ends
-with ``eq1_valid`` low.
+ignored. A dropped block produces no ``eq1`` or ``eq2`` output.
 
 Buffers and tags
 ~~~~~~~~~~~~~~~~
@@ -369,6 +367,13 @@ The log is written at the end of a projection when logging selects the block
 (see ``LOG_CTRL`` in :doc:`interface`). When the log cannot take all the
 entries of a block, none is written and ``LOG_DROP_COUNT`` counts each entry
 lost.
+
+Test equalizer
+~~~~~~~~~~~~~~
+
+The testbench and the reference model stand in for the FDE with an ideal
+equalizer: the equalized symbol is the ``eq1`` symbol itself, and each hard
+level is ``h = clamp((y + 1024) >>> 8, 0, 7)`` for y = I or Q.
 
 Transmit pipeline
 -----------------

@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each row below is a case that failed on the plan as first written,
+with the fix that the specification now carries and the test or run that
+covers it. The status column gives the state at the commit named in the
+README.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR1
+     - Synchronous resets do not reach flops behind a closed clock gate. With
+       ``rst_n`` alone in ``pass1``, projection sums and the pass-2 valid
+       pipeline keep their state; from a random start a gate whose enable
+       flop starts at 0 stays shut, so ``eq1_valid`` can start at 1.
+     - high
+     - Every unit, macro and leaf gate is held open while its domain's
+       reset is asserted. The minimum reset length covers the synchronizer,
+       the retiming flops and three gated edges.
+     - Bench runs ``reset_core``, ``reset_apb`` and ``reset_both``; sign-off
+       gate-level simulation from random starts; the four-state reset
+       simulation (``make xprop``).
+   * - DR2
+     - Decision streams matched by order: one missing or late stream shifts
+       every later block onto the wrong coefficients.
+     - high
+     - ``eq1_tag``, ``eq2_tag`` and ``dec_tag`` carry the buffer index. A
+       stream with an unknown tag is dropped and counted in ``TAG_COUNT``.
+     - Bench run ``errors`` (missing, late and wrongly tagged streams; each
+       costs one block and later blocks match the model).
+   * - DR3
+     - No deadline on a decision stream: 33 cycles of gaps push the pass-2
+       read of block n into block n+6's write, and a truncated stream holds
+       its buffer for ever.
+     - high
+     - A block whose projection has not finished by cycle 1280 is abandoned
+       and its buffer freed. ``dec_valid`` may fall inside a stream.
+     - Bench run ``errors`` (gapped, truncated, late-ending streams); the
+       assertion in ``pnt_buffers`` that no macro is written and read in one
+       cycle.
+   * - DR4
+     - The log's two pointers follow different resets and the writer never
+       sees full: ``presetn`` alone shows 100 entries in a 64-deep FIFO,
+       ``rst_n`` alone leaves stale entries, and sustained load fills the log
+       in 14.9 us with no stated outcome.
+     - high
+     - Either reset empties both sides through reset synchronizers. Both
+       Gray pointers cross. New entries are dropped and counted when full.
+       ``LOG_CTRL.INTERVAL`` selects one block in n. Reads give PSLVERR until
+       both sides are out of reset. The entry layout is fixed for K = 3 to 6.
+     - Bench runs ``log`` (overflow, interval, empty reads), ``reset_core``
+       and ``reset_apb`` (unread entries, a read in the first cycle after
+       each reset).
+   * - DR5
+     - After ``full`` to ``pass1``, the last ``full`` blocks keep the basis
+       tables and the pass-2 port enabled for up to 1,248 cycles of
+       ``pass1``. A basis write decided from stale status in ``pclk`` can race
+       a block start.
+     - medium
+     - The mode in force changes only after the drain, and enables and power
+       are judged against it. Basis access is accepted or refused in ``clk``,
+       in the same cycle as admission.
+     - Bench runs ``mode_change`` and ``regs``; the memory-enable script on
+       every run.
+   * - DR6
+     - The 90% gated-flop target fails at the plan's own count of about 6,000
+       flops: 512 transmit flops, synchronizers, gate enables and about 46
+       sequencer flops make at least 612 ungated flops.
+     - high
+     - The sequencer's per-block state sits behind the block-level gate
+       ``g_seq``. The ungated inventory is listed. Two-stage multiplies add
+       flops that serve timing. The share is measured at the first synthesis.
+     - ``scripts/gated_flops.py`` on every synthesized and placed netlist.
+   * - DR7
+     - Buffer clocks had no gate that works in every phase, and the macro
+       Liberty charges 1.345 pJ on every clock edge, so a running SRAM draws
+       about 5.5 mW at sign-off and the IR estimate reaches 2.8% against
+       2.4%.
+     - high
+     - One clock gate per macro, enabled by its chip enable. IR is budgeted
+       with the Liberty clock energy, and the M8/M9 straps are sized under
+       the bumps.
+     - IR estimate on the first placement with the bump sources; sign-off
+       ``ir``; bench runs ``workload`` and ``mode_change`` (burst start and
+       end with the macro gates in place).
+   * - DR8
+     - One multiply per 909 ps stage does not close within the SLVT cap: a
+       16-bit multiply is about 1,040 ps at SS.
+     - medium
+     - Every multiply wider than 8 x 8 takes two stages. LVT and RVT first,
+       SLVT only by swap.
+     - Placed timing at SS with scan, clock gates, OCV and uncertainty
+       (runs/), with the SLVT share from ``scripts/vt_share.py``.
+   * - DR9
+     - The cycle goals read only the workload run, so a pass-1 run with 330
+       cycles of latency would pass.
+     - medium
+     - The limits bound ``bench_max_block_cycles`` and
+       ``bench_max_pass1_latency_cycles``; every run prints its worst
+       ordinary block.
+     - Sign-off goals over every bench run.
+   * - DR10
+     - A write of ``idle`` (or ``presetn``) while block n arrives closes the
+       input and pilot gates at block n+1's start, so block n never gets its
+       tail pilot, never starts pass 1 and never frees its buffer.
+     - high
+     - A mode change affects admission only. Input capture and the pilot run
+       until the UW after the last admitted block has been correlated. A
+       block without a tail estimate by cycle 304 is dropped and counted.
+     - Bench run ``mode_change`` (``full`` to ``idle`` mid-block and
+       ``presetn`` mid-block, both draining to ``idle``).
+   * - DR11
+     - Gates opened one cycle early cannot catch unpredictable events: the
+       first ``rx_sob`` after idle loses four UW symbols, and a decision
+       stream at an unknown L is misaligned against the basis table.
+     - medium
+     - ``g_input`` and ``g_pilot`` open while a mode other than ``idle`` is
+       requested. ``rx_valid``, ``rx_sob``, ``dec_valid`` and ``dec_sob`` are
+       captured by always-on flops. ``g_detect`` is open from each ``full``
+       block's last pass-1 pair until its stream ends.
+     - Bench runs ``mode_change`` (``rx_sob`` in the first cycle after a
+       mode write completes) and ``latency`` (L = 0, 1, 100, 250, 400).
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - RV1
+     - A reset that asserts asynchronously changes a reset synchronizer's
+       output inside the setup window of running flops of the same domain
+       (handshake, log pointers), and opens clock gates at an arbitrary time,
+       which can put a runt pulse on a basis SRAM clock. Timing does not see
+       it.
+     - high
+     - Each reset synchronizer's output passes two ordinary flops of its
+       clock before any logic or clock gate uses it, so the reset that logic
+       sees asserts and releases on clock edges. The minimum reset length
+       includes these cycles.
+     - ``pnt_reset_ctrl``; bench run ``reset_both`` (assertion swept across
+       an APB core access); sign-off ``crossings``.
+   * - RV2
+     - Mode writes waited for a block start: after the last burst a write of
+       ``idle`` never took effect, and after idle a write of ``full`` left
+       ``g_input`` closed when the first pair arrived.
+     - high
+     - Each block is admitted in the mode requested in its cycle 0, and the
+       mode in force follows the requested mode at once when no higher-mode
+       block is in flight. ``g_input`` and ``g_pilot`` open from the requested
+       mode.
+     - Bench run ``mode_change`` (``idle`` written with the link down;
+       ``full`` written with the link down, then ``rx_sob``).
+   * - RV3
+     - ``presetn`` alone while a handshake is complete (request and
+       acknowledge both 1) left the acknowledge at 1, so the next write hung
+       or completed falsely; and the core kept admitting blocks in the old
+       mode while the register read ``idle``.
+     - high
+     - While the synchronized ``presetn`` is low, the core clears its side of
+       the handshake and loads the default configuration (mode ``idle``).
+     - Bench run ``reset_apb`` (``presetn`` during a ``CTRL`` write's
+       handshake; the next write completes and the core drains to ``idle``).
+   * - RV4
+     - The power plan gave each rail its own 50 um bump grid, twice the bumps
+       that a 50 um pitch over the block gives, so static IR could pass on
+       sources that do not exist.
+     - medium
+     - One 50 um bump grid over the block with VDD and VSS alternating, so
+       each rail has half the sites. Straps and sign-off sources use only
+       those footprints. The grid's offset is an integration item.
+     - ``flow/pdn.tcl``; IR estimate on the first placement; sign-off ``ir``.

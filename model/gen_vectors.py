@@ -1,0 +1,236 @@
+#!/usr/bin/env python3
+"""Erdenet-PNT test vectors"""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import pnt_model as model
+
+D = 128
+SEED = 20260
+SNR_DB = 30.0
+WIENER_DEGREES = 0.15
+
+# Sets: name, mode, blocks, axis levels of the data symbols, phase at
+# symbol 0 (turn), frequency offset (turn per symbol)
+SETS = (
+    ("qam64", "full", 24, (-7, -5, -3, -1, 1, 3, 5, 7), 0.37, 1.2e-4),
+    ("qam16", "pass1", 8, (-3, -1, 1, 3), -0.21, -2.3e-4),
+    ("qpsk", "pass1", 8, (-5, 5), 0.08, 3.1e-4),
+)
+
+
+# Random source
+
+class Source:
+    """Gaussian and uniform draws built on random() alone, whose sequence
+    Python keeps the same across versions for a given seed."""
+
+    def __init__(self, seed):
+        self.generator = random.Random(seed)
+
+    def uniform(self):
+        return self.generator.random()
+
+    def choice(self, items):
+        return items[min(len(items) - 1, int(self.uniform() * len(items)))]
+
+    def gauss(self):
+        radius = math.sqrt(-2.0 * math.log(1.0 - self.uniform()))
+        return radius * math.cos(2.0 * math.pi * self.uniform())
+
+
+# Transmit stream and channel
+
+def transmit(blocks, levels, source):
+    symbols = []
+    indices = []
+    for _ in range(blocks):
+        symbols.extend((D * model.UW_LEVEL * u_i, D * model.UW_LEVEL * u_q)
+                       for u_i, u_q in model.UW)
+        indices.extend([None] * model.UW_SYMBOLS)
+        for _ in range(model.SYMBOLS - model.UW_SYMBOLS):
+            level_i = source.choice(levels)
+            level_q = source.choice(levels)
+            symbols.append((D * level_i, D * level_q))
+            indices.append((level_i, level_q))
+    symbols.extend((D * model.UW_LEVEL * u_i, D * model.UW_LEVEL * u_q)
+                   for u_i, u_q in model.UW)
+    indices.extend([None] * model.UW_SYMBOLS)
+    return symbols, indices
+
+
+def phase_process(count, start, offset, source):
+    """Carrier phase in turns: frequency offset plus Wiener phase noise."""
+    step = WIENER_DEGREES / 360.0
+    phases = []
+    walk = 0.0
+    for n in range(count):
+        phases.append(start + offset * n + walk)
+        walk += step * source.gauss()
+    return phases
+
+
+def receive(symbols, phases, levels, source):
+    power = D * D * 2 * sum(v * v for v in levels) / len(levels)
+    sigma = math.sqrt(power / 10 ** (SNR_DB / 10) / 2)
+    received = []
+    for (x_i, x_q), turn in zip(symbols, phases):
+        cosine = math.cos(2 * math.pi * turn)
+        sine = math.sin(2 * math.pi * turn)
+        r_i = x_i * cosine - x_q * sine + sigma * source.gauss()
+        r_q = x_i * sine + x_q * cosine + sigma * source.gauss()
+        received.append((model.saturate(model.round_half_away(r_i), 12),
+                         model.saturate(model.round_half_away(r_q), 12)))
+    return received
+
+
+# Tracking figures
+
+def applied_turn(phi):
+    sine, cosine = model.sincos(phi)
+    return math.atan2(sine, cosine) / (2 * math.pi)
+
+
+def wrapped_degrees(turns):
+    return ((turns + 0.5) % 1.0 - 0.5) * 360.0
+
+
+def statistics(errors):
+    rms = math.sqrt(sum(e * e for e in errors) / len(errors))
+    peak = max(abs(e) for e in errors)
+    return rms, peak
+
+
+def measure(results, phases, indices):
+    before, pass1, pass2 = [], [], []
+    wrong1 = wrong2 = count = 0
+    for b, result in enumerate(results):
+        for k in range(model.SYMBOLS):
+            n = b * model.SYMBOLS + k
+            before.append(wrapped_degrees(phases[n]))
+            pass1.append(wrapped_degrees(phases[n] - applied_turn(result["phase1"][k])))
+            pass2.append(wrapped_degrees(phases[n] - applied_turn(result["phase2"][k])))
+            if indices[n] is None:
+                continue
+            sent = tuple((v + 7) // 2 for v in indices[n])
+            count += 1
+            wrong1 += model.hard_levels(result["eq1"][k]) != sent
+            wrong2 += model.hard_levels(result["eq2"][k]) != sent
+    return {
+        "before": statistics(before),
+        "pass1": statistics(pass1),
+        "pass2": statistics(pass2),
+        "ser1": wrong1 / count,
+        "ser2": wrong2 / count,
+        "symbols": count,
+    }
+
+
+# Set generation
+
+def build_set(number, name, mode, blocks, levels, start, offset, k_functions):
+    source = Source(SEED + number)
+    symbols, indices = transmit(blocks, levels, source)
+    phases = phase_process(len(symbols), start, offset, source)
+    received = receive(symbols, phases, levels, source)
+    words = model.symbols_to_words(received)
+
+    results = model.process_stream(words, k_functions)
+    outputs = model.stream_outputs(results, k_functions)
+
+    files = {"rx.hex": model.format_hex(words, 12), "eq1.hex": outputs["eq1.hex"]}
+    if mode == "full":
+        for key in ("eq2.hex", "coef.hex", "log.hex"):
+            files[key] = outputs[key]
+
+    info = [
+        "# Generated by model/gen_vectors.py",
+        f"set {name}",
+        f"mode {mode}",
+        f"blocks {blocks}",
+        f"k {k_functions}",
+        f"log_entries_per_block {model.entries_per_block(k_functions)}",
+        f"axis_levels {' '.join(str(v) for v in levels)}",
+        f"seed {SEED + number}",
+        f"snr_db {SNR_DB:g}",
+        f"frequency_offset_turn_per_symbol {offset:g}",
+        f"wiener_step_degrees {WIENER_DEGREES:g}",
+        f"files {' '.join(sorted(files))}",
+    ]
+    files["info.txt"] = "\n".join(info) + "\n"
+    return files, measure(results, phases, indices)
+
+
+def generate(k_functions):
+    """All vector files keyed by path relative to the output folder."""
+    files = {f"basis_k{k_functions}.hex":
+             model.format_hex(model.basis_memory(k_functions), 16)}
+    figures = {}
+    for number, (name, mode, blocks, levels, start, offset) in enumerate(SETS):
+        print(f"generating {name}: {blocks} blocks, {mode}, K = {k_functions}")
+        set_files, figures[name] = build_set(
+            number, name, mode, blocks, levels, start, offset, k_functions)
+        for file_name, text in set_files.items():
+            files[f"{name}/{file_name}"] = text
+    return files, figures
+
+
+def report(figures):
+    print()
+    print("set     pass   rms deg  peak deg  SER")
+    for name, figure in figures.items():
+        rms, peak = figure["before"]
+        print(f"{name:7} none   {rms:7.2f}  {peak:8.2f}")
+        for label, phase, ser in (("1", "pass1", "ser1"), ("2", "pass2", "ser2")):
+            rms, peak = figure[phase]
+            print(f"{name:7} {label:6} {rms:7.2f}  {peak:8.2f}  "
+                  f"{figure[ser]:.2e} ({round(figure[ser] * figure['symbols'])}"
+                  f" of {figure['symbols']})")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Generate the Erdenet-PNT vector sets")
+    parser.add_argument("--k", type=int, default=4, choices=range(3, 7),
+                        help="basis functions")
+    parser.add_argument("--out", default="tests/cases", help="output folder")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in --out instead of writing")
+    arguments = parser.parse_args(argv)
+
+    files, figures = generate(arguments.k)
+    report(figures)
+
+    # Compare or write
+    if arguments.check:
+        stale = []
+        for path, text in files.items():
+            full_path = os.path.join(arguments.out, path)
+            try:
+                with open(full_path) as handle:
+                    same = handle.read() == text
+            except OSError:
+                same = False
+            if not same:
+                stale.append(full_path)
+        for path in stale:
+            print(f"MISMATCH {path}")
+        print(f"checked {len(files)} files, {len(stale)} differ")
+        return 1 if stale else 0
+
+    for path, text in files.items():
+        full_path = os.path.join(arguments.out, path)
+        os.makedirs(os.path.dirname(full_path), exist_ok=True)
+        with open(full_path, "w") as handle:
+            handle.write(text)
+    print(f"wrote {len(files)} files under {arguments.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,2 @@
+rtl/pnt_tx_pipe.sv
+tests/unit/tx_pipe_tb.sv

@@ -213,7 +213,11 @@ bits 47:0, with bits 63:48 zero.
 
 After equalization the 64-QAM points lie at ``D * (v_I + j v_Q)`` with D = 128
 (1/16 of full scale) and v in {-7, -5, ..., 7}. The UW lies at amplitude
-``7D`` on the axes.
+``7D`` on the axes. The pass-1 profiles use the same grid: 16-QAM the inner
+points (v in {-3, -1, 1, 3}) and QPSK the points with v = 5 or -5.
+
+The table peaks at 2047, not 2048, so a derotation by zero phase returns a
+component outside -1023 to 1024 one step nearer zero.
 
 Unique word
 ~~~~~~~~~~~

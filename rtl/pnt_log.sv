@@ -84,8 +84,9 @@ module pnt_log (
     end
   end
 
+  // Take the entry on every offer, so that the space check drives only the pointer
   always_ff @(posedge gclk_blk) begin
-    if (write_next) begin
+    if (wr_valid) begin
       write_addr_q <= wr_ptr_q[5:0];
       write_data_q <= wr_data;
     end

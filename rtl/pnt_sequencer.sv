@@ -853,7 +853,8 @@ module pnt_sequencer
   assign need_pass1 = rd1_issue_d1 || eq1_valid;
   assign need_pass2 = rd2_issue_d1 || eq2_valid;
   assign need_detect = |((is_eq1_wait & is_full) | is_dec_wait | is_stream | is_proj) || detect_hold != 4'd0;
-  assign need_proj = (dec_valid && |is_dec_wait) || tag_accept || stream_active || proj_pending || proj_hold != 4'd0;
+  // A stream may open in the cycle that the block's eq1 output is seen to end
+  assign need_proj = (dec_valid && |(is_eq1_wait | is_dec_wait)) || tag_accept || stream_active || proj_pending || proj_hold != 4'd0;
 
   // Keep the detector and projection clocked until their pipelines drain
   always_ff @(posedge gclk) begin

@@ -85,7 +85,9 @@ APB
 ---
 
 The APB side is an APB3 slave on ``pclk``. Registers that live in the
-``pclk`` domain answer with no wait state. Accesses that reach the core (marked
+``pclk`` domain answer with no wait state, except ``LOG_LO`` and ``LOG_HI``,
+which read the log macro in the setup phase and take one wait state. An
+access to an address that is not a multiple of 4 ends with PSLVERR. Accesses that reach the core (marked
 core in the table) cross to ``clk`` and back through the handshake, which adds
 wait states (typically 4 to 6 ``pclk`` cycles). While the core is in reset,
 a core access ends at once with PSLVERR.

@@ -178,8 +178,13 @@ APB and core
 
 * ``cmd_valid`` (one-cycle pulse), with ``cmd_write``, ``cmd_addr[11:0]`` and
   ``cmd_wdata[31:0]`` held from the pulse until the response;
+* ``cmd_basis_addr[9:0]`` and ``cmd_basis_wdata[31:0]`` (``BASIS_ADDR`` and
+  ``BASIS_WDATA_LO``), held like the command, for basis accesses;
+* ``cmd_wake``, high from the request's arrival until the response, which
+  keeps ``g_seq`` open;
 * ``rsp_valid`` (one-cycle pulse, at most 4 cycles after ``cmd_valid``), with
-  ``rsp_rdata[31:0]`` and ``rsp_err``.
+  ``rsp_rdata[31:0]``, ``rsp_rdata_hi[31:0]`` (the upper half of a basis
+  word read) and ``rsp_err``.
 
 The configuration is sent as a write command to address 0x004 with
 ``cmd_wdata[1:0]`` the mode, ``[15:8]`` the log interval and ``[16]`` set

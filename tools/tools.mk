@@ -1,0 +1,33 @@
+# Tool commands
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+
+RTL_FILES := rtl/pnt_pkg.sv $(filter-out rtl/pnt_pkg.sv,$(sort $(wildcard rtl/pnt_*.sv))) rtl/pnt.sv
+SYNTH_DIR := build/synth
+
+# Synthesis
+$(SYNTH_DIR)/pnt.v: tools/synth.tcl constraints/pnt_func.sdc $(RTL_FILES)
+	@mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	cp constraints/pnt_func.sdc $(SYNTH_DIR)/pnt.sdc
+
+# Equivalence of a netlist with the RTL
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the
+# real build folder with its inputs one level down.
+EQ_NETLIST ?= $(SYNTH_DIR)/pnt.v
+EQ_DIR = $(realpath build)/eqcheck
+EQ_LIBS = $(shell cat $(SYNTH_DIR)/libraries.txt)
+comma := ,
+space := $(subst ,, )
+
+.PHONY: tools-eqcheck
+tools-eqcheck: $(SYNTH_DIR)/pnt.v $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top pnt $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	$(PYTHON) tools/strip_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --port scan_out
+	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
+	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml

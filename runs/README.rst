@@ -1,0 +1,41 @@
+Runs
+====
+
+Synthesis
+---------
+
+Each row is one synthesis of the whole design with ``make synth``, counted
+with ``make counts``. Cells and area include the eleven macros, and the
+slack is the estimate of synthesis, before placement and the clock tree.
+
+=========  ===  ======  =====  ========  =====  ====  =========
+RTL        K    cells   flops  area um2  gated  SLVT  WNS ps
+=========  ===  ======  =====  ========  =====  ====  =========
+6612d6d    4    39,797  5,753  12,590    89.99  0.0   -24
+=========  ===  ======  =====  ========  =====  ====  =========
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+The first full synthesis took 17 s and the equivalence check of its netlist
+against the RTL passed in 39 s. Of the cells, 5,753 are flops, 751 clock gates
+(22 from the RTL, 729 inferred from register enables) and 11 macros. LVT is
+48.7% of the standard cells and RVT 51.3%.
+
+The gated share misses the specification's 90% by one flop: 5,177 of 5,753
+flops are behind gates. The 576 ungated flops are the ones that the plan
+allows, but the plan assumed at least 5,900 flops in all::
+
+    ungated flops by group
+      transmit pipeline    512
+      synchronizers         48
+      wake logic             7
+      gate enables           9
+      other                  0
+    FAIL: 89.99% of flops behind clock gates, under the specification's 90%
+
+The worst path of the estimate runs from ``u_derot1.u_derotator.out_valid`` to
+the port ``eq1_valid`` (-24 ps). Synthesis charges the whole clock tree to port
+paths, so this path is not expected to fail after the tree. The worst path
+between registers is a CORDIC stage of the pilot estimator, from
+``u_pilot.u_cordic.y[3]`` to ``u_pilot.u_cordic.x[4]`` (-17 ps).

@@ -196,7 +196,7 @@ def report(figures):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Generate the Erdenet-PNT vector sets")
-    parser.add_argument("--k", type=int, default=4, choices=range(3, 7),
+    parser.add_argument("--k", type=int, default=6, choices=range(3, 7),
                         help="basis functions")
     parser.add_argument("--out", default="tests/cases", help="output folder")
     parser.add_argument("--check", action="store_true",

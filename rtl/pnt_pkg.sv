@@ -3,7 +3,7 @@
 package pnt_pkg;
 
   // Basis functions and their word layout
-  parameter int K = 4;
+  parameter int K = 6;
   parameter int BW = 64 / K;
 
   // Unique word: bit k set means b[k] = -1

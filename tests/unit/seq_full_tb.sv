@@ -9,6 +9,7 @@ module seq_full_tb;
   localparam int POSTAMBLE = 32;
   localparam int RX_WORDS = BLOCKS * WORDS + POSTAMBLE;
   localparam int SET_BLOCKS = 24;
+  localparam int ENTRIES = (pnt_pkg::K > 4) ? 2 : 1;
   localparam int ROUND_TRIP = 100;
   localparam int WATCHDOG = 200000;
 
@@ -63,7 +64,7 @@ module seq_full_tb;
   logic [47:0] rx_words [SET_BLOCKS * WORDS + POSTAMBLE];
   logic [47:0] eq1_words [SET_BLOCKS * WORDS];
   logic [47:0] eq2_words [SET_BLOCKS * WORDS];
-  logic [63:0] log_words [SET_BLOCKS];
+  logic [63:0] log_words [SET_BLOCKS * ENTRIES];
   logic [63:0] basis_words [512];
   int          round_trip;
   int          gap;
@@ -73,7 +74,7 @@ module seq_full_tb;
     $readmemh("tests/cases/qam64/eq1.hex", eq1_words);
     $readmemh("tests/cases/qam64/eq2.hex", eq2_words);
     $readmemh("tests/cases/qam64/log.hex", log_words);
-    $readmemh("tests/cases/basis_k4.hex", basis_words);
+    $readmemh($sformatf("tests/cases/basis_k%0d.hex", pnt_pkg::K), basis_words);
     if (!$value$plusargs("round_trip=%d", round_trip)) begin
       round_trip = ROUND_TRIP;
     end
@@ -332,10 +333,10 @@ module seq_full_tb;
       end
     end
     apb_access(1'b0, 12'h03C, 32'd0, rdata, err);
-    if (rdata != 32'(BLOCKS)) begin
+    if (rdata != 32'(BLOCKS * ENTRIES)) begin
       fail($sformatf("LOG_COUNT reads %0d", rdata));
     end
-    for (int b = 0; b < BLOCKS; b++) begin
+    for (int b = 0; b < BLOCKS * ENTRIES; b++) begin
       apb_access(1'b0, 12'h040, 32'd0, rdata, err);
       apb_access(1'b0, 12'h044, 32'd0, high, err);
       $display("log entry %0d: %h%h", b, high, rdata);

@@ -2,6 +2,7 @@
 """Reference model unit tests"""
 
 import os
+import re
 import subprocess
 import sys
 
@@ -193,8 +194,10 @@ def test_block_without_phase():
 
 
 def test_committed_vectors():
+    with open(os.path.join(ROOT, "rtl", "pnt_pkg.sv")) as package:
+        k = re.search(r"parameter int K = (\d+);", package.read()).group(1)
     command = [sys.executable, os.path.join(ROOT, "model", "gen_vectors.py"),
-               "--k", "4", "--out", os.path.join(ROOT, "tests", "cases"), "--check"]
+               "--k", k, "--out", os.path.join(ROOT, "tests", "cases"), "--check"]
     run = subprocess.run(command, capture_output=True, text=True)
     assert run.returncode == 0, run.stdout + run.stderr
 

@@ -12,6 +12,9 @@ slack is the estimate of synthesis, before placement and the clock tree.
 RTL        K    cells   flops  area um2  gated  SLVT  WNS ps
 =========  ===  ======  =====  ========  =====  ====  =========
 6612d6d    4    39,797  5,753  12,590    89.99  0.0   -24
+6612d6d    3    38,787  5,515  12,426    89.56  0.0   -21
+6612d6d    5    39,432  5,921  12,596    90.27  0.0   -21
+6612d6d    6    40,438  6,145  12,734    90.63  0.0   -22
 =========  ===  ======  =====  ========  =====  ====  =========
 
 First synthesis
@@ -33,6 +36,11 @@ allows, but the plan assumed at least 5,900 flops in all::
       gate enables           9
       other                  0
     FAIL: 89.99% of flops behind clock gates, under the specification's 90%
+
+The rows for K = 3, 5 and 6 are trial builds of the same RTL with only ``K``
+changed in the package. K = 5 is smaller than K = 4, because its basis values
+are 12 bits wide against 16, and both K = 5 and K = 6 clear the 90% by their
+added accumulators and products.
 
 The worst path of the estimate runs from ``u_derot1.u_derotator.out_valid`` to
 the port ``eq1_valid`` (-24 ps). Synthesis charges the whole clock tree to port

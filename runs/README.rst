@@ -15,6 +15,7 @@ RTL        K    cells   flops  area um2  gated  SLVT  WNS ps
 6612d6d    3    38,787  5,515  12,426    89.56  0.0   -21
 6612d6d    5    39,432  5,921  12,596    90.27  0.0   -21
 6612d6d    6    40,438  6,145  12,734    90.63  0.0   -22
+1297763    6    40,438  6,145  12,734    90.63  0.0   -22
 =========  ===  ======  =====  ========  =====  ====  =========
 
 First synthesis
@@ -42,8 +43,14 @@ changed in the package. K = 5 is smaller than K = 4, because its basis values
 are 12 bits wide against 16, and both K = 5 and K = 6 clear the 90% by their
 added accumulators and products.
 
-The worst path of the estimate runs from ``u_derot1.u_derotator.out_valid`` to
-the port ``eq1_valid`` (-24 ps). Synthesis charges the whole clock tree to port
-paths, so this path is not expected to fail after the tree. The worst path
-between registers is a CORDIC stage of the pilot estimator, from
+With K set to 6 in the RTL (commit 1297763), every count passes and the
+netlist is proved equal to the RTL in 38 s. Its worst path between registers
+is a product of the projection, from ``u_projection.basis_odd[1]`` to
+``u_projection.prod_odd[4]`` (-18 ps by the estimate).
+
+At K = 4, the worst path of the estimate runs from
+``u_derot1.u_derotator.out_valid`` to the port ``eq1_valid`` (-24 ps).
+Synthesis charges the whole clock tree to port paths, so this path is not
+expected to fail after the tree. The worst path between registers is a CORDIC
+stage of the pilot estimator, from
 ``u_pilot.u_cordic.y[3]`` to ``u_pilot.u_cordic.x[4]`` (-17 ps).

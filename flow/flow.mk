@@ -1,0 +1,94 @@
+# Floorplan and placement of pnt
+
+FLOW_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_MK_DIR)/..)
+include $(PROJECT_ROOT)/tools/flow_tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+NETLIST ?= $(PROJECT_ROOT)/build/synth/pnt.v
+SDC ?= $(PROJECT_ROOT)/constraints/pnt_func.sdc
+FLOW_THREADS ?= 4
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RESULTS := $(FLOW_BUILD)/results/asap7/pnt/base
+SLOW_LIBERTY := $(filter-out %FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_*.lib*))
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# The platform sets its own list, so the flop without a scan twin is added here
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) \
+	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+# Inputs of each stage; a stage runs again only when their content changes
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(FLOW_MK_DIR)/config.mk $(FLOW_MK_DIR)/floorplan.py \
+	$(FLOW_MK_DIR)/floorplan.tcl $(FLOW_MK_DIR)/tapcell.tcl $(FLOW_MK_DIR)/pdn.tcl \
+	$(FLOW_MK_DIR)/scan_swap.tcl $(FLOW_MK_DIR)/hooks/post_floorplan.tcl \
+	$(FLOW_MK_DIR)/hooks/post_pdn.tcl $(FLOW_MK_DIR)/flow.mk $(PROJECT_ROOT)/tools/flow_tools.mk
+GLOBAL_PLACE_INPUTS := $(FLOW_BUILD)/floorplan.stamp $(FLOW_MK_DIR)/scan_stitch.tcl \
+	$(FLOW_MK_DIR)/hooks/post_global_place.tcl
+PLACE_INPUTS := $(FLOW_BUILD)/global_place.stamp $(FLOW_MK_DIR)/hooks/post_detail_place.tcl \
+	$(FLOW_MK_DIR)/picture.tcl
+
+# Run stage $(1) with inputs $(2) and the commands in variable $(3), unless its stamp matches
+define stage
+	@mkdir -p $(FLOW_BUILD)
+	@hash=$$(cat $(2) | sha256sum | cut -c1-16); \
+	if [ "$$(cat $(FLOW_BUILD)/$(1).stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, stage kept"; \
+	else \
+	  echo "$(1): running"; \
+	  rm -f $(FLOW_BUILD)/$(1).stamp; \
+	  ( $($(3)) ) && echo $$hash > $(FLOW_BUILD)/$(1).stamp; \
+	fi; \
+	test -f $(FLOW_BUILD)/$(1).stamp
+endef
+
+FLOORPLAN_STEPS = \
+	python3 $(FLOW_MK_DIR)/floorplan.py --netlist $(NETLIST) --liberty $(SLOW_LIBERTY) \
+	  --macro-lef $(MACRO_LEFS) --tcl $(FLOW_BUILD)/floorplan_gen.tcl --make $(FLOW_BUILD)/floorplan.mk && \
+	mkdir -p $(RESULTS) && \
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v && cp $(SDC) $(RESULTS)/1_2_yosys.sdc && \
+	$(ORFS) do-1_synth do-floorplan
+
+GLOBAL_PLACE_STEPS = \
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# The picture is drawn large, since cells of about a pixel are left out, and then reduced
+PLACE_STEPS = \
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEFS)" \
+	DEF_FILE=$(FLOW_BUILD)/pnt_placed.def IMAGE_FILE=$(FLOW_BUILD)/placement_full.png IMAGE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD_GUI) -no_init -exit $(FLOW_MK_DIR)/picture.tcl && \
+	magick $(FLOW_BUILD)/placement_full.png -resize x800 -colors 64 $(FLOW_BUILD)/placement.png
+
+.PHONY: floorplan global-place place ci-place check-floorplan ir-estimate clean-flow
+
+floorplan:
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),FLOORPLAN_STEPS)
+
+global-place: floorplan
+	$(call stage,global_place,$(GLOBAL_PLACE_INPUTS),GLOBAL_PLACE_STEPS)
+
+place: global-place
+	$(call stage,place,$(PLACE_INPUTS),PLACE_STEPS)
+
+# Continuous integration stops after global placement and checks the floorplan there
+ci-place: global-place
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/pnt_global_place.def \
+	  --config $(FLOW_MK_DIR)/config.mk --figures $(FLOW_BUILD)/floorplan_gen.tcl --lef $(MACRO_LEFS)
+
+check-floorplan:
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/pnt_placed.def \
+	  --config $(FLOW_MK_DIR)/config.mk --figures $(FLOW_BUILD)/floorplan_gen.tcl --lef $(MACRO_LEFS)
+
+# Drop estimate on the placed design with estimated power
+ir-estimate: place
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

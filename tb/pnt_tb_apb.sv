@@ -1,4 +1,4 @@
-// APB master, bus checks and register helpers
+// APB master, bus checks and register tasks
 
   bit apb_busy = 1'b0;
   longint pcycle = 0;

@@ -64,7 +64,21 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=pass1_qpsk",
+      "+test=pass1_qam16",
+      "+test=idle_apb",
+      "+test=mode_change",
+      "+test=latency",
+      "+test=errors",
+      "+test=log",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=regs"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/pnt_model.py",

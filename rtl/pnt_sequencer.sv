@@ -120,6 +120,12 @@ module pnt_sequencer
     SLOT_P2_READ
   } slot_state_t;
 
+  function automatic logic slot_bit(input logic [SLOTS-1:0] vector, input logic [2:0] index);
+    logic [7:0] padded;
+    padded = 8'(vector);
+    slot_bit = padded[index];
+  endfunction
+
   function automatic logic [2:0] lowest_index(input logic [SLOTS-1:0] vector);
     lowest_index = 3'd0;
     for (int i = SLOTS - 1; i >= 0; i--) begin
@@ -191,6 +197,7 @@ module pnt_sequencer
 
   slot_state_t           slot_state [SLOTS];
   logic                  slot_full [SLOTS];
+  logic [SLOTS-1:0]      full_vector;
   logic [AGE_W-1:0]      slot_age [SLOTS];
   logic [ANGLE_W-1:0]    slot_theta [SLOTS];
   logic [ANGLE_W-1:0]    slot_delta [SLOTS];
@@ -266,6 +273,7 @@ module pnt_sequencer
       is_proj[i] = slot_state[i] == SLOT_PROJ;
       is_p2_wait[i] = slot_state[i] == SLOT_P2_WAIT;
       is_full[i] = slot_full[i] && slot_state[i] != SLOT_FREE;
+      full_vector[i] = slot_full[i];
     end
   end
 
@@ -390,9 +398,9 @@ module pnt_sequencer
   assign beat_in = dec_valid_q;
   assign sob_in = dec_valid_q & dec_sob_q;
   assign accept_vector = is_dec_wait & ~deadline;
-  assign tag_accept = sob_in && dec_tag_q < 3'(SLOTS) && accept_vector[dec_tag_q];
+  assign tag_accept = sob_in && dec_tag_q < 3'(SLOTS) && slot_bit(accept_vector, dec_tag_q);
   assign tag_error = sob_in && !tag_accept;
-  assign stream_beat = beat_in && !dec_sob_q && stream_active && !deadline[stream_slot];
+  assign stream_beat = beat_in && !dec_sob_q && stream_active && !slot_bit(deadline, stream_slot);
   assign stream_done = stream_beat && beat_count == 8'(WORD_LAST);
 
   always_comb begin
@@ -412,8 +420,8 @@ module pnt_sequencer
   logic abort_stream;
   logic abort_pending;
 
-  assign abort_stream = stream_active && abandon[stream_slot];
-  assign abort_pending = proj_pending && !stream_active && deadline[proj_slot];
+  assign abort_stream = stream_active && slot_bit(abandon, stream_slot);
+  assign abort_pending = proj_pending && !stream_active && slot_bit(deadline, proj_slot);
   assign proj_abort = (abort_stream || abort_pending) && !tag_accept;
 
   // ---------------------------------------------------------------------
@@ -429,7 +437,7 @@ module pnt_sequencer
 
   always_comb begin
     done_now = '0;
-    if (proj_done && proj_pending && is_proj[proj_slot]) begin
+    if (proj_done && proj_pending && slot_bit(is_proj, proj_slot)) begin
       done_now[proj_slot] = 1'b1;
     end
   end
@@ -448,7 +456,7 @@ module pnt_sequencer
 
   always_comb begin
     release_now = drop | abandon;
-    if (p1_last && !slot_full[p1_slot]) begin
+    if (p1_last && !slot_bit(full_vector, p1_slot)) begin
       release_now[p1_slot] = 1'b1;
     end
     if (p2_last) begin
@@ -632,7 +640,7 @@ module pnt_sequencer
         rx_slot <= admit_slot;
         rx_word <= 8'd1;
         seq_next <= seq_next + 15'd1;
-      end else if (!pair_valid || pair_sob || release_now[rx_slot]) begin
+      end else if (!pair_valid || pair_sob || slot_bit(release_now, rx_slot)) begin
         rx_writing <= 1'b0;
       end else if (rx_writing) begin
         rx_word <= rx_word + 8'd1;
@@ -704,11 +712,31 @@ module pnt_sequencer
   end
 
   // Block parameters stay in their slot for the whole pass
-  assign p1_theta_h = slot_theta[p1_tag];
-  assign p1_delta = slot_delta[p1_tag];
-  assign p2_theta_h = slot_theta[p2_tag];
-  assign p2_delta = slot_delta[p2_tag];
-  assign p2_coef = slot_coef[p2_tag];
+  // Pad the slot fields to eight entries, so a 3-bit tag never reads past them
+  logic [ANGLE_W-1:0]   theta_by_tag [8];
+  logic [ANGLE_W-1:0]   delta_by_tag [8];
+  logic [COEF_BITS-1:0] coef_by_tag [8];
+  logic [14:0]          seq_by_tag [8];
+
+  for (genvar i = 0; i < 8; i++) begin : g_by_tag
+    if (i < SLOTS) begin : g_slot
+      assign theta_by_tag[i] = slot_theta[i];
+      assign delta_by_tag[i] = slot_delta[i];
+      assign coef_by_tag[i] = slot_coef[i];
+      assign seq_by_tag[i] = slot_seq[i];
+    end else begin : g_none
+      assign theta_by_tag[i] = '0;
+      assign delta_by_tag[i] = '0;
+      assign coef_by_tag[i] = '0;
+      assign seq_by_tag[i] = '0;
+    end
+  end
+
+  assign p1_theta_h = theta_by_tag[p1_tag];
+  assign p1_delta = delta_by_tag[p1_tag];
+  assign p2_theta_h = theta_by_tag[p2_tag];
+  assign p2_delta = delta_by_tag[p2_tag];
+  assign p2_coef = coef_by_tag[p2_tag];
 
   // ---------------------------------------------------------------------
   // Streams and projection
@@ -732,7 +760,7 @@ module pnt_sequencer
         stream_active <= 1'b1;
         stream_slot <= dec_tag_q;
         beat_count <= 8'd1;
-      end else if (sob_in || (stream_active && deadline[stream_slot])) begin
+      end else if (sob_in || (stream_active && slot_bit(deadline, stream_slot))) begin
         stream_active <= 1'b0;
       end else if (stream_beat) begin
         beat_count <= beat_count + 8'd1;
@@ -742,7 +770,7 @@ module pnt_sequencer
       if (stream_done) begin
         proj_pending <= 1'b1;
         proj_slot <= stream_slot;
-      end else if (proj_done || (proj_pending && deadline[proj_slot])) begin
+      end else if (proj_done || (proj_pending && slot_bit(deadline, proj_slot))) begin
         proj_pending <= 1'b0;
       end
     end
@@ -806,8 +834,8 @@ module pnt_sequencer
       log_second <= 1'b0;
       if (log_pick && log_fits) begin
         log_wr_valid <= 1'b1;
-        log_wr_data <= log_entry(proj_coef, slot_seq[proj_slot], 1'b0);
-        log_seq <= slot_seq[proj_slot];
+        log_wr_data <= log_entry(proj_coef, seq_by_tag[proj_slot], 1'b0);
+        log_seq <= seq_by_tag[proj_slot];
         log_second <= LOG_ENTRIES > 1;
       end else if (log_second) begin
         log_wr_valid <= 1'b1;

@@ -59,8 +59,8 @@ cycles                    event
 at most 303               tail estimate ready, slope formed
 at most 320               first ``eq1`` pair (``eq1_sob``)
 next 256 cycles           ``eq1`` output, one pair a cycle, no gaps
-at most 400 after         first decision back (FDE round trip, bound L)
-the last ``eq1`` pair
+L after the last          first decision back (FDE round trip L, 0 to
+``eq1`` pair              400 cycles)
 256 beats                 decision stream (``dec_valid`` may fall inside it)
 at most 1280              projection finished, else the block is abandoned
 next 256 cycles           ``eq2`` output, one pair a cycle, no gaps
@@ -76,9 +76,12 @@ estimate), phase, sine and cosine, complex multiply and output register, and
 
 The pass-2 read must end before block n+6 can be written into the same
 buffer, so 320 + 256 + L + 256 + P + 256 <= 1536, with P the projection drain
-(at most 16 cycles). That gives L <= 432, and the FDE must return the first
-decision of a stream at most 400 cycles after the last ``eq1`` pair of the
-block.
+(at most 16 cycles). That gives L <= 432, and the specification sets L at most 400. L counts
+the cycles between the last ``eq1`` pair and the first beat, so with L = 0
+the first beat comes in the cycle after the last pair. A first beat in the
+same cycle as the last pair is too early and is treated as a stream with no
+waiting block. Pass 2 of a block whose projection finished ends at most 272
+cycles later, so ``eq2`` of block n has ended by its cycle 1552.
 
 Bursts and gaps
 ~~~~~~~~~~~~~~~
@@ -102,7 +105,9 @@ An admitted block takes the lowest-numbered free buffer (0 to 5) in its cycle
 0. The buffer index is the block's tag, carried on ``eq1_tag`` and
 ``eq2_tag``. The FDE returns it on ``dec_tag`` with the decision stream. Each
 admitted block also gets a 15-bit sequence number, counted from 0 after
-``rst_n``, which appears in its log entries.
+``rst_n``, which appears in its log entries. A block that is later dropped or
+abandoned keeps its number, so a gap in the logged numbers shows a lost
+block.
 
 A buffer is freed at the end of the block's last pass: pass 1 for a block
 admitted in ``pass1``, pass 2 for one admitted in ``full``, or when the block
@@ -418,8 +423,10 @@ flight. Both resets may be asserted together.
   its registers, answers every core access with PSLVERR, and returns PSLVERR
   for log reads. When the core leaves reset, the APB side sends the
   configuration (``CTRL`` and ``LOG_CTRL``) again; blocks are admitted from
-  the first block start after the core has taken it. No block is admitted
-  and no stream accepted while the core is in reset.
+  the first block start after the core has taken it, and the count that
+  selects logged blocks restarts. A block whose ``rx_sob`` arrives before
+  then is not admitted and not counted. No block is admitted and no stream
+  accepted while the core is in reset.
 
 ``presetn`` alone
   The APB registers return to their defaults (mode ``idle``, logging off,

@@ -22,3 +22,57 @@ counts: $(COUNT_NETLIST)
 
 # Equivalence of the synthesized netlist, or of EQ_NETLIST, with the RTL
 eqcheck: tools-eqcheck
+
+# Layout, own checks and power
+include flow/flow.mk
+-include tests/checks.mk
+-include flow/power.mk
+
+# Reference vectors and the model's own tests
+.PHONY: vectors check-vectors model-test
+vectors:
+	$(PYTHON) model/gen_vectors.py --out tests/cases
+
+check-vectors:
+	$(PYTHON) model/gen_vectors.py --out tests/cases --check
+
+model-test:
+	$(PYTHON) tests/unit/test_model.py
+
+# Bump sources for sign-off, copied from the power grid of the floorplan
+.PHONY: bumps check-bumps
+bumps: floorplan
+	cp build/flow/power_sources.toml signoff/pnt_bumps.toml
+
+check-bumps: floorplan
+	cmp build/flow/power_sources.toml signoff/pnt_bumps.toml
+
+# Netlist of the globally placed design, for equivalence with the RTL
+PLACED_NETLIST := build/flow/pnt_global_place.v
+$(PLACED_NETLIST): build/flow/global_place.stamp
+	NETLIST_ODB=build/flow/results/asap7/pnt/base/3_3_place_gp.odb NETLIST_OUT=$@ \
+	  $(OPENROAD_EXE) -exit tools/write_netlist.tcl
+
+.PHONY: eqcheck-placed
+eqcheck-placed: $(PLACED_NETLIST)
+	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+
+# Sign-off groups for continuous integration, each in its own folder
+SIGNOFF := signoff run signoff/pnt.toml
+.PHONY: signoff-function signoff-early ci
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/function
+
+signoff-early: ci-place
+	$(SIGNOFF) --early build/flow/pnt_global_place.def --out build/ci/early
+
+# Continuous integration: every step runs, and any failure fails the whole
+ci:
+	status=0; \
+	$(MAKE) model-test check-vectors || status=1; \
+	$(MAKE) signoff-function || status=1; \
+	$(MAKE) synth counts || status=1; \
+	$(MAKE) ci-place check-bumps || status=1; \
+	$(MAKE) eqcheck-placed || status=1; \
+	$(MAKE) signoff-early || status=1; \
+	exit $$status

@@ -1,0 +1,85 @@
+# Project checks
+
+PYTHON ?= python3
+CHECKS_DIR := build/checks
+
+# Simulator that compiles and runs in one command, four-state by default.
+# These defaults give way to the tools' include where it sets them.
+SIM_RUN ?= poppy sim --threads 4 --build-threads 4
+SIM_TOP ?= --top
+
+DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv
+RTL_MODELS := $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: checks scan-sim scan-sim-final xprop enables
+
+checks: scan-sim xprop enables
+
+# ---------------------------------------------------------------------------
+# Scan shift through every chain of a layout netlist
+
+FLOW_HOME ?= /opt/orfs/flow
+SCAN_PLATFORM := $(FLOW_HOME)/platforms/asap7
+SCAN_STAGE ?= placed
+SCAN_DEF ?= build/flow/pnt_$(SCAN_STAGE).def
+SCAN_CHAIN_LIST ?= build/flow/scan_chains.txt
+SCAN_DIR = $(CHECKS_DIR)/scan/$(SCAN_STAGE)
+SCAN_LEFS := $(SCAN_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(wildcard $(SCAN_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(SCAN_PLATFORM)/lef/fakeram_256x64.lef $(SCAN_PLATFORM)/lef/fakeregfile_64x64.lef
+SCAN_LIBERTY := $(filter-out %FAKE.lib,$(wildcard $(SCAN_PLATFORM)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_*.lib*))
+
+# A netlist given as SCAN_NETLIST is simulated as it is, without the layout
+SCAN_NETLIST ?=
+SCAN_SIM_NETLIST = $(or $(SCAN_NETLIST),$(SCAN_DIR)/pnt.v)
+
+scan-sim:
+	@test -f $(SCAN_CHAIN_LIST) || { echo "scan-sim: FAIL, no chain list $(SCAN_CHAIN_LIST)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+ifeq ($(strip $(SCAN_NETLIST)),)
+	@test -f $(SCAN_DEF) || { echo "scan-sim: FAIL, no layout $(SCAN_DEF)"; exit 1; }
+	@echo "scan-sim: netlist of $(SCAN_DEF)"
+	SCAN_LEFS="$(SCAN_LEFS)" SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_DIR)/pnt.v \
+	  timeout 900 openroad -no_init -threads 4 -exit tests/scan/netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(SCAN_DIR)/netlist.log; echo "scan-sim: FAIL, no netlist"; exit 1; }
+endif
+	$(PYTHON) tests/scan/cell_models.py --netlist $(SCAN_SIM_NETLIST) --liberty $(SCAN_LIBERTY) \
+	  --macro-model $(MACRO_MODELS) --out $(SCAN_DIR)/cells.v
+	$(PYTHON) tests/scan/chains.py --chains $(SCAN_CHAIN_LIST) --netlist $(SCAN_SIM_NETLIST) --out $(SCAN_DIR)/chains.args
+	@echo "scan-sim: shifting"
+	timeout 900 $(SIM_RUN) $(SIM_TOP) pnt_scan_tb $(SCAN_DIR)/cells.v $(MACRO_MODELS) $(SCAN_SIM_NETLIST) \
+	  tests/scan/pnt_scan_tb.sv -f $(SCAN_DIR)/chains.args > $(SCAN_DIR)/shift.log 2>&1; \
+	  status=$$?; grep -E "^pnt_scan_tb|^SCAN" $(SCAN_DIR)/shift.log; \
+	  test $$status -eq 0 && grep -q "^SCAN PASS" $(SCAN_DIR)/shift.log \
+	  || { echo "scan-sim: FAIL, see $(SCAN_DIR)/shift.log"; exit 1; }
+
+scan-sim-final:
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=final
+
+# ---------------------------------------------------------------------------
+# Four-state resets of the RTL
+
+XPROP_DIR := $(CHECKS_DIR)/xprop
+XPROP_RTL ?= $(DESIGN_FILES)
+
+xprop:
+	@mkdir -p $(XPROP_DIR)
+	@echo "xprop: four-state run from an unknown start"
+	timeout 600 $(SIM_RUN) $(SIM_TOP) pnt_xprop_tb $(XPROP_RTL) $(RTL_MODELS) tests/xprop/pnt_xprop_tb.sv \
+	  > $(XPROP_DIR)/xprop.log 2>&1; \
+	  status=$$?; grep -E "^pnt_xprop_tb|^XPROP" $(XPROP_DIR)/xprop.log; \
+	  test $$status -eq 0 && grep -q "^XPROP PASS" $(XPROP_DIR)/xprop.log \
+	  || { echo "xprop: FAIL, see $(XPROP_DIR)/xprop.log"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Memory enables against the mode in force, over every bench run
+
+ENABLE_DIR := $(CHECKS_DIR)/enables
+ENABLE_CHECKER ?= tests/enables/pnt_enable_check.sv tests/enables/pnt_enable_bind.sv
+ENABLE_RUNS ?=
+
+enables:
+	$(PYTHON) tests/enables/run_enables.py --design design.json --out $(ENABLE_DIR) \
+	  --simulate "$(SIM_RUN) $(SIM_TOP) pnt_tb -I ." --models $(RTL_MODELS) --checker $(ENABLE_CHECKER) \
+	  $(if $(strip $(ENABLE_RUNS)),--runs $(ENABLE_RUNS))

@@ -49,7 +49,7 @@ endif
 	$(PYTHON) tests/scan/chains.py --chains $(SCAN_CHAIN_LIST) --netlist $(SCAN_SIM_NETLIST) --out $(SCAN_DIR)/chains.args
 	@echo "scan-sim: shifting"
 	timeout 900 $(SIM_RUN) $(SIM_TOP) pnt_scan_tb $(SCAN_DIR)/cells.v $(MACRO_MODELS) $(SCAN_SIM_NETLIST) \
-	  tests/scan/pnt_scan_tb.sv -f $(SCAN_DIR)/chains.args > $(SCAN_DIR)/shift.log 2>&1; \
+	  tests/scan/pnt_scan_tb.sv tests/scan/pnt_scan_macros.sv -f $(SCAN_DIR)/chains.args > $(SCAN_DIR)/shift.log 2>&1; \
 	  status=$$?; grep -E "^pnt_scan_tb|^SCAN" $(SCAN_DIR)/shift.log; \
 	  test $$status -eq 0 && grep -q "^SCAN PASS" $(SCAN_DIR)/shift.log \
 	  || { echo "scan-sim: FAIL, see $(SCAN_DIR)/shift.log"; exit 1; }

@@ -94,6 +94,8 @@ module pnt_scan_tb;
   int missed [MAX_CHAINS];
   int unknown [MAX_CHAINS];
   int printed = 0;
+  longint macro_edges = 0;
+  longint macro_enables = 0;
 
   // Pseudo-random bits, a separate 32-bit LFSR for each chain
   function automatic bit [31:0] lfsr_step(bit [31:0] state);
@@ -183,10 +185,14 @@ module pnt_scan_tb;
         if (missed[i] != 0 || checked[i] != pattern_bits[i])
           failed++;
       end
+      $display("pnt_scan_tb: %0d macro clock edges during shift, %0d with an enable high", macro_edges,
+               macro_enables);
+      if (macro_edges == 0 || macro_enables != 0)
+        failed++;
       if (failed == 0)
-        $display("SCAN PASS: %0d chains shifted every bit in order", chains);
+        $display("SCAN PASS: %0d chains shifted every bit in order, every macro held disabled", chains);
       else
-        $display("SCAN FAIL: %0d of %0d chains lost bits", failed, chains);
+        $display("SCAN FAIL: %0d of %0d chains lost bits, or a macro was enabled", failed, chains);
     end
     $finish;
   end

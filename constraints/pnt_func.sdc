@@ -67,13 +67,18 @@ set_output_delay {*}$apb_edge -max 4500 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # Scan ports, seven chains on clk and the last on pclk
-# Nothing samples them in this mode, so zero delays keep them timed without a budget.
+# Nothing samples them in this mode. They get half of the core period outside
+# the block, the most that any functional port is given.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_edge 0 $core_scan_in
-set_output_delay {*}$core_edge 0 $core_scan_out
-set_input_delay {*}$apb_edge 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$apb_edge 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$core_edge -max 455 $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max 455 $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+set_input_delay {*}$apb_edge -max 4500 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_edge -max 4500 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets
 # Both resets assert asynchronously and are released through their synchronizers,

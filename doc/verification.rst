@@ -1,0 +1,139 @@
+Verification
+============
+
+The block is verified by the self-checking top-level testbench, by the
+sign-off command, and by three checks of the project's own that sign-off
+does not make. Those three are described here. Each prints its progress,
+exits non-zero on any miss, and fails when an input is missing. Their
+outputs go to ``build/checks/``.
+
+========================  =====================================================
+command                   what it judges
+========================  =====================================================
+``make scan-sim``         every scan chain of the placed layout shifts in order
+``make scan-sim-final``   the same on the final layout
+``make xprop``            no output of the RTL is unknown after either reset
+``make enables``          the memory enables of every bench run, against the
+                          mode in force
+``make checks``           ``scan-sim``, ``xprop`` and ``enables`` together
+========================  =====================================================
+
+Scan shift
+----------
+
+The layout (``build/flow/pnt_placed.def``, or ``pnt_final.def`` for
+``scan-sim-final``) is written out as a Verilog netlist and simulated from an
+unknown start with cell models built from the kit's Liberty, a latch model of
+the clock gate and the project's macro models. You can give a netlist of your
+own as ``SCAN_NETLIST`` and a chain list as ``SCAN_CHAIN_LIST``.
+
+The chain list that the stitch step writes (``build/flow/scan_chains.txt``)
+gives each chain's length and inversion. It must hold every scan flop of the
+netlist, seven chains on ``clk`` and one on ``pclk``. With ``scan_mode`` and
+``scan_en`` high and both clocks at 10 ns, each chain gets its own
+pseudo-random sequence of its length plus 64 bits, and the testbench shifts
+until the last bit has reached ``scan_out``. Every bit must arrive in order
+with the chain's inversion. An unknown bit counts as lost. During the shift
+no macro chip enable or write enable may be high at any macro clock edge.
+
+Four-state reset
+----------------
+
+The testbench ``tests/xprop/pnt_xprop_tb.sv`` runs the RTL in four states,
+starting with every register and memory unknown. Both resets are held low for
+the specification's minimum of 100 ns with both clocks running and are then
+released. Data inputs are unknown whenever their qualifier is low. From the
+release on, at every falling edge of either clock, these outputs must be 0 or
+1: ``eq1_*``, ``eq2_*``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` and
+``scan_out``. ``eq1_sob``, ``eq1_tag`` and ``eq1_data`` must be 0 while
+``eq1_valid`` is low, the same holds for ``eq2_*``, and ``apb_prdata`` must be
+0 outside the access phase of a read.
+
+After 100 idle cycles the testbench loads both basis tables over APB, turns on
+``full`` mode and sends blocks of random symbols, returning each block's
+decisions to the decision port after 300 cycles. ``rst_n`` alone is pulsed
+for 100 ns in mid-traffic, with a ``STATUS`` read during it. A second burst
+follows, and ``presetn`` alone is pulsed for 100 ns with a ``STATUS`` read in
+flight. The block then drains for 2,500 cycles. ``tx_out`` is not checked,
+since the transmit pipeline has no reset.
+
+To see the check fail, pass a copy of the RTL as ``XPROP_RTL``. A copy in
+which ``pnt_derotator`` does not reset ``out_tag`` fails at once, with
+``eq1_tag`` and ``eq2_tag`` unknown from the first edge after the release.
+
+Memory enables
+--------------
+
+``make enables`` compiles the top-level testbench with the checker
+``tests/enables/pnt_enable_check.sv``, which ``pnt_enable_bind.sv`` binds into
+``pnt``. It runs every run that ``design.json`` lists (or those given as
+``ENABLE_RUNS``). In each ``clk`` cycle out of core reset the checker reads
+the sequencer's mode in force (``mode_in_force``, the value that
+``STATUS.MODE`` reports) and the pins of the eleven macros, and applies the
+specification's rules:
+
+* with ``idle`` in force, no buffer is enabled, and a basis macro only for an
+  APB basis access;
+* with ``pass1`` in force, no basis macro is enabled and the buffers' pass-2
+  read port is idle;
+* while ``scan_en`` is high, every chip enable and write enable is low;
+* no buffer is written and read in the same cycle.
+
+The log may be written and read in every mode. Each run reports the cycles
+that it spent in each mode and the enables seen there. No bench run raises
+``scan_en``, so the scan rule is judged in the scan shift check as well.
+
+Latest results
+--------------
+
+These results were taken at commit ``d1e5afe``. The placed layout was built
+by the flow with the scan swap that connects the test enable of every clock
+gate to ``scan_en``.
+
+=====================  ========================================================
+check                  result
+=====================  ========================================================
+scan shift, placed     pass: 8 chains (5 of 848 flops, 2 of 847 and 203 on
+                       ``pclk``), 6,137 flops, every bit in order, 21,120
+                       macro clock edges with no enable high
+scan shift, final      not run, no final layout yet
+four-state reset       pass: 48,605 output checks, 1,265 ``eq1`` and 768
+                       ``eq2`` pairs, no miss
+memory enables         pass: 12 of 12 runs, no violation
+=====================  ========================================================
+
+Cycles in each mode in force, with the cycles of APB basis access in
+``idle``, of pass-1 reads in ``pass1`` and of pass-2 reads in ``full``:
+
+==============  ======  =========  =====  ============  ======  ============
+run             idle    APB basis  pass1  pass-1 reads  full    pass-2 reads
+==============  ======  =========  =====  ============  ======  ============
+workload        45,475  512        0      0             10,681  6,144
+pass1_qpsk      305     0          3,101  2,048         0       0
+pass1_qam16     305     0          3,101  2,048         0       0
+idle_apb        97,080  1,088      0      0             0       0
+mode_change     46,354  512        399    0             4,882   2,048
+latency         45,243  512        0      0             3,190   1,280
+errors          45,243  512        0      0             8,845   2,816
+log             45,243  512        0      0             29,131  20,480
+reset_core      45,411  512        0      0             5,285   1,642
+reset_apb       45,933  512        0      0             2,434   1,280
+reset_both      62,723  531        0      0             2,057   768
+regs            3,421   7          1,283  512           198     0
+==============  ======  =========  =====  ============  ======  ============
+
+Every basis enable in ``idle`` came with an APB access, and no log write fell
+in ``idle``.
+
+Each check was seen to fail on a bad input:
+
+* scan shift on the placed layout whose synthesized clock gates still had
+  their test enable tied low: all 8 chains lost bits (chains 0 to 3 and 7
+  every bit, chains 4 to 6 between 475 and 572 of 912);
+* scan shift with one buffer's chip enable tied to ``scan_en``: the macro
+  check flagged every edge of that buffer;
+* scan shift with one chain listed a flop too long: the chain list holds
+  6,138 flops against 6,137 in the netlist;
+* four-state reset with the reset of ``out_tag`` removed: 179,284 misses;
+* memory enables with a checker whose pass-2 rule was applied to ``full``
+  instead of ``pass1``: 6,144 violations in the workload run.

@@ -30,6 +30,9 @@ SCAN_LEFS := $(SCAN_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(SCAN_PLATFORM)/lef/fakeram_256x64.lef $(SCAN_PLATFORM)/lef/fakeregfile_64x64.lef
 SCAN_LIBERTY := $(filter-out %FAKE.lib,$(wildcard $(SCAN_PLATFORM)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_*.lib*))
 
+# The layout tool of the flow writes the netlist, or OpenROAD when the flow's include is absent
+SCAN_LAYOUT_EXE ?= $(or $(OPENROAD_EXE),openroad)
+
 # A netlist given as SCAN_NETLIST is simulated as it is, without the layout
 SCAN_NETLIST ?=
 SCAN_SIM_NETLIST = $(or $(SCAN_NETLIST),$(SCAN_DIR)/pnt.v)
@@ -41,7 +44,7 @@ ifeq ($(strip $(SCAN_NETLIST)),)
 	@test -f $(SCAN_DEF) || { echo "scan-sim: FAIL, no layout $(SCAN_DEF)"; exit 1; }
 	@echo "scan-sim: netlist of $(SCAN_DEF)"
 	SCAN_LEFS="$(SCAN_LEFS)" SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_DIR)/pnt.v \
-	  timeout 900 openroad -no_init -threads 4 -exit tests/scan/netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	  timeout 900 $(SCAN_LAYOUT_EXE) -no_init -threads 4 -exit tests/scan/netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
 	  || { tail -20 $(SCAN_DIR)/netlist.log; echo "scan-sim: FAIL, no netlist"; exit 1; }
 endif
 	$(PYTHON) tests/scan/cell_models.py --netlist $(SCAN_SIM_NETLIST) --liberty $(SCAN_LIBERTY) \

@@ -4,9 +4,10 @@ PYTHON ?= python3
 CHECKS_DIR := build/checks
 
 # Simulator that compiles and runs in one command, four-state by default.
-# These defaults give way to the tools' include where it sets them.
-SIM_RUN ?= poppy sim --threads 4 --build-threads 4
-SIM_TOP ?= --top
+# The command stands with the other tool bindings in tools/
+ifndef SIM_RUN
+include $(dir $(lastword $(MAKEFILE_LIST)))../tools/sim_tools.mk
+endif
 
 DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv

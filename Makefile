@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all synth counts eqcheck
+.PHONY: all synth counts equivalence
 all: synth counts
 
 include tools/tools.mk
@@ -21,7 +21,7 @@ counts: $(COUNT_NETLIST)
 	exit $$status
 
 # Equivalence of the synthesized netlist, or of EQ_NETLIST, with the RTL
-eqcheck: tools-eqcheck
+equivalence: tools-eqcheck
 
 # Layout, own checks and power
 include flow/flow.mk
@@ -53,9 +53,9 @@ $(PLACED_NETLIST): build/flow/global_place.stamp
 	NETLIST_ODB=build/flow/results/asap7/pnt/base/3_3_place_gp.odb NETLIST_OUT=$@ \
 	  $(OPENROAD_EXE) -exit tools/write_netlist.tcl
 
-.PHONY: eqcheck-placed
-eqcheck-placed: $(PLACED_NETLIST)
-	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+.PHONY: equivalence-placed
+equivalence-placed: $(PLACED_NETLIST)
+	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST)
 
 # Sign-off groups for continuous integration, each in its own folder
 SIGNOFF := signoff run signoff/pnt.toml
@@ -73,6 +73,6 @@ ci:
 	$(MAKE) signoff-function || status=1; \
 	$(MAKE) synth counts || status=1; \
 	$(MAKE) ci-place check-bumps || status=1; \
-	$(MAKE) eqcheck-placed || status=1; \
+	$(MAKE) equivalence-placed || status=1; \
 	$(MAKE) signoff-early || status=1; \
 	exit $$status

@@ -7,3 +7,7 @@ export YOSYS_EXE := $(shell command -v yosys)
 
 # Pictures and other open steps
 OPENROAD_GUI := $(shell command -v openroad)
+
+# Clock tree: the router's tree builder trades skew for slack unless a bound is
+# given, so the bound goes in with the stock options, which these replace
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25

@@ -85,6 +85,35 @@ proc snake {insts band} {
   return $ordered
 }
 
+# Sort flops by the net that clocks them, the groups in a snake by their centres and
+# each group in a snake of its own. Neighbours in a chain then mostly share a branch
+# of the clock tree, so shift paths see little skew and need few hold cells.
+proc by_clock_net {insts band} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set count [llength $members]
+    set row [expr {$y / $count / $band}]
+    set key [expr {$row % 2 ? -$x / $count : $x / $count}]
+    lappend keyed [list $row $key $name]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[snake [dict get $groups [lindex $item 2]] $band]
+  }
+  return $ordered
+}
+
 proc output_net {inst} {
   set pin [$inst findITerm QN]
   set net [$pin getNet]
@@ -112,10 +141,10 @@ foreach inst [$block getInsts] {
 puts "scan stitch: [llength [dict get $flops clk]] flops on clk, [llength [dict get $flops pclk]] on pclk,\
   [llength $first_stages] synchronizer first stages"
 
-# Cut each clock's snake into equal chains, pclk last
+# Cut each clock's order into equal chains, pclk last
 set chains {}
 foreach {domain count} [list clk [expr {$chain_count - $pclk_chains}] pclk $pclk_chains] {
-  set ordered [snake [dict get $flops $domain] $band]
+  set ordered [by_clock_net [dict get $flops $domain] $band]
   set total [llength $ordered]
   for {set i 0} {$i < $count} {incr i} {
     set from [expr {$i * $total / $count}]
@@ -161,23 +190,34 @@ foreach item $chains {
     set net [output_net $inst]
   }
 
-  # Replace the tie on the output port with the last flop
-  set old_net [$out_term getNet]
-  if {$old_net ne "NULL"} {
-    foreach iterm [$old_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set tie [$iterm getInst]
-        $iterm disconnect
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-          odb::dbInst_destroy $tie
-        }
+  # Drive the output port from the last flop through a buffer of its own, in place of
+  # the tie that synthesis left there and any buffer behind it
+  set port_net [$out_term getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_out_$index"]
+    $out_term connect $port_net
+  }
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set old_driver [$iterm getInst]
+    set tie_net NULL
+    if {[$old_driver findITerm A] ne "NULL"} {
+      set tie_net [[$old_driver findITerm A] getNet]
+    }
+    odb::dbInst_destroy $old_driver
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+      set tie [[lindex [$tie_net getITerms] 0] getInst]
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
       }
     }
   }
-  $out_term connect $net
-  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-    odb::dbNet_destroy $old_net
-  }
+  set port_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] "scan_out_buf_$index"]
+  [$port_buffer findITerm A] connect $net
+  [$port_buffer findITerm Y] connect $port_net
+  $port_buffer setLocation {*}[[lindex $chain end] getLocation]
+  $port_buffer setPlacementStatus PLACED
 
   # Each SDFH stage inverts its scan data
   set length [llength $chain]
@@ -187,11 +227,12 @@ foreach item $chains {
 }
 close $report
 
-# Buffer tree for scan_en, in clusters of nearby flops
+# Buffer tree for scan_en, in clusters of nearby flops and clock gates
 set enable_net [[$block findBTerm scan_en] getNet]
 set sinks {}
 foreach iterm [$enable_net getITerms] {
-  if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+  set master_name [[[$iterm getInst] getMaster] getName]
+  if {[string match SDF* $master_name] || [string match ICG* $master_name]} {
     lappend sinks [$iterm getInst]
   }
 }
@@ -211,7 +252,7 @@ while {[llength $sinks] > $fanout} {
     set x 0
     set y 0
     foreach inst $group {
-      set pin [expr {[string match SDF* [[$inst getMaster] getName]] ? "SE" : "A"}]
+      set pin [expr {[string match BUF* [[$inst getMaster] getName]] ? "A" : "SE"}]
       [$inst findITerm $pin] connect $net
       lassign [$inst getLocation] inst_x inst_y
       incr x $inst_x

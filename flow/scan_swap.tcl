@@ -67,3 +67,45 @@ puts "scan swap: [llength $kept] sequential cells kept out of the chains"
 foreach item $kept {
   puts "scan swap:   $item"
 }
+
+# Open every clock gate in shift, so that the flops behind it shift too.
+# Synthesis ties the test enable of the gates that it infers low.
+set released {}
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} continue
+  if {$net ne "NULL"} {
+    $test_enable disconnect
+    lappend released $net
+  }
+  $test_enable connect $scan_enable
+  incr gates
+}
+
+# Remove the ties that drive nothing now
+set removed 0
+foreach net [lsort -unique $released] {
+  if {[llength [$net getBTerms]] > 0} continue
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} continue
+  foreach tie $ties {
+    if {![string match TIE* [[$tie getMaster] getName]]} {
+      utl::error FLW 712 "scan swap: [$tie getName] drove the test enable of a clock gate"
+    }
+    odb::dbInst_destroy $tie
+    incr removed
+  }
+  odb::dbNet_destroy $net
+}
+puts "scan swap: $gates clock gates moved to scan_en, $removed ties removed"

@@ -60,7 +60,7 @@ workload. On the final layout the 512 flops of ``u_tx_pipe`` draw 1.33 mW,
 and buffers 1.73 mW, most of them repeaters and clock buffers on the
 transmit path and its ungated clock branch. Hold buffers add 0.18 mW and
 inverters 0.23 mW. The rest of the block, including the 778 clock gates,
-draws under 0.1 mW. Idle must come down by 0.19 mW, or 5%, to meet the
+draws about 0.13 mW. Idle must come down by 0.19 mW, or 5%, to meet the
 target at the present full-load figure. The scan flops of the transmit
 pipeline, its hold buffers and the repeaters between the north and south
 edges are where that can be found.

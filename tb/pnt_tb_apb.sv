@@ -316,17 +316,17 @@
                    count_lost(), count_tag(), exp_log_drop));
   endtask
 
-  // Read the whole log and compare it with the expected entries
-  task automatic do_check_log();
+  // Read the log down to keep entries and compare them with the expected ones
+  task automatic do_check_log(int keep);
     logic [63:0] entry;
 
     apb_read(A_LOG_COUNT, 32'(exp_log.size()), 32'h0000_007F);
-    while (exp_log.size() > 0) begin
+    while (exp_log.size() > keep) begin
       entry = exp_log.pop_front();
       apb_read(A_LOG_LO, entry[31:0]);
       apb_read(A_LOG_HI, entry[63:32]);
     end
-    apb_read(A_LOG_COUNT, 32'd0, 32'h0000_007F);
+    apb_read(A_LOG_COUNT, 32'(exp_log.size()), 32'h0000_007F);
   endtask
 
   // Read STATUS until it shows the expected value; every value seen must be allowed
@@ -399,7 +399,7 @@
         C_SET_MODE: do_set_mode(command.a);
         C_SET_LOG: do_set_log(command.a);
         C_COUNTERS: do_check_counters(command.text);
-        C_LOG: do_check_log();
+        C_LOG: do_check_log(command.a);
         C_STATUS: do_status_until(3'(command.a), 8'(command.b), command.c);
         C_BASIS_CHECK: do_basis_check(command.a, command.b, command.c);
         default: fail("bench: unknown command");
@@ -443,8 +443,8 @@
     command(C_COUNTERS, 0, 0, 0, where);
   endtask
 
-  task automatic check_log();
-    command(C_LOG);
+  task automatic check_log(int keep = 0);
+    command(C_LOG, keep);
   endtask
 
   task automatic status_until(logic [2:0] final_value, bit [7:0] allowed, int limit_us = 30);

@@ -99,6 +99,7 @@
   localparam int S_NONE = 1;
   localparam int S_WRONG_TAG = 2;
   localparam int S_STRAY = 3;
+  localparam int S_EARLY = 4;
 
   // Stream acceptance as the bench predicts it
   localparam int ACC_NONE = 0;
@@ -141,7 +142,6 @@
     longint stream_first;
     longint acc_last;
     longint lost_at;
-    bit tag_either;
     bit told;
     int eq2;
     bit eq2_seen;
@@ -253,7 +253,6 @@
     blk[nblk].stream_first = 0;
     blk[nblk].acc_last = 0;
     blk[nblk].lost_at = 0;
-    blk[nblk].tag_either = 1'b0;
     blk[nblk].told = 1'b0;
     blk[nblk].eq2 = EQ2_NO;
     blk[nblk].eq2_seen = 1'b0;
@@ -278,6 +277,7 @@
   bit rx_stop = 1'b0;
   int rx_word = -1;
   realtime first_sob_ns = 0;
+  realtime rx_end_ns = 0;
   longint last_c0 = 0;
   longint first_c0 = -1;
 
@@ -322,6 +322,8 @@
         rx_sob = valid && sob;
         rx_data = valid ? rx_vec[rx_base(burst.set_id) + w] : 48'd0;
         rx_word = w;
+        if (w == last)
+          rx_end_ns = $realtime;
         if (valid && sob) begin
           // A gap in cycles 0 to 287 of a block drops it
           drop = burst.gap_word >= 0 && burst.gap_word < w + 288 && burst.gap_word + burst.gap_len > w;
@@ -382,6 +384,7 @@
   int worst_block_cycles = 0;
   int worst_latency = 0;
   longint last_eq2_end = 0;
+  realtime first_eq1_ns = 0;
   realtime last_eq2_ns = 0;
   int blocks_out [1:2];
 
@@ -518,6 +521,8 @@
     blk[b].tag = tag;
     blk[b].seq = seq_next++;
     blk[b].eq1_sob = cycle;
+    if (first_eq1_ns == 0)
+      first_eq1_ns = $realtime;
     latency = int'(cycle - blk[b].c0);
     if (latency > worst_latency)
       worst_latency = latency;
@@ -669,7 +674,7 @@
     w = -1;
     for (int i = 0; i < nblk; i++)
       if (blk[i].epoch == epoch && blk[i].state == B_EQ1 && blk[i].mode == FULL && blk[i].eq1_done &&
-          blk[i].acc == ACC_NONE && blk[i].tag == t && cycle >= blk[i].eq1_end && cycle < blk[i].c0 + DEADLINE) begin
+          blk[i].acc == ACC_NONE && blk[i].tag == t && cycle > blk[i].eq1_end && cycle < blk[i].c0 + DEADLINE) begin
         w = i;
         break;
       end
@@ -681,11 +686,6 @@
     blk[w].acc = ACC_RUN;
     blk[w].acc_beats = 0;
     blk[w].stream_first = cycle;
-    // A stream that starts with the last eq1 pair may be taken or refused
-    if (cycle == blk[w].eq1_end) begin
-      blk[w].tag_either = 1'b1;
-      note($sformatf("%s: stream starts with the last eq1 pair, either outcome allowed", blk_name(w)));
-    end
     acc_cur = w;
   endfunction
 
@@ -705,7 +705,7 @@
       blk[b].acc = ACC_DONE;
       blk[b].acc_last = cycle;
       acc_cur = -1;
-      if (cycle + PROJ_MARGIN < blk[b].c0 + DEADLINE && !blk[b].tag_either)
+      if (cycle + PROJ_MARGIN < blk[b].c0 + DEADLINE)
         blk[b].eq2 = EQ2_YES;
       else begin
         blk[b].eq2 = EQ2_EITHER;
@@ -742,6 +742,7 @@
 
   function automatic void drive_dec();
     int b;
+    longint first_beat;
 
     dec_valid = 1'b0;
     dec_sob = 1'b0;
@@ -759,18 +760,22 @@
       return;
     end
 
-    // Start the next stream
+    // Start the next stream L cycles after the cycle that follows the last eq1 pair,
+    // and an early stream with that pair
     if (fde_cur < 0) begin
       while (fde_q.size() > 0 && blk[fde_q[0]].state == B_KILLED)
         void'(fde_q.pop_front());
       if (fde_q.size() > 0) begin
         b = fde_q[0];
-        if (cycle >= blk[b].eq1_sob + 255 + blk[b].lat) begin
+        first_beat = blk[b].eq1_sob + 256 + blk[b].lat;
+        if (blk[b].kind == S_EARLY)
+          first_beat = blk[b].eq1_sob + 255;
+        if (cycle >= first_beat) begin
           void'(fde_q.pop_front());
           fde_cur = b;
           fde_beat = 0;
           fde_phase = 0;
-          if (cycle > blk[b].eq1_sob + 255 + 400)
+          if (cycle > blk[b].eq1_sob + 256 + 400)
             note($sformatf("%s: stream held back by the one before it", blk_name(b)));
         end
       end
@@ -1004,11 +1009,5 @@
   endfunction
 
   function automatic int count_tag();
-    int n;
-
-    n = tag_unmatched;
-    for (int i = 0; i < nblk; i++)
-      if (blk[i].epoch == epoch && blk[i].tag_either && block_lost(i))
-        n++;
-    return n;
+    return tag_unmatched;
   endfunction

@@ -76,6 +76,28 @@
     end
   endtask
 
+  // Read basis word 0 right after both resets. PSLVERR is allowed for 8 pclk cycles, and a read
+  // that meets the configuration being sent again must still return the word.
+  task automatic basis_after_reset(logic [63:0] word);
+    realtime stop;
+
+    stop = $realtime + 12 * 10.0;
+    forever begin
+      apb_access(1'b0, A_BASIS_RLO, 32'd0);
+      if (!apb_err) begin
+        if (apb_rdata != word[31:0])
+          fail($sformatf("basis word 0 reads %h after the reset, expected %h", apb_rdata, word[31:0]));
+        break;
+      end
+      if ($realtime > stop) begin
+        fail("basis reads still refused 12 pclk cycles after the reset");
+        break;
+      end
+    end
+    apb_read(A_BASIS_RHI, word[63:32]);
+    apb_read(A_BASIS_ADDR, 32'd1);
+  endtask
+
   task automatic check_blocks(int eq1_expected, int eq2_expected);
     if (blocks_out[1] != eq1_expected || blocks_out[2] != eq2_expected)
       fail($sformatf("%0d eq1 and %0d eq2 blocks, planned %0d and %0d", blocks_out[1], blocks_out[2],
@@ -114,14 +136,27 @@
     apb_read(A_STATUS, 32'd5);
     drain();
     check_blocks(8, 0);
+
+    // Steady window for pass-1 power, from the first eq1 pair to the last sample of the burst
+    if (first_eq1_ns == 0 || rx_end_ns < first_eq1_ns + 1000.0)
+      fail("pass 1: no steady window between the first eq1 pair and the end of the burst");
+    $display("FIGURE pass1_start_ns %0d", $rtoi(first_eq1_ns));
+    $display("FIGURE pass1_end_ns %0d", $rtoi(rx_end_ns));
+
     check_counters("pass 1");
     apb_read(A_STATUS, 32'd1);
     set_mode(IDLE);
     apb_read(A_STATUS, 32'd0);
   endtask
 
+  localparam real IDLE_WINDOW_NS = 6000.0;
+
   // Idle with register and basis traffic while samples arrive with the link down
   task automatic run_idle_apb();
+    realtime idle_start;
+    realtime idle_end;
+    int polls;
+
     load_set(QAM64);
     apb_read(A_ID, ID_VALUE);
     apb_read(A_CTRL, 32'd0);
@@ -143,6 +178,21 @@
     drain();
     apb_read(A_STATUS, 32'd0);
     check_counters("idle");
+    check_blocks(0, 0);
+
+    // Window for idle power, with the link down and STATUS polls only
+    apb_idle();
+    idle_start = $realtime;
+    polls = 0;
+    while ($realtime < idle_start + IDLE_WINDOW_NS) begin
+      apb_read(A_STATUS, 32'd0);
+      polls++;
+      repeat (40) @(negedge pclk);
+    end
+    idle_end = $realtime;
+    note($sformatf("idle window of %0.0f ns with %0d STATUS reads", idle_end - idle_start, polls));
+    $display("FIGURE idle_start_ns %0d", $rtoi(idle_start));
+    $display("FIGURE idle_end_ns %0d", $rtoi(idle_end));
     check_blocks(0, 0);
   endtask
 
@@ -189,6 +239,17 @@
     drain();
     check_blocks(9, 8);
     apb_read(A_STATUS, 32'd1);
+
+    // All six buffers in use: full blocks at the longest round trip, then a pass-1 block
+    // in buffer 5, which must be freed after pass 1
+    set_mode(FULL);
+    for (int v = 15; v <= 19; v++)
+      plan(v, S_NORMAL, 400);
+    start_burst(QAM64, 15, 20);
+    wait_word(20 * 256 - 120);
+    set_mode(PASS1);
+    drain();
+    check_blocks(15, 13);
     set_mode(IDLE);
     apb_read(A_STATUS, 32'd0);
     check_counters("mode change");
@@ -200,6 +261,8 @@
     basis_load();
     set_mode(FULL);
     dec_junk = 1'b1;
+
+    // L = 0 puts the first beat in the cycle after the last eq1 pair
     plan(0, S_NORMAL, 0);
     plan(1, S_NORMAL, 1, 256, 8, 1);
     plan(2, S_NORMAL, 100);
@@ -209,8 +272,7 @@
     play_burst(QAM64, 0, 5);
     drain();
     check_counters("latency");
-    if (blocks_out[2] < 5)
-      fail($sformatf("only %0d of 6 blocks finished pass 2", blocks_out[2]));
+    check_blocks(6, 6);
   endtask
 
   // Every error costs one block and is counted once
@@ -243,17 +305,18 @@
     plan(14, S_NORMAL, 20, 256, 1, 1);
     plan(15, S_NORMAL, 20, 256, 1, 2);
     play_burst(QAM64, 13, 15);
-    repeat (700) @(negedge clk);
+    drain();
 
-    // Gap in rx_valid before the tail pilot of the last block
+    // First beat with the last eq1 pair, gap in rx_valid before the last tail pilot
+    plan(16, S_EARLY, 0);
     play_burst(QAM64, 16, 18, 19 * 256 + 10, 4);
     drain(6000);
 
     check_counters("errors");
-    if (count_drops() != 2 || count_lost() != 6 || count_tag() != 1)
-      fail($sformatf("planned DROP 2 ABANDON 6 TAG 1, bench expects %0d %0d %0d", count_drops(), count_lost(),
+    if (count_drops() != 2 || count_lost() != 7 || count_tag() != 2)
+      fail($sformatf("planned DROP 2 ABANDON 7 TAG 2, bench expects %0d %0d %0d", count_drops(), count_lost(),
                      count_tag()));
-    check_blocks(17, 11);
+    check_blocks(17, 10);
   endtask
 
   // Log selection, overflow and reads
@@ -268,6 +331,11 @@
     set_log(0);
     play_burst(QAM64, 0, 1);
     drain();
+    apb_read(A_LOG_COUNT, 32'd0);
+
+    // Reads of an empty log
+    apb_read(A_LOG_LO, 32'd0, 32'hFFFF_FFFF, 1'b1);
+    apb_read(A_LOG_HI, 32'd0, 32'hFFFF_FFFF, 1'b1);
     apb_read(A_LOG_COUNT, 32'd0);
 
     // One block in three
@@ -285,12 +353,7 @@
     apb_read(A_LOG_COUNT, 32'(exp_log.size()), 32'h7F);
     check_log();
 
-    // Reads of an empty log
-    apb_read(A_LOG_LO, 32'd0, 32'hFFFF_FFFF, 1'b1);
-    apb_read(A_LOG_HI, 32'd0, 32'hFFFF_FFFF, 1'b1);
-    apb_read(A_LOG_COUNT, 32'd0);
-
-    // Every block, 68 of them, into 64 entries
+    // Every block, 68 of them, while nothing is read: exactly 64 entries are taken
     set_log(1);
     play_burst(QAM64, 0, 23);
     repeat (100) @(negedge clk);
@@ -301,9 +364,20 @@
     if (exp_log.size() != 64 || exp_log_drop != 68 * LOG_ENTRIES - 64)
       fail($sformatf("bench expects %0d entries and %0d lost, planned 64 and %0d", exp_log.size(), exp_log_drop,
                      68 * LOG_ENTRIES - 64));
-    check_counters("log");
+    check_counters("log full");
+
+    // Refill from an odd read pointer, so that one entry of space is left over
+    check_log(1);
+    play_burst(QAM64, 0, 23);
+    repeat (100) @(negedge clk);
+    play_burst(QAM64, 0, 9);
+    drain(8000);
+    if (exp_log.size() != ((LOG_ENTRIES == 1) ? 64 : 63))
+      fail($sformatf("bench expects %0d entries after the second fill, planned %0d", exp_log.size(),
+                     (LOG_ENTRIES == 1) ? 64 : 63));
+    check_counters("log refilled");
     check_log();
-    check_blocks(80, 80);
+    check_blocks(114, 114);
   endtask
 
   // Core reset alone in mid-traffic
@@ -433,12 +507,19 @@
     check_blocks(6, 5);
   endtask
 
+  localparam logic [63:0] MARK_WORD = 64'h1357_9BDF_2468_ACE0;
+
   // Both resets at every point of a core access's handshake
   task automatic run_reset_both();
     longint start;
     int span;
 
     load_set(QAM64);
+
+    // Known word at basis address 0
+    apb_write(A_BASIS_ADDR, 32'd0);
+    apb_write(A_BASIS_WLO, MARK_WORD[31:0]);
+    apb_write(A_BASIS_WHI, MARK_WORD[63:32]);
 
     // Length of one core access in clk cycles
     start = cycle;
@@ -461,7 +542,8 @@
       rst_n = 1'b1;
       presetn = 1'b1;
       apb_idle();
-      status_after_reset(8'b0000_0001);
+      basis_after_reset(MARK_WORD);
+      apb_read(A_STATUS, 32'd0);
       apb_read(A_CTRL, 32'd0);
     end
     note("reset sweep done");

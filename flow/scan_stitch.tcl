@@ -227,42 +227,11 @@ foreach item $chains {
 }
 close $report
 
-# Buffer tree for scan_en, in clusters of nearby flops and clock gates
+# The repair after the floorplan has buffered scan_en into a tree, because it drives
+# every scan flop and clock gate; stop if the port still drives them itself
 set enable_net [[$block findBTerm scan_en] getNet]
-set sinks {}
-foreach iterm [$enable_net getITerms] {
-  set master_name [[[$iterm getInst] getMaster] getName]
-  if {[string match SDF* $master_name] || [string match ICG* $master_name]} {
-    lappend sinks [$iterm getInst]
-  }
+set port_fanout [llength [$enable_net getITerms]]
+if {$port_fanout > 32} {
+  utl::error FLW 725 "scan stitch: scan_en drives $port_fanout pins with no buffer tree"
 }
-set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
-set fanout 24
-set level 0
-while {[llength $sinks] > $fanout} {
-  set drivers {}
-  set ordered [snake $sinks $band]
-  for {set from 0} {$from < [llength $ordered]} {incr from $fanout} {
-    set group [lrange $ordered $from [expr {$from + $fanout - 1}]]
-    set name "scan_en_buf_${level}_[llength $drivers]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block "${name}_out"]
-    [$buffer findITerm Y] connect $net
-    [$buffer findITerm A] connect $enable_net
-    set x 0
-    set y 0
-    foreach inst $group {
-      set pin [expr {[string match BUF* [[$inst getMaster] getName]] ? "A" : "SE"}]
-      [$inst findITerm $pin] connect $net
-      lassign [$inst getLocation] inst_x inst_y
-      incr x $inst_x
-      incr y $inst_y
-    }
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    lappend drivers $buffer
-  }
-  puts "scan stitch: scan_en level $level, [llength $drivers] buffers"
-  set sinks $drivers
-  incr level
-}
+puts "scan stitch: scan_en drives $port_fanout pins at its port"

@@ -47,12 +47,27 @@ export TNS_END_PERCENT = 100
 export SCAN_CHAINS = 8
 export SCAN_PCLK_CHAINS = 1
 
+# Clock tree, with the ports timed again from its mean arrival before repair
+export LAYER_PARASITICS_FILE = $(PNT_FLOW_DIR)/wire_rc.tcl
+export PNT_SDC := $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+
+# Repair aims a fifth inside the slew and load limits, which extracted wires can use up
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# Global and detailed routing
+export SKIP_INCREMENTAL_REPAIR = 0
+
 # Hooks: scan swap after the floorplan, stitch after global placement
 export POST_FLOORPLAN_TCL = $(PNT_FLOW_DIR)/hooks/post_floorplan.tcl
 export POST_PDN_TCL = $(PNT_FLOW_DIR)/hooks/post_pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(PNT_FLOW_DIR)/hooks/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PNT_FLOW_DIR)/hooks/post_detail_place.tcl
+export POST_CTS_TCL = $(PNT_FLOW_DIR)/hooks/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(PNT_FLOW_DIR)/hooks/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(PNT_FLOW_DIR)/hooks/post_final_report.tcl
 
 # Run settings
 export SKIP_REPORT_METRICS = 1

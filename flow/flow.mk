@@ -1,4 +1,4 @@
-# Floorplan and placement of pnt
+# Layout of pnt
 
 FLOW_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_MK_DIR)/..)
@@ -26,12 +26,19 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Inputs of each stage; a stage runs again only when their content changes
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(FLOW_MK_DIR)/config.mk $(FLOW_MK_DIR)/floorplan.py \
 	$(FLOW_MK_DIR)/floorplan.tcl $(FLOW_MK_DIR)/tapcell.tcl $(FLOW_MK_DIR)/pdn.tcl \
-	$(FLOW_MK_DIR)/scan_swap.tcl $(FLOW_MK_DIR)/hooks/post_floorplan.tcl \
+	$(FLOW_MK_DIR)/scan_swap.tcl $(FLOW_MK_DIR)/hooks/post_floorplan.tcl $(FLOW_MK_DIR)/wire_rc.tcl \
 	$(FLOW_MK_DIR)/hooks/post_pdn.tcl $(FLOW_MK_DIR)/flow.mk $(PROJECT_ROOT)/tools/flow_tools.mk
 GLOBAL_PLACE_INPUTS := $(FLOW_BUILD)/floorplan.stamp $(FLOW_MK_DIR)/scan_stitch.tcl \
 	$(FLOW_MK_DIR)/hooks/post_global_place.tcl
 PLACE_INPUTS := $(FLOW_BUILD)/global_place.stamp $(FLOW_MK_DIR)/hooks/post_detail_place.tcl \
 	$(FLOW_MK_DIR)/picture.tcl
+CTS_INPUTS := $(FLOW_BUILD)/place.stamp $(FLOW_MK_DIR)/hooks/post_cts.tcl $(FLOW_MK_DIR)/clock_report.tcl \
+	$(FLOW_MK_DIR)/macro_clocks.tcl
+ROUTE_INPUTS := $(FLOW_BUILD)/cts.stamp
+ECO_INPUTS := $(FLOW_BUILD)/route.stamp $(FLOW_MK_DIR)/eco.tcl
+FINAL_INPUTS := $(FLOW_BUILD)/eco.stamp $(FLOW_MK_DIR)/hooks/pre_final_report.tcl \
+	$(FLOW_MK_DIR)/hooks/post_final_report.tcl $(FLOW_MK_DIR)/picture.tcl
+HANDOFF_INPUTS := $(FLOW_BUILD)/final.stamp $(FLOW_MK_DIR)/handoff.tcl
 
 # Run stage $(1) with inputs $(2) and the commands in variable $(3), unless its stamp matches
 define stage
@@ -66,7 +73,33 @@ PLACE_STEPS = \
 	QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD_GUI) -no_init -exit $(FLOW_MK_DIR)/picture.tcl && \
 	magick $(FLOW_BUILD)/placement_full.png -resize x800 -colors 64 $(FLOW_BUILD)/placement.png
 
-.PHONY: floorplan global-place place ci-place check-floorplan ir-estimate clean-flow
+CTS_STEPS = $(ORFS) do-4_1_cts do-4_cts
+
+ROUTE_STEPS = $(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+ECO_STEPS = $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# The final layout goes to sign-off as DEF, since sign-off can't read the router's database
+FINAL_STEPS = \
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	cp $(RESULTS)/6_final.def $(FLOW_BUILD)/pnt_final.def && \
+	cp $(RESULTS)/6_final.gds $(FLOW_BUILD)/pnt_final.gds && \
+	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEFS)" \
+	DEF_FILE=$(FLOW_BUILD)/pnt_final.def IMAGE_FILE=$(FLOW_BUILD)/layout_full.png IMAGE_WIDTH=800 IMAGE_WIRES=1 \
+	QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD_GUI) -no_init -exit $(FLOW_MK_DIR)/picture.tcl && \
+	magick $(FLOW_BUILD)/layout_full.png -resize x600 -colors 64 $(FLOW_BUILD)/layout.png
+
+# Hand-off views, each corner in a session of its own so that no view takes the other corner's delays
+HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_STEPS = \
+	mkdir -p $(HANDOFF_DIR) && \
+	grep -v '^set_driving_cell' $(SDC) > $(HANDOFF_DIR)/pnt_views.sdc && \
+	$(ORFS) run CORNERS=slow HANDOFF_DIR=$(HANDOFF_DIR) RUN_SCRIPT=$(FLOW_MK_DIR)/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_slow && \
+	$(ORFS) run CORNERS=fast HANDOFF_DIR=$(HANDOFF_DIR) RUN_SCRIPT=$(FLOW_MK_DIR)/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_fast && \
+	cp $(FLOW_BUILD)/pnt_final.gds $(HANDOFF_DIR)/pnt.gds
+
+.PHONY: floorplan global-place place cts route eco final handoff ci-place check-floorplan ir-estimate clean-flow
 
 floorplan:
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),FLOORPLAN_STEPS)
@@ -76,6 +109,21 @@ global-place: floorplan
 
 place: global-place
 	$(call stage,place,$(PLACE_INPUTS),PLACE_STEPS)
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),CTS_STEPS)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),ROUTE_STEPS)
+
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),ECO_STEPS)
+
+final: eco
+	$(call stage,final,$(FINAL_INPUTS),FINAL_STEPS)
+
+handoff: final
+	$(call stage,handoff,$(HANDOFF_INPUTS),HANDOFF_STEPS)
 
 # Continuous integration stops after global placement and checks the floorplan there
 ci-place: global-place

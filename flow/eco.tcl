@@ -1,0 +1,82 @@
+# Timing change on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+# Time both corners on extracted wires
+# The extraction reaches the timer only through a SPEF file, read into each corner
+proc extract_and_report {label} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  }
+  puts "eco: $label"
+  with_output_to_variable setup {report_worst_slack -max}
+  with_output_to_variable hold {report_worst_slack -min}
+  report_tns -max
+  report_tns -min
+  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set over [regexp -all {VIOLATED} $limits]
+  puts "eco: setup [lindex $setup end], hold [lindex $hold end], $over pins over a slew, load or fanout limit"
+  return [list [lindex $setup end] [lindex $hold end] $over]
+}
+
+# Pins, cells and places of every net, to find the nets that the repair touches
+proc net_shapes {} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[$inst getLocation]"
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+lassign [extract_and_report "routed layout"] setup hold over
+
+# Repair what fails on the extracted wires, then route the touched nets again
+if {$setup < 0 || $hold < 0 || $over > 0} {
+  set before [net_shapes]
+  remove_fillers
+  global_route -start_incremental
+
+  # Read the extraction again, since taking out the fillers drops it, and repair only
+  # what fails, so that few routed nets change
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  }
+  if {$over > 0} {
+    repair_design_helper
+  }
+  if {$setup < 0} {
+    repair_timing_helper -setup
+  }
+  if {$hold < 0} {
+    repair_timing_helper -hold
+  }
+  detailed_placement
+  set touched 0
+  dict for {name pins} [net_shapes] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+  puts "eco: $touched nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract_and_report "after the change"
+}
+
+write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,37 @@
+# After the clock tree
+
+# Time the ports from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(PNT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(PNT_FLOW_DIR)/clock_report.tcl
+report_clock_tree
+
+# Lead the macros' clocks, then legalize the tree
+source $::env(PNT_FLOW_DIR)/macro_clocks.tcl
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree
+
+# Note the hold misses before repair
+report_check_types -min_delay -violators -format end -no_line_splits > $::env(REPORTS_DIR)/4_hold_before_repair.rpt
+
+# Repair setup and hold at both corners, with the delay cells free for hold, then legalize.
+# The APB clock has 300 ps of hold uncertainty on every path, scan inputs included.
+unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing_helper -max_buffer_percent 40
+set_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+detailed_placement
+check_placement -verbose
+
+# Report the repaired tree and slack
+estimate_parasitics -placement
+report_clock_tree
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_check_types -min_delay -violators -format end -no_line_splits > $::env(REPORTS_DIR)/4_hold_after_repair.rpt
+report_checks -path_delay max -corner slow
+report_checks -path_delay min -corner fast

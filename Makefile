@@ -59,7 +59,7 @@ equivalence-placed: $(PLACED_NETLIST)
 
 # Sign-off groups for continuous integration, each in its own folder
 SIGNOFF := signoff run signoff/pnt.toml
-.PHONY: signoff-function signoff-early ci
+.PHONY: signoff-function signoff-early ci signoff
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/function
 
@@ -75,4 +75,18 @@ ci:
 	$(MAKE) ci-place check-bumps || status=1; \
 	$(MAKE) equivalence-placed || status=1; \
 	$(MAKE) signoff-early || status=1; \
+	exit $$status
+
+# Whole sign-off from a clean checkout: the layout to GDS and the hand-off
+# views, the sign-off command, then the project's own checks of what it does
+# not measure. Every step runs, and any failure fails the whole.
+FINAL_NETLIST := build/flow/results/asap7/pnt/base/6_final.v
+signoff:
+	status=0; \
+	$(MAKE) synth counts || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) counts COUNT_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) checks scan-sim-final || status=1; \
+	$(MAKE) power ir || status=1; \
 	exit $$status

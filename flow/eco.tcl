@@ -17,10 +17,23 @@ proc extract_and_report {label} {
   with_output_to_variable hold {report_worst_slack -min}
   report_tns -max
   report_tns -min
-  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  set over [regexp -all {VIOLATED} $limits]
+  set over [expr {[limit_misses] + [scan_enable_free limit_misses]}]
   puts "eco: setup [lindex $setup end], hold [lindex $hold end], $over pins over a slew, load or fanout limit"
   return [list [lindex $setup end] [lindex $hold end] $over]
+}
+
+proc limit_misses {} {
+  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  return [regexp -all {VIOLATED} $limits]
+}
+
+# Run a command with scan_en free. The timer here leaves the limits of a net under case
+# analysis unchecked, so the scan_en tree is checked and repaired with the case lifted.
+proc scan_enable_free {command} {
+  unset_case_analysis [get_ports scan_en]
+  set result [uplevel 1 $command]
+  set_case_analysis 0 [get_ports scan_en]
+  return $result
 }
 
 # Pins, cells and places of every net, to find the nets that the repair touches
@@ -53,6 +66,7 @@ if {$setup < 0 || $hold < 0 || $over > 0} {
   }
   if {$over > 0} {
     repair_design_helper
+    scan_enable_free repair_design_helper
   }
   if {$setup < 0} {
     repair_timing_helper -setup

@@ -54,3 +54,25 @@ Synthesis charges the whole clock tree to port paths, so this path is not
 expected to fail after the tree. The worst path between registers is a CORDIC
 stage of the pilot estimator, from
 ``u_pilot.u_cordic.y[3]`` to ``u_pilot.u_cordic.x[4]`` (-17 ps).
+
+Layout
+------
+
+Each row is one layout with ``make -f flow/flow.mk handoff``. Slack is the
+worst at the slow corner for setup and at the fast one for hold, from
+sign-off's extraction where a sign-off ran, else from the flow's own report.
+Cells count the placed standard cells and macros without fill and taps, and
+the area is that of the standard cells. DRC counts the router's markers.
+
+=========  ==================  ===========  =====  ========  ========  =====  ======  ==========  ===================
+netlist    stage reached       WNS ps       TNS    hold ps   overflow  DRC    cells   area um2    record
+=========  ==================  ===========  =====  ========  ========  =====  ======  ==========  ===================
+1297763    placement           +24.5 [1]_   0      --        --        --     [2]_    6,485       placement_first
+1297763    sign-off, 1 fail    +16.5        0      +2.5      0         0      49,615  6,742       layout_first
+1297763    sign-off            +21.9        0      +6.0      0         0      50,511  6,820       layout_first
+1297763    sign-off, 1 fail    +25.5        0      +5.0      0         0      50,513  7,027       layout_first
+1297763    sign-off            +25.5        0      +5.1      0         0      50,518  7,028       layout_first
+=========  ==================  ===========  =====  ========  ========  =====  ======  ==========  ===================
+
+.. [1] Ideal clocks and estimated wires.
+.. [2] 48,660 placed instances, taps and ties included.

@@ -72,6 +72,7 @@ netlist    stage reached       WNS ps       TNS    hold ps   overflow  DRC    ce
 1297763    sign-off            +21.9        0      +6.0      0         0      50,511  6,820       layout_first
 1297763    sign-off, 1 fail    +25.5        0      +5.0      0         0      50,513  7,027       layout_first
 1297763    sign-off            +25.5        0      +5.1      0         0      50,518  7,028       layout_first
+e5c74e9    sign-off, 1 fail    +19.4        0      +7.8      0         0      51,070  7,037       signoff_first
 =========  ==================  ===========  =====  ========  ========  =====  ======  ==========  ===================
 
 .. [1] Ideal clocks and estimated wires.

@@ -88,5 +88,6 @@ signoff:
 	$(SIGNOFF) || status=1; \
 	$(MAKE) counts COUNT_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) checks scan-sim-final || status=1; \
-	$(MAKE) power ir || status=1; \
+	$(MAKE) power || status=1; \
+	$(MAKE) ir || status=1; \
 	exit $$status

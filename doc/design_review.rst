@@ -189,3 +189,81 @@ Findings of the second review
        each rail has half the sites. Straps and sign-off sources use only
        those footprints. The grid's offset is an integration item.
      - ``flow/pdn.tcl``; IR estimate on the first placement; sign-off ``ir``.
+
+Findings of the implementation
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - IM1
+     - Synthesis ties the test enable of the 778 clock gates that it infers
+       from register enables. In shift their flops receive no clock, and
+       chains 0 to 3 and 7 lost every bit.
+     - high
+     - The scan swap connects every clock gate's test enable to ``scan_en``
+       and removes the ties.
+     - ``make scan-sim`` (failed on the earlier layout, passes now).
+   * - IM2
+     - A decision stream whose first beat came in the same cycle as the
+       block's last ``eq1`` pair had no stated outcome, and L = 0 was
+       ambiguous.
+     - low
+     - L counts from the cycle after the last pair. A first beat in the same
+       cycle is refused as a stream with no waiting block.
+     - Bench runs ``latency`` (L = 0 accepted) and ``errors`` (the same-cycle
+       stream refused, that block abandoned, the next one correct).
+   * - IM3
+     - Each SRAM clock gate (``ICGx1``) drove its macro's 25 fF clock pin
+       alone, so every SRAM clock arrived 27 to 44 ps after the register
+       mean and its 50 ps hold had to be met by buffers.
+     - medium
+     - The macro gates are sized up and fed from higher in their branch, so
+       every SRAM clock leads the register mean by 29 to 55 ps at the fast
+       corner.
+     - ``runs/layout_first.rst``; sign-off ``slack`` and ``clocks``.
+   * - IM4
+     - The layout's own timer checks no slew or load on a net under case
+       analysis, so 19 pins of the ``scan_en`` tree were over the slew limit
+       only in sign-off.
+     - medium
+     - The routed ECO checks and repairs the ``scan_en`` tree with its case
+       analysis lifted.
+     - Sign-off ``electrical`` (``runs/layout_first.rst``, fourth run).
+   * - IM5
+     - The transmit bus alone takes about 14% of full-load standard-cell
+       power, since it toggles at 50% in every workload with no gate, so
+       idle sits at the edge of its 15% budget.
+     - medium
+     - Not fixed at landing. Repeaters, polarity inverters and the first
+       stage's clock were reworked on a trial branch (best 15.05%).
+     - ``make power``; ``runs/power_idle.rst``; listed in
+       ``signoff/pending``.
+   * - IM6
+     - The APB clock's 300 ps hold uncertainty applies to every ``pclk``
+       path, and the scan inputs are timed in the functional mode, so about
+       650 endpoints need about 300 ps of delay each (about 2,500 delay
+       cells).
+     - low
+     - None: the uncertainty is the specification's. The cells are counted
+       in the instance total.
+     - Sign-off ``slack`` (hold at both corners).
+
+Status at landing
+-----------------
+
+Every test and run named above exists and ran in ``make signoff`` at commit
+83b1f62 (``runs/signoff_first.rst``). All of them pass, with these
+exceptions, which stand in ``signoff/pending`` or ``tb/pending``:
+
+* IM5: idle power is 15.4% of full load, against 15%.
+* DR1 and DR6 rest partly on mutants: the mutant that stops holding
+  ``g_detect`` open in reset survives, because the detector's last enabled
+  edge already resets it and mutant runs start from all ones. Gate-level
+  simulation from random starts passes.

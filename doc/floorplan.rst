@@ -21,7 +21,7 @@ it:
 ===============================================  ==============
 figure                                           value
 ===============================================  ==============
-standard-cell area, with every flop as scan flop  6,072 um2
+cell area, every flop counted as its scan twin     6,072 um2
 ten ``fakeram_256x64`` (16.72 x 42 um)           7,022 um2
 one ``fakeregfile_64x64`` (8.36 x 28 um)         234 um2
 starting utilization                             52%

@@ -55,27 +55,27 @@ Clock tree
 Units
 -----
 
-=================  =============  ============================================
-unit               clock          owner of
-=================  =============  ============================================
-``pnt_sequencer``  clk, gclk_blk  block slots, admission, modes, deadlines,
-                                  buffer and basis read scheduling, gate
-                                  enables, counters, core register reads
-``pnt_input``      g_input        ``rx_data`` register, buffer write data
-``pnt_pilot``      g_pilot        UW correlator and CORDIC
-``pnt_buffers``    gclk_blk       six buffer macros and gates, read muxes
-``pnt_derot1``     g_pass1        pass-1 phase, sine/cosine, derotation
-``pnt_detector``   g_detect       ``dec_sym``/``dec_hard`` register, phase
-                                  error
-``pnt_projection`` g_proj         K accumulators, coefficients
-``pnt_basis``      gclk_blk       four basis macros and gates, read registers
-``pnt_pass2``      g_pass2        pass-2 phase rebuild and derotation
-``pnt_apb``        pclk, clk      APB slave, registers, handshake both sides
-``pnt_log``        gclk_blk, pclk two-clock FIFO around the log macro
-``pnt_tx_pipe``    clk            transmit pipeline
-``pnt_reset_ctrl`` clk, pclk      the four reset synchronizers and their
-                                  retiming flops
-=================  =============  ============================================
+==================  ==============  ============================================
+unit                clock           owner of
+==================  ==============  ============================================
+``pnt_sequencer``   clk, gclk_blk   block slots, admission, modes, deadlines,
+                                    buffer and basis read scheduling, gate
+                                    enables, counters, core register reads
+``pnt_input``       g_input         ``rx_data`` register, buffer write data
+``pnt_pilot``       g_pilot         UW correlator and CORDIC
+``pnt_buffers``     gclk_blk        six buffer macros and gates, read muxes
+``pnt_derot1``      g_pass1         pass-1 phase, sine/cosine, derotation
+``pnt_detector``    g_detect        ``dec_sym``/``dec_hard`` register, phase
+                                    error
+``pnt_projection``  g_proj          K accumulators, coefficients
+``pnt_basis``       gclk_blk        four basis macros and gates, read registers
+``pnt_pass2``       g_pass2         pass-2 phase rebuild and derotation
+``pnt_apb``         pclk, clk       APB slave, registers, handshake both sides
+``pnt_log``         gclk_blk, pclk  two-clock FIFO around the log macro
+``pnt_tx_pipe``     clk             transmit pipeline
+``pnt_reset_ctrl``  clk, pclk       the four reset synchronizers and their
+                                    retiming flops
+==================  ==============  ============================================
 
 Interfaces
 ----------

@@ -182,8 +182,8 @@ buffers ``u_buf0`` to 5       writing the current block, or reading it for
                               pass 1 or pass 2
 projection pair               a beat of an accepted stream, or an APB basis
 ``u_basis_proj0/1``           access
-pass-2 pair ``u_basis_p2_0/1`` pass 2 of a ``full`` block, or an APB basis
-                              access
+pass-2 pair                   pass 2 of a ``full`` block, or an APB basis
+``u_basis_p2_0/1``            access
 log ``u_log``                 write of a log entry (``clk``); APB read of
                               ``LOG_LO`` or ``LOG_HI`` (``pclk``)
 ============================  ===============================================

@@ -260,7 +260,7 @@ Status at landing
 
 Every test and run named above exists and ran in ``make signoff`` at commit
 83b1f62 (``runs/signoff_first.rst``). All of them pass, with these
-exceptions, which stand in ``signoff/pending`` or ``tb/pending``:
+exceptions, which stand in ``signoff/pending``:
 
 * IM5: idle power is 15.4% of full load, against 15%.
 * DR1 and DR6 rest partly on mutants: the mutant that stops holding

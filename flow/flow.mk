@@ -38,7 +38,6 @@ ROUTE_INPUTS := $(FLOW_BUILD)/cts.stamp
 ECO_INPUTS := $(FLOW_BUILD)/route.stamp $(FLOW_MK_DIR)/eco.tcl
 FINAL_INPUTS := $(FLOW_BUILD)/eco.stamp $(FLOW_MK_DIR)/hooks/pre_final_report.tcl \
 	$(FLOW_MK_DIR)/hooks/post_final_report.tcl $(FLOW_MK_DIR)/picture.tcl
-HANDOFF_INPUTS := $(FLOW_BUILD)/final.stamp $(FLOW_MK_DIR)/handoff.tcl
 
 # Run stage $(1) with inputs $(2) and the commands in variable $(3), unless its stamp matches
 define stage
@@ -90,16 +89,7 @@ FINAL_STEPS = \
 	QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD_GUI) -no_init -exit $(FLOW_MK_DIR)/picture.tcl && \
 	magick $(FLOW_BUILD)/layout_full.png -resize x600 -colors 64 $(FLOW_BUILD)/layout.png
 
-# Hand-off views, each corner in a session of its own so that no view takes the other corner's delays
-HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
-HANDOFF_STEPS = \
-	mkdir -p $(HANDOFF_DIR) && \
-	grep -v '^set_driving_cell' $(SDC) > $(HANDOFF_DIR)/pnt_views.sdc && \
-	$(ORFS) run CORNERS=slow HANDOFF_DIR=$(HANDOFF_DIR) RUN_SCRIPT=$(FLOW_MK_DIR)/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_slow && \
-	$(ORFS) run CORNERS=fast HANDOFF_DIR=$(HANDOFF_DIR) RUN_SCRIPT=$(FLOW_MK_DIR)/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_fast && \
-	cp $(FLOW_BUILD)/pnt_final.gds $(HANDOFF_DIR)/pnt.gds
-
-.PHONY: floorplan global-place place cts route eco final handoff ci-place check-floorplan ir-estimate clean-flow
+.PHONY: floorplan global-place place cts route eco final ci-place check-floorplan ir-estimate clean-flow
 
 floorplan:
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),FLOORPLAN_STEPS)
@@ -122,9 +112,6 @@ eco: route
 final: eco
 	$(call stage,final,$(FINAL_INPUTS),FINAL_STEPS)
 
-handoff: final
-	$(call stage,handoff,$(HANDOFF_INPUTS),HANDOFF_STEPS)
-
 # Continuous integration stops after global placement and checks the floorplan there
 ci-place: global-place
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/pnt_global_place.def \
@@ -140,3 +127,6 @@ ir-estimate: place
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# Hand-off views for the top level
+include $(FLOW_MK_DIR)/handoff.mk

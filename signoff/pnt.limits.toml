@@ -81,3 +81,9 @@ max = 256
 [[goal]]
 figure = "bench_max_pass1_latency_cycles"
 max = 320
+
+# Outline fixed at RTL freeze: die 115.02 x 230.04 um, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26450
+max = 26470

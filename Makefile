@@ -11,6 +11,8 @@ include tools/tools.mk
 # Synthesis
 synth: $(SYNTH_DIR)/pnt.v
 
+# Equivalence of the synthesized netlist, or of EQ_NETLIST, with the RTL, in tools/tools.mk
+
 # Counts of a netlist against the specification's targets
 COUNT_NETLIST ?= $(SYNTH_DIR)/pnt.v
 counts: $(COUNT_NETLIST)
@@ -19,9 +21,6 @@ counts: $(COUNT_NETLIST)
 	$(PYTHON) scripts/gated_flops.py $(COUNT_NETLIST) || status=1; \
 	$(PYTHON) scripts/vt_share.py $(COUNT_NETLIST) || status=1; \
 	exit $$status
-
-# Equivalence of the synthesized netlist, or of EQ_NETLIST, with the RTL
-equivalence: tools-eqcheck
 
 # Layout, own checks and power
 include flow/flow.mk

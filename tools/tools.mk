@@ -21,8 +21,8 @@ EQ_LIBS = $(shell cat $(SYNTH_DIR)/libraries.txt)
 comma := ,
 space := $(subst ,, )
 
-.PHONY: tools-eqcheck
-tools-eqcheck: $(SYNTH_DIR)/pnt.v $(EQ_NETLIST)
+.PHONY: equivalence
+equivalence: $(SYNTH_DIR)/pnt.v $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top pnt $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \

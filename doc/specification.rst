@@ -447,6 +447,105 @@ crosses as an asynchronous FIFO with Gray-coded pointers in both directions.
 Each side of the log also takes the other domain's reset through a reset
 synchronizer. No other signal crosses between ``clk`` and ``pclk``.
 
+Clock gating schedule
+---------------------
+
+Every gate in the ``clk`` domain sits below ``g_seq`` and can pass only an
+edge that ``g_seq`` passes. A unit gate takes its enable from a flop on the
+free-running ``clk``. When a gate's condition holds in cycle n, the flop is
+loaded at the end of cycle n and the gate passes the edge that ends cycle
+n + 1. The enable flops are cleared by the core reset, so no gate stays open
+past the end of a reset on a condition from before it. A macro gate is
+enabled by the macro's own chip enable in the same cycle, so a macro receives
+exactly the edges at which it is accessed. ``scan_en`` opens every gate.
+
+========================  ===========================================================
+gate                      open for
+========================  ===========================================================
+``g_seq``                 ``rx_valid`` or ``dec_valid`` at the port and in the cycle
+                          after, any block in flight, a requested mode other than
+                          ``idle``, a core command from its request until its
+                          acknowledge falls, a pending UW estimate, a log write, and
+                          every condition of the gates below
+``g_input``               a requested mode other than ``idle``, from the cycle in
+                          which the core takes the mode write, and a block being
+                          received, until its tail estimate
+``g_pilot``               the conditions of ``g_input``, and a pending UW estimate,
+                          from the last pair of any UW window until its angle
+``g_rd1``, ``g_rd2``      each cycle in which a pass-1 (pass-2) buffer read is issued
+``g_pass1``, ``g_pass2``  from the cycle after the first pass-1 (pass-2) read of a
+                          block until the block's last ``eq1`` (``eq2``) pair
+``g_detect``              a ``full`` block from its last pass-1 read until its
+                          projection ends or the block is abandoned, and 15 cycles
+                          more
+``g_proj``                a decision beat while a ``full`` block waits for its
+                          stream, an accepted or running stream, a pending projection
+                          result, and 15 cycles more
+``g_buf0`` to ``g_buf5``  the buffer's chip enable: a write, a pass-1 read or a
+                          pass-2 read
+``g_basis_proj0/1``       a beat of an accepted stream, or an APB basis access to the
+                          macro
+``g_basis_p2_0/1``        a pass-2 read, or an APB basis access to the macro
+``g_log_wr``              the cycle after the log takes an entry
+``g_apb``                 ``apb_psel``, an access until ``apb_pready``, an open
+                          handshake, and a configuration resend waiting to start
+``g_log_rd``              the setup phase of a ``LOG_LO`` or ``LOG_HI`` read with the
+                          log not empty
+========================  ===========================================================
+
+The conditions give this schedule in each mode in force:
+
+========================  =====================  ==================  ===================
+gate                      ``idle``               ``pass1``           ``full``
+========================  =====================  ==================  ===================
+``g_seq``                 closed, except for     open                open
+                          port activity, core
+                          accesses and the
+                          drain of the last
+                          blocks
+``g_input``               closed                 open                open
+``g_pilot``               closed, except from    open                open
+                          a UW window's last
+                          pair to its angle
+                          while samples arrive
+``g_rd1``, ``g_pass1``    closed                 each block          each block
+``g_rd2``, ``g_pass2``    closed                 closed              each block
+``g_detect``, ``g_proj``  closed                 closed              each stream,
+                                                                     continuous under
+                                                                     sustained load
+``g_buf0`` to ``g_buf5``  closed                 write and pass-1    write, pass-1 and
+                                                 read                pass-2 read
+``g_basis_proj0/1``       APB basis access only  closed              accepted beats
+``g_basis_p2_0/1``        APB basis access only  closed              pass-2 reads
+``g_log_wr``              closed                 closed              logged blocks
+``g_apb``, ``g_log_rd``   APB traffic            APB traffic         APB traffic
+========================  =====================  ==================  ===================
+
+A unit gate closes two edges after its condition ends, so ``g_input`` and
+the read gates can pass one edge after the mode in force has changed. The
+mode in force changes at a block's last pass-2 read, while the block's last
+``eq2`` pairs are still in the pipeline, so ``g_pass2`` keeps passing edges
+with ``pass1`` or ``idle`` in force until two edges after the last ``eq2``
+pair.
+
+Each reset holds gates open while its synchronized form is asserted in the
+gate's clock:
+
+========================  ===================================  ===============================
+gate                      ``rst_n``                            ``presetn``
+========================  ===================================  ===============================
+``g_seq``                 open                                 open
+unit gates below          open                                 follow their conditions, so
+``g_seq``                                                      they close as the core drains
+                                                               to ``idle``
+buffer and basis gates    open, with every chip enable low     follow their chip enables
+``g_log_wr``              open                                 open
+``g_apb``, ``g_log_rd``   open                                 open
+========================  ===================================  ===============================
+
+With both resets asserted every gate is open. After a reset ends, each gate
+stays closed until its own condition holds.
+
 Test
 ----
 

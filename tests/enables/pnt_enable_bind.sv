@@ -1,5 +1,8 @@
-// Memory-enable checker in the design
+// Checkers bound into the design
 
+`include "tests/enables/pnt_gate_check.sv"
+
+// Memory enables against the mode in force
 bind pnt pnt_enable_check u_enable_check (
   .clk           (clk),
   .pclk          (pclk),
@@ -20,4 +23,60 @@ bind pnt pnt_enable_check u_enable_check (
   .basis_access  (u_basis.access_hit),
   .log_wen       (u_log.u_log.u_regfile.wen_in),
   .log_ren       (u_log.u_log.u_regfile.ren_in)
+);
+
+// Clock gates against their schedule
+bind pnt pnt_gate_check u_gate_check (
+  .clk              (clk),
+  .pclk             (pclk),
+  .scan_en          (scan_en),
+  .core_rst         (core_rst),
+  .apb_rst_clk      (apb_rst_clk),
+  .apb_rst          (apb_rst),
+  .core_rst_pclk    (core_rst_pclk),
+  .rx_valid         (rx_valid),
+  .dec_valid        (dec_valid),
+  .eq1_valid        (eq1_valid),
+  .eq2_valid        (eq2_valid),
+  .apb_psel         (apb_psel),
+  .mode_req         (u_sequencer.mode_req),
+  .mode_req_next    (u_sequencer.mode_req_next),
+  .mode_in_force    (u_sequencer.mode_in_force),
+  .slot_free        (u_sequencer.is_free),
+  .slot_rx          (u_sequencer.is_rx),
+  .slot_eq1_wait    (u_sequencer.is_eq1_wait),
+  .slot_dec_wait    (u_sequencer.is_dec_wait),
+  .slot_stream      (u_sequencer.is_stream),
+  .slot_proj        (u_sequencer.is_proj),
+  .slot_full        (u_sequencer.is_full),
+  .estimate_pending (u_sequencer.pend_valid),
+  .read1            (rd1_en),
+  .read2            (rd2_en),
+  .stream_accept    (u_sequencer.tag_accept),
+  .stream_active    (u_sequencer.stream_active),
+  .proj_pending     (u_sequencer.proj_pending),
+  .command_open     (cmd_wake),
+  .command_valid    (cmd_valid),
+  .buffer_ce        (u_buffers.chip_en),
+  .basis_ce         (u_basis.chip_en),
+  .log_write        (u_log.write_q),
+  .log_read         (u_log.read_en),
+  .apb_in_transfer  (u_apb.state_q != 2'd0),
+  .apb_pready       (apb_pready),
+  .handshake_open   (u_apb.req_q | u_apb.ack_sync),
+  .resend_pending   (u_apb.resend_pending_q),
+  .gclk_blk         (gclk_blk),
+  .gclk_input       (gclk_input),
+  .gclk_pilot       (gclk_pilot),
+  .gclk_rd1         (gclk_rd1),
+  .gclk_rd2         (gclk_rd2),
+  .gclk_pass1       (gclk_pass1),
+  .gclk_detect      (gclk_detect),
+  .gclk_proj        (gclk_proj),
+  .gclk_pass2       (gclk_pass2),
+  .buffer_clk       (u_buffers.macro_clk),
+  .basis_clk        (u_basis.macro_clk),
+  .log_write_clk    (u_log.write_clk),
+  .gclk_apb         (gclk_apb),
+  .log_read_clk     (u_log.read_clk)
 );

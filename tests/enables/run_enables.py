@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run every bench run with the memory-enable checker bound into the design."""
+"""Run every bench run with the memory-enable and clock-gate checkers bound into the design."""
 
 import argparse
 import json
@@ -20,6 +20,7 @@ def run_name(plusargs):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--rtl", nargs="*", help="RTL files in place of the design's list, such as a copy with a fault")
     parser.add_argument("--simulate", required=True, help="simulator command that compiles and runs, top and options included")
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--checker", nargs="*", default=CHECKER)
@@ -30,7 +31,8 @@ def main():
 
     design = json.loads(Path(args.design).read_text())
     bench = design["bench"]
-    files = design["files"] + args.models + bench["files"] + args.checker
+    rtl = args.rtl if args.rtl else design["files"]
+    files = rtl + args.models + bench["files"] + args.checker
     period = design["clocks"][0]["period_ns"]
     runs = args.runs if args.runs is not None else bench["plusargs"]
     if not runs:
@@ -57,18 +59,18 @@ def main():
 
         # Keep the checker's lines and the bench verdict
         lines = text.splitlines()
-        summary = [line for line in lines if line.startswith("ENABLES")]
+        summary = [line for line in lines if line.startswith(("ENABLES", "GATES"))]
         bench_verdict = "BENCH PASS" if "BENCH PASS" in lines else "BENCH FAIL" if any(
             line.startswith("BENCH FAIL") for line in lines) else "no bench verdict"
         for line in summary:
             print(f"  {line}")
-        passed = "ENABLES PASS" in summary
+        passed = "ENABLES PASS" in summary and "GATES PASS" in summary
         print(f"  {'pass' if passed else 'FAIL'} ({bench_verdict}, {seconds:.1f} s, log {log})", flush=True)
         if not passed:
             failed.append(name)
         rows.append((name, passed, bench_verdict))
 
-    print(f"enables: {len(runs) - len(failed)} of {len(runs)} runs without a violation")
+    print(f"enables: {len(runs) - len(failed)} of {len(runs)} runs without a memory-enable or clock-gate violation")
     for name, passed, bench_verdict in rows:
         print(f"  {name:24s} {'pass' if passed else 'FAIL':5s} {bench_verdict}")
     if failed:

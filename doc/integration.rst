@@ -1,52 +1,113 @@
 Integration notes
 =================
 
-The modem carries two ``pnt`` instances, one for each polarization. Each is
-a hard macro with its own abstract, timing views and GDS. This page lists
-what you must provide around it and what it assumes of the top level.
+The modem carries two ``pnt`` instances, one for each polarization. Each is a
+hard block of 115.02 x 230.04 um in ASAP7 that you place between its
+neighbours, clock at 1.1 GHz and 100 MHz, and feed from bumps straight above
+it. ``make handoff`` builds every view you receive from the block's final
+layout and reads each one back in the open tool that uses it. ``make
+handoff-figures`` adds the power and drop figures of the three workloads.
 
-Placement and neighbours
-------------------------
+Views
+-----
 
-The block is a rectangle twice as tall as it is wide, with its long axis
-north-south, between neighbours to the east and west. Its pins are grouped by
-edge:
+Every view lands in ``build/handoff/``.
 
-=======  ================================================================
+=========================  =================================================
+file                       content
+=========================  =================================================
+``pnt.gds``                layout, merged, with filler and decap cells
+``pnt.lef``                abstract with signal and supply pins
+``pnt_slow.lib``           timing model at SS, 0.63 V, 100 C
+``pnt_fast.lib``           timing model at FF
+``pnt.v``                  netlist with the scan chains, without filler,
+                           decap and tap cells
+``pnt_scan.stil``          scan chains as STIL scan structures
+``pnt_scan_chains.csv``    one row a chain
+``pnt_scan_cells.csv``     one row a scan cell, in shift order
+``pnt.spef``               parasitics of the final layout, for both corners
+``pnt_func.sdc``           constraints of the functional mode
+``pnt_shift.sdc``          constraints of scan shift
+``pnt_model_check.txt``    port timing of each model against the netlist
+``pnt_handoff.txt``        sizes and hashes of the views, clock arrivals and
+                           the result of every read-back
+``pnt_power.txt``          power and static drop of ``full``, ``pass1`` and
+                           ``idle``
+=========================  =================================================
+
+The views of the release are those of commit |fig-release-commit|.
+
+One SPEF serves both corners because the platform's extraction rules hold a
+single process corner. The hand-off rule checks that before it copies the
+file, and fails once the rules hold more.
+
+The two SDC files are written by the router's timer from the block's own
+constraints (``constraints/pnt_func.sdc`` and ``constraints/pnt_shift.sdc``)
+with the final layout loaded, so each port delay names the register that the
+block takes as its mean clock arrival. Read them for flat timing of the
+block inside your top level, with ``read_spef -path`` for each instance.
+
+Outline and pins
+----------------
+
+Take every coordinate from ``pnt.lef``. The die is 115.02 um wide and
+230.04 um tall, with its long axis north to south. Every signal pin is on an
+edge, on M4 on the west and east edges and on M5 on the north and south
+edges.
+
+=======  ====================================================================
 edge     pins
-=======  ================================================================
-west     ``rx_*`` (samples from the channel filter), ``clk`` (mid-height),
+=======  ====================================================================
+west     ``rx_*`` (samples from the channel filter), ``clk`` at mid-height,
          ``rst_n``, ``scan_*``
-east     ``eq1_*``, ``eq2_*`` and ``dec_*`` (the FDE), in the middle
-north    ``tx_in`` over the buffer field; APB and ``pclk`` at the
-         northwest corner
+east     ``eq1_*``, ``eq2_*`` and ``dec_*`` (the equalizer), in the middle
+north    ``tx_in`` over the buffer field, ``pclk``, ``presetn`` and
+         ``apb_*`` at the northwest corner
 south    ``tx_out`` over the buffer field
-=======  ================================================================
+=======  ====================================================================
 
-The transmit bus enters on the north edge and leaves on the south edge. Place
-the modulator north and the DAC interface south of the block, so that the bus
-runs straight through. Each instance adds exactly two cycles of latency to it.
+Place the modulator north of the block and the DAC interface south of it so
+that the transmit bus runs straight through. Each instance adds exactly two
+cycles of latency to the bus.
 
-Signals use M1 to M7. M8 and M9 carry power only, and the top level may route
-over the block on M8 and M9 only where its own power mesh allows.
+The abstract obstructs M1 to M7 over the whole outline. On M8 and M9 it
+carries the supply pins at the bump sites and obstructs the rest of the
+block's mesh, so route nothing of your own over the block on M8 or M9.
 
-Clocks and resets
+Clocks and timing
 -----------------
 
-``clk`` (1.1 GHz) and ``pclk`` (100 MHz) are asynchronous. ``clk`` enters at
-mid-height on the west edge, where the clock root and the unit clock gates
-sit. Balance the top-level tree to the block's clock pin as its Liberty view
-states; the view's port timing counts from the mean arrival at the block's
-port registers.
+``clk`` (909 ps) and ``pclk`` (10 ns) are asynchronous to each other. Each
+timing model counts its port checks and arcs from the clock pin of the
+block. The block's registers see each clock later by its insertion delay,
+which the table gives as the mean arrival at the registers.
 
-Hold each reset low for at least 100 ns with both clocks running. The two
-resets may be asserted in any order or together.
+=========  ===========================  ===========================
+clock      SS                           FF
+=========  ===========================  ===========================
+``clk``    |fig-clk-insertion-slow|     |fig-clk-insertion-fast|
+``pclk``   |fig-pclk-insertion-slow|    |fig-pclk-insertion-fast|
+=========  ===========================  ===========================
+
+Balance your tree so that the registers that talk to the block are clocked
+with that offset against the block's pin. Each model is written in a session
+of its own, so the fast model carries only fast delays.
+
+The models' delay arcs are nominal, while their setup and hold checks
+already hold the block's 5% on-chip variation. Time each instance with the
+same 5% early and late derates on cells and nets that sign-off uses. With
+those derates the models give the same slack as the block's netlist and
+parasitics to within |fig-model-port-difference| at the sampled ports of
+both corners (``pnt_model_check.txt``). The model check fails when the two
+differ by more than 5 ps.
 
 Port budgets
 ------------
 
-The block's port budgets are the specification's, in ``func`` at SS with 5%
-OCV:
+The budgets are the time spent outside the block in ``func``, at SS with 5%
+on-chip variation. They count from the mean clock arrival at the block's
+registers, so your launching or capturing register must be clocked at that
+arrival for the whole budget to be yours.
 
 ==========================  ============  ==========
 ports                       direction     budget
@@ -56,52 +117,144 @@ ports                       direction     budget
 ``dec_*``                   input         455 ps
 ``tx_in``, ``tx_out``       in, out       455 ps
 ``apb_*``                   in, out       4.5 ns
+``scan_in``, ``scan_out``   in, out       455 ps (``clk`` chains), 4.5 ns
+                                          (``pclk`` chain)
 ==========================  ============  ==========
 
-The budgets count the time spent outside the block, from the mean clock
-arrival at the block's port registers.
+Each budget assumes a ``BUFx4_ASAP7_75t_R`` driving every input and 3 fF on
+every output. Hold is checked at zero delay outside the block.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are active low,
+asserted asynchronously and released through a synchronizer in their own
+domain. Hold each one low for at least 100 ns with both clocks running. You
+may assert them in any order or together. While ``rst_n`` is low every core
+access over APB ends with PSLVERR, and ``apb_pready`` stays low while
+``presetn`` is low.
+
+Bringing a link up and down
+---------------------------
+
+After both resets the block is in ``idle``. Load the basis tables before the
+first mode write, since they can only be written with ``idle`` in force and
+no block in flight.
+
+#. Write ``BASIS_ADDR`` with 0.
+#. For each of the 512 words, write ``BASIS_WDATA_LO`` and then
+   ``BASIS_WDATA_HI``. The second write stores the word into both pairs and
+   advances the address.
+#. Write ``LOG_CTRL.INTERVAL`` if you want coefficients logged.
+#. Write ``CTRL.MODE`` with 2 for ``full`` (64-QAM) or 1 for ``pass1``
+   (QPSK and 16-QAM). The write completes once the core has taken it, and
+   every block that starts after that is admitted in the new mode.
+#. Start the burst on ``rx_*``. Keep ``rx_valid`` high through every block
+   and the 32-cycle postamble that closes the burst.
+
+To bring the link down, write ``CTRL.MODE`` with 0 and read ``STATUS`` until
+bits 1:0 read 0 and bit 2 reads 0. Blocks already admitted finish in their
+own mode, so ``STATUS`` reports ``full`` until the last ``full`` block has
+left pass 2. Change between ``pass1`` and ``full`` the same way, with no
+reset. The specification gives the block schedule and the interface page
+gives every register.
 
 Power
 -----
 
-Bumps sit on one 50 um grid over the block, with VDD and VSS alternating, so
-each rail's bumps are on a checkerboard. The block's M8/M9 straps lie under
-those sites. The grid's offset against the block's origin must match the
-package's bump map: ``flow/pdn.tcl`` states the offset that the block assumes.
+Bumps stand on a 50 um grid centred on the die, VDD and VSS alternating,
+15 sites in all (8 VDD and 7 VSS) with a 16 um footprint. The first VDD site
+is at (7.51, 15.02) um. ``signoff/pnt_bumps.toml`` lists the feed points
+that the block's own drop analysis uses, and the abstract's supply pins sit
+on the M9 straps under each site, with the M8 straps below them.
 
-The static IR limit of 3% per rail at 1.25 times full-load power is shared
-between the package and bump level and the block. The block's own analysis
-feeds each rail at its bump footprints and must stay within 2.4% at
-full-load power (3% at 1.25 times). The package's share is outside this
-block and is not analysed here.
+The static drop limit of 3% per rail at 1.25 times full-load power is shared
+between the block and the levels above it. At that load the block takes
+|fig-ir-full-125-vdd| on VDD and |fig-ir-full-125-vss| on VSS, fed at its own
+bump footprints, so the package and bumps may take the rest. Their share is
+not analysed here.
 
-SRAM power is an estimate, since the macro models carry no power: 2.5 mW for
-each 256 x 64 macro and 1.5 mW for the log, on top of the Liberty clock
-energy of 1.345 pJ per edge.
+================  ==========================  ===========================
+workload          standard cells (TT)         SRAMs, estimated
+================  ==========================  ===========================
+``full``          |fig-power-full|            |fig-sram-full|
+``pass1``         |fig-power-pass1|           |fig-sram-pass1|
+``idle``          |fig-power-idle|            |fig-sram-idle|
+================  ==========================  ===========================
+
+Standard-cell power comes from gate-level activity of each testbench window
+on the extracted layout. The SRAM figures are estimates: the Liberty clock
+energy of each macro plus 2.5 mW for each 256 x 64 macro and 1.5 mW for the
+log, since the macro models carry no power. ``pnt_power.txt`` gives the
+drop of every workload and the commit it was collected at.
 
 Test
 ----
 
-The block has eight scan chains, stitched by location: seven on ``clk`` and
-one on ``pclk``. ``scan_en`` and ``scan_mode`` must be low in functional
-operation. In ``scan_mode`` the reset synchronizers are bypassed, so the
-resets are controlled from the pins. Shift runs at 10 ns on both clocks.
+The block is full scan with eight chains, seven on ``clk`` and one on
+``pclk``, stitched by location after placement. Every chain inverts at each
+cell, since the kit's scan flop has only an inverting output. A chain of odd
+length therefore delivers its scan input inverted at its scan output.
+``pnt_scan.stil`` and the two tables give each chain's clock, length, ports
+and cell order, traced from the netlist along the SI pins.
 
-Hand-off views
---------------
+To shift, hold ``scan_mode`` and ``scan_en`` high and run both clocks at
+10 ns (100 MHz). ``scan_mode`` bypasses the reset synchronizers, so the
+reset pins drive the retiming flops directly, and ``scan_en`` opens every
+clock gate and holds every SRAM enable low. The shift constraints give the
+tester 2 ns outside the block on every port. Hold ``scan_en`` and
+``scan_mode`` low in functional operation.
 
-``make handoff`` builds the views that the top level needs. The table gives
-where each lands.
+SRAM models
+-----------
 
-=====================  ==========================================
-view                   file
-=====================  ==========================================
-GDS                    ``build/handoff/pnt.gds``
-abstract               ``build/handoff/pnt.lef``
-timing model           ``build/handoff/pnt_<corner>.lib``
-netlist with scan      ``build/handoff/pnt.v``
-parasitics             ``build/handoff/pnt_<corner>.spef``
-constraints            ``build/handoff/pnt.sdc``
-=====================  ==========================================
+The eleven macros (``fakeram_256x64`` and ``fakeregfile_64x64``) are the
+platform's abstract memories. They have a LEF and a typical-only Liberty,
+and no layout, so their cells are empty in ``pnt.gds``. Replace them with
+real memory views before tape-out. Their timing takes 10% early and late
+derates in every corner because the views are typical only, and their
+power is the estimate above. The simulation models are the project's own,
+since the kit's models do not match the macros' ports and behaviour.
 
-Power and IR figures for ``full``, ``pass1`` and ``idle`` are in the README.
+Not signed off or not checked
+-----------------------------
+
+The block is not signed off. Each open item stands in ``signoff/pending``
+with its figure.
+
+* ``rst_n`` and ``presetn`` reach their synchronizers with no port buffer.
+* Idle standard-cell power is above the specification's 15% of full load.
+* The testbench catches fewer mutants than the bar asks.
+
+The following were not checked for the hand-off:
+
+* The GDS holds no metal fill. The platform has no density rules and the
+  flow's fill step copies the routed layout unchanged.
+* The SRAM cells in the GDS are empty, so DRC and LVS of the full GDS rest on
+  the abstracts.
+* The SDC views were written but not read back on their own. The timing
+  read-backs use the netlist, the parasitics and the models.
+* No test patterns were generated. Scan is checked by a shift simulation of
+  every chain and by tracing the chains in the netlist.
+* The drop in the package and bumps is outside this block.
+
+Figures of the release run
+--------------------------
+
+These figures come from the release run's ``pnt_handoff.txt``,
+``pnt_model_check.txt`` and ``pnt_power.txt``.
+
+.. |fig-release-commit| replace:: *(release run)*
+.. |fig-clk-insertion-slow| replace:: *(release run)*
+.. |fig-clk-insertion-fast| replace:: *(release run)*
+.. |fig-pclk-insertion-slow| replace:: *(release run)*
+.. |fig-pclk-insertion-fast| replace:: *(release run)*
+.. |fig-model-port-difference| replace:: *(release run)*
+.. |fig-ir-full-125-vdd| replace:: *(release run)*
+.. |fig-ir-full-125-vss| replace:: *(release run)*
+.. |fig-power-full| replace:: *(release run)*
+.. |fig-power-pass1| replace:: *(release run)*
+.. |fig-power-idle| replace:: *(release run)*
+.. |fig-sram-full| replace:: *(release run)*
+.. |fig-sram-pass1| replace:: *(release run)*
+.. |fig-sram-idle| replace:: *(release run)*

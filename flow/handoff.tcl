@@ -1,28 +1,59 @@
-# Hand-off views of one corner
+# Hand-off views of the final layout
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-set corner $::env(CORNERS)
 set out $::env(HANDOFF_DIR)
-
-# Time the block as its neighbours see it, from constraints without the port drivers,
-# which the timing model would otherwise count into every arc
+set work $out/work
+set spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
-read_sdc $out/pnt_views.sdc
-set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
-set_clock_latency -source 0 [all_clocks]
 
-# Write the timing model and parasitics of this corner
-write_timing_model -corner $corner $out/pnt_$corner.lib
-file copy -force $::env(RESULTS_DIR)/6_final.spef $out/pnt_$corner.spef
-puts "handoff: pnt_$corner.lib and pnt_$corner.spef written"
-
-# Write the abstract, the netlist with its scan chains and the constraints once
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/pnt.lef
-  write_verilog -remove_cells [find_physical_only_masters] $out/pnt.v
-  write_sdc -no_timestamp $out/pnt.sdc
-  puts "handoff: pnt.lef, pnt.v and pnt.sdc written"
+# Constraints of one mode, for the top level
+# Both corners are loaded here, each with its parasitics, so that the register
+# chosen as the mean clock arrival suits both. No timing view is written here.
+if {$::env(HANDOFF_TASK) eq "sdc"} {
+  set mode $::env(HANDOFF_MODE)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(HANDOFF_SDC)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  write_sdc -no_timestamp $out/pnt_$mode.sdc
+  puts "handoff: pnt_$mode.sdc written"
+  exit
 }
+
+# Time the block as its neighbours see it
+# The constraints leave out the port drivers, which the timing model would
+# otherwise count into every arc. The parasitics are read again after the
+# constraints, since a load set after them is timed wrongly until then.
+set corner $::env(CORNERS)
+read_spef $spef
+read_sdc $work/pnt_views.sdc
+set_propagated_clock [all_clocks]
+read_spef $spef
+
+# Record the mean clock arrival at the registers of this corner
+set figures [open $work/clocks_$corner.txt w]
+foreach clock {clk pclk} {
+  puts $figures [format "clock %s corner %s mean_arrival_ps %.1f" $clock $corner [mean_clock_arrival $clock]]
+}
+close $figures
+
+# Write the timing model of this corner
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -corner $corner -library_name pnt_$corner $out/pnt_$corner.lib
+puts "handoff: pnt_$corner.lib written"
+if {$corner ne "slow"} {
+  exit
+}
+
+# Write the netlist without fill, tap and decap cells
+write_verilog -remove_cells [find_physical_only_masters] $out/pnt.v
+puts "handoff: pnt.v written"
+
+# Abstract: signal pins from the router's writer, supply pins and obstructions by script
+write_abstract_lef -bloat_occupied_layers $work/pnt_abstract.lef
+source $::env(HANDOFF_ABSTRACT_SCRIPT)

@@ -1,0 +1,123 @@
+#!/usr/bin/env python3
+"""Power and static drop of the three workloads, collected from the power and drop runs."""
+
+import argparse
+import hashlib
+import re
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from ir_check import LINE as DROP_LINE, RUNS  # noqa: E402
+from power_ratio import read_report  # noqa: E402
+
+ESTIMATE = re.compile(r"^ir: (\d+) macros at ([\d.]+) mW with the estimates, standard cells ([\d.]+) mW$", re.M)
+LIBERTY_MACROS = re.compile(r"^power: macros from Liberty ([\d.]+) mW$", re.M)
+
+
+def digest(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()[:16]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--power-dir", required=True, help="folder of the power and drop runs, one folder a run")
+    parser.add_argument("--limits", required=True, help="the locked limits, whose ir_drop_pct holds at full load")
+    parser.add_argument("--layout", help="the layout that the runs read, named by its hash")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    power_dir = Path(args.power_dir)
+
+    # Read each workload's power report and drop log
+    figures = {}
+    drops = {}
+    for name, run in RUNS.items():
+        report = power_dir / run / "power.rpt"
+        log = power_dir / run / "ir.log"
+        try:
+            cells, workload, wires = read_report(report)
+            text = log.read_text()
+        except (OSError, ValueError) as error:
+            print(f"hand-off figures: FAIL, {error}")
+            return 1
+        if workload != run:
+            print(f"hand-off figures: FAIL, {report} is the power of {workload}, not of {run}")
+            return 1
+        estimate = ESTIMATE.search(text)
+        liberty = LIBERTY_MACROS.search(text)
+        if not estimate or not liberty:
+            print(f"hand-off figures: FAIL, {log} gives no macro power")
+            return 1
+        figures[name] = {"cells": cells, "wires": wires, "macros_liberty": float(liberty.group(1)),
+                         "macros": float(estimate.group(2)), "macro_count": int(estimate.group(1))}
+        for workload, scale, net, power, millivolts, percent in DROP_LINE.findall(text):
+            if workload != run:
+                print(f"hand-off figures: FAIL, {log} holds the drop of {workload}, not of {run}")
+                return 1
+            drops[(name, float(scale), net)] = (float(power), float(millivolts), float(percent))
+        print(f"hand-off figures: {name} from {report} and {log}")
+
+    # The full-load factor is the scale other than 1 in the full-load drop run
+    scales = sorted({scale for (name, scale, _) in drops if name == "full" and scale != 1.0})
+    if len(scales) != 1:
+        print(f"hand-off figures: FAIL, the full-load drop run has scales {scales}, not one besides 1")
+        return 1
+    factor = scales[0]
+    wanted = [(name, 1.0, net) for name in RUNS for net in ("VDD", "VSS")]
+    wanted += [("full", factor, net) for net in ("VDD", "VSS")]
+    missing = [key for key in wanted if key not in drops]
+    if missing:
+        print(f"hand-off figures: FAIL, no drop for {missing[0]}")
+        return 1
+    with open(args.limits, "rb") as handle:
+        locked = tomllib.load(handle)["limits"]["ir_drop_pct"]
+    budget = locked * factor
+
+    # Name the run
+    root = Path(__file__).resolve().parent.parent
+    commit = subprocess.run(["git", "-C", str(root), "rev-parse", "--short", "HEAD"],
+                            capture_output=True, text=True).stdout.strip() or "unknown"
+    changed = subprocess.run(["git", "-C", str(root), "status", "--porcelain", "--untracked-files=no"],
+                             capture_output=True, text=True).stdout.strip()
+    full_cells = figures["full"]["cells"][3]
+
+    lines = ["Power and static drop of pnt", ""]
+    lines.append(f"Collected at commit {commit}{' with local changes' if changed else ''} from the power and "
+                 f"drop runs in {power_dir}.")
+    if args.layout:
+        lines.append(f"The runs read the layout {Path(args.layout).name} (sha256 {digest(args.layout)}).")
+    lines.append(f"Wires: {figures['full']['wires']}. Standard-cell power is at the typical corner (TT, 0.70 V).")
+    lines.append("")
+    lines.append("Power in mW")
+    lines.append(f"{'workload':10} {'run':12} {'internal':>9} {'switching':>9} {'leakage':>9} {'cells':>9} "
+                 f"{'of full':>8} {'SRAM Liberty':>13} {'SRAM estimate':>14}")
+    for name, run in RUNS.items():
+        internal, switching, leakage, total = figures[name]["cells"]
+        lines.append(f"{name:10} {run:12} {internal:9.3f} {switching:9.3f} {leakage:9.3f} {total:9.3f} "
+                     f"{100 * total / full_cells:7.1f}% {figures[name]['macros_liberty']:13.3f} "
+                     f"{figures[name]['macros']:14.3f}")
+    lines.append("")
+    lines.append(f"SRAM estimate: the Liberty clock energy of the {figures['full']['macro_count']} macros plus the "
+                 "specification's 2.5 mW a 256x64 macro and 1.5 mW for the log. It is an estimate, since the macro "
+                 "models carry no power.")
+    lines.append("")
+    lines.append("Static drop per rail, fed at the bump footprints, with the SRAM estimate")
+    lines.append(f"{'workload':10} {'scale':>5} {'rail':>4} {'power mW':>9} {'drop mV':>8} {'drop %':>7} "
+                 f"{'of budget':>10}")
+    for name, scale, net in wanted:
+        power, millivolts, percent = drops[(name, scale, net)]
+        share = f"{100 * percent / (locked * scale):9.0f}%" if name == "full" else ""
+        lines.append(f"{name:10} {scale:5.2f} {net:>4} {power:9.2f} {millivolts:8.2f} {percent:7.2f} {share:>10}")
+    lines.append("")
+    worst = max(drops[("full", factor, net)][2] for net in ("VDD", "VSS"))
+    lines.append(f"At {factor:g} times full-load power the block takes {worst:.2f}% of the specification's "
+                 f"{budget:.2f}% per rail, leaving {budget - worst:.2f}% to the levels above it.")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"hand-off figures: written to {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

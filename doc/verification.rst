@@ -13,8 +13,9 @@ command                   what it judges
 ``make scan-sim``         every scan chain of the placed layout shifts in order
 ``make scan-sim-final``   the same on the final layout
 ``make xprop``            no output of the RTL is unknown after either reset
-``make enables``          the memory enables of every bench run, against the
-                          mode in force
+``make enables``          the memory enables and clock gates of every bench
+                          run, against the mode in force and the gating
+                          schedule
 ``make checks``           ``scan-sim``, ``xprop`` and ``enables`` together
 ========================  =====================================================
 
@@ -83,6 +84,67 @@ The log may be written and read in every mode. Each run reports the cycles
 that it spent in each mode and the enables seen there. No bench run raises
 ``scan_en``, so the scan rule is judged in the scan shift check as well.
 
+Clock gates
+-----------
+
+The same runs also bind ``tests/enables/pnt_gate_check.sv`` into ``pnt``.
+It checks every clock gate against the schedule in the specification
+(section "Clock gating schedule"), cycle by cycle and in both directions: a
+gate that passes an edge where the schedule has it closed is a violation,
+and so is a gate that holds back an edge where the schedule has it open. It
+counts the edges that each gate's output passes, so a test enable held high
+or a gate left out of the reset shows up even when the enable pin is right.
+
+The checker takes the conditions from the sequencer's slot states, the
+requested mode, the read ports, the stream and projection flags, the command
+handshake and the macros' chip enables, and applies the schedule's latency:
+
+* a unit gate passes the edge that ends the cycle after its condition, and
+  every edge while the core reset is asserted, and never one after a reset
+  ends until its condition holds again;
+* ``g_detect`` and ``g_proj`` stay open 15 cycles after their last use;
+* a macro gate passes exactly the edges that end a cycle with its chip
+  enable high, or a reset cycle;
+* ``g_seq`` is open for every condition of the gates below it and for port
+  activity, a requested mode other than ``idle``, a core command or a reset,
+  and closed after 20 quiet cycles (``idle`` requested, no block in flight,
+  no port activity, no command and no reset);
+* ``g_apb`` and ``g_log_rd`` follow the APB side's transfer, handshake,
+  resend and reset state, one ``pclk`` edge later.
+
+Each run prints the edges that every gate passed in each mode in force and in
+each reset, and ends with ``GATES PASS`` or ``GATES FAIL``. A run passes
+``make enables`` only with both ``ENABLES PASS`` and ``GATES PASS``. You can
+run the checks on a copy of the RTL by calling
+``tests/enables/run_enables.py`` with ``--rtl`` and the copy's files in the
+order of ``design.json``.
+
+The sign-off bench cannot carry this checker. Sign-off's design check fails a
+bench that names anything inside ``dut`` or uses ``bind``, and its mutant
+runs simulate a flattened netlist in which the unit hierarchy is gone. The
+three mutants of the clock gates that the bench cannot see are therefore
+caught here and not in the sign-off count (``runs/mutants.rst``).
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic and
+runs every bench run on each (``make signoff-function``). A mutant is caught
+when a run fails. The bench sees only the ports, as sign-off requires, so a
+mutant that changes no output for any input that the interface allows
+survives it.
+
+Eight of the 30 are of that kind: three change only the clock-gate schedule
+and five change state that no output can reach (a write bit read only with
+its request, a result flag that the sequencer already ignores, a count that
+is even at K = 6, a reset value that is reloaded before use and a state code
+that no slot takes). ``runs/mutants.rst`` gives the reason for each. The
+three gate mutants fail ``make enables`` in every run. The whole draw
+therefore stays at 22 or 23 of 30 against the bar of 26, and the row in
+``signoff/pending`` stays open. Whether a run gives 22 or 23 depends on a
+model-checker proof in sign-off that finishes or runs out of time, not on
+the project.
+
 Latest results
 --------------
 
@@ -100,6 +162,9 @@ scan shift, final      not run, no final layout yet
 four-state reset       pass: 48,605 output checks, 1,265 ``eq1`` and 768
                        ``eq2`` pairs, no miss
 memory enables         pass: 12 of 12 runs, no violation
+clock gates            pass: 12 of 12 runs, no violation (``make enables``
+                       on the RTL of commit e5c74e9, with the checker of
+                       commit f17d0d5)
 =====================  ========================================================
 
 Cycles in each mode in force, with the cycles of APB basis access in
@@ -136,4 +201,9 @@ Each check was seen to fail on a bad input:
   6,138 flops against 6,137 in the netlist;
 * four-state reset with the reset of ``out_tag`` removed: 179,284 misses;
 * memory enables with a checker whose pass-2 rule was applied to ``full``
-  instead of ``pass1``: 6,144 violations in the workload run.
+  instead of ``pass1``: 6,144 violations in the workload run;
+* clock gates on three copies of the RTL, with the test enable of ``g_seq``
+  tied high, with ``g_detect`` not held open by the core reset, and with the
+  projection's hold count reset to 2: every one of the 12 runs failed for
+  each copy (125 to 40,047, 152 to 8,888 and 3 to 237 violations), while the
+  bench passed them all.

@@ -1,0 +1,156 @@
+Mutants
+=======
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and
+runs the 12 bench runs on each. The bar is 26 of 30 and 14 of 20. The
+control draw passes with 16 or 17 of 20. The whole draw stays at 22 or 23 of
+30, because eight of its mutants change no output of ``pnt`` for any input
+that the interface allows, from either start that the mutant runs use
+(zeros, or all ones). The bench cannot catch them, and no better test at the
+ports can.
+
+Survivors
+---------
+
+The numbers are those of the runs ``build/mut/function0`` to ``function2``,
+which drew the same mutants.
+
+====  ==============================  ==========================================
+no.   change                          why no input reaches an output
+====  ==============================  ==========================================
+4     ``u_apb.cmd_write_q`` set in    The core reads the command's write bit only
+      the log-read state              with ``cmd_valid``, every request loads it in
+                                      the same ``pclk`` edge that raises the
+                                      request, and in the log-read state the only
+                                      request that can be open is a configuration
+                                      resend, whose write bit is already 1.
+7     ``u_projection.killed`` never   The flag holds back only the result of a
+      set by ``abort``                stream whose block meets its deadline after
+                                      its last beat. The sequencer has already
+                                      cleared ``proj_pending`` then, so it ignores
+                                      the stray ``done``, and the next accepted
+                                      stream's result overwrites the stray
+                                      coefficients before a log entry or pass 2
+                                      reads them.
+13    test enable of ``g_seq`` held   Every flop behind ``g_seq`` holds its value
+      high                            in the cycles that the schedule leaves
+                                      closed. A core access in ``idle`` is taken
+                                      one ``clk`` cycle earlier, which stays
+                                      inside the same ``pclk`` period at every
+                                      phase of the two clocks.
+15    read pointer's bit 0 inverted   At K = 6 a logged block writes two entries
+      in the log's write count        in consecutive cycles and either reset
+                                      clears both pointers, so the write pointer
+                                      is even whenever space is judged, and an
+                                      error of one in the read pointer never
+                                      moves the free space across 2 or to 0.
+23    ``g_detect`` not held open by   The detector's pipeline is empty whenever
+      ``core_rst``                    its gate is closed (the gate stays open 15
+                                      cycles after the last stream), and from a
+                                      start of all ones its enable flop is high
+                                      at the first reset edge.
+24    reset value of bit 21 of        A pair reaches a buffer or a UW window of an
+      ``u_input.pair``                admitted block only after it was loaded at
+                                      the preceding edge of ``g_input``, which
+                                      opens two cycles ahead of any admission.
+                                      The pilot can take the stale pair in
+                                      ``idle``, but that angle serves no block.
+26    bit 3 of a slot state in the    The compare differs only for state code 14,
+      stream compare                  and the slots use codes 0 to 9.
+30    ``proj_hold`` reset to 2        The projection's clock passes three more
+                                      edges after each core reset, with no start,
+                                      error or abort, so its registers hold.
+====  ==============================  ==========================================
+
+Mutants 13, 23 and 30 change only the clock-gate schedule. The
+specification now states that schedule (section "Clock gating schedule"),
+and ``make enables`` checks it cycle by cycle in all 12 bench runs through a
+checker bound into ``pnt``. The sign-off bench cannot hold that checker: the
+design check fails a bench that names anything inside ``dut`` or uses
+``bind``, and the mutant runs simulate a flattened netlist in which the unit
+instances are gone.
+
+For mutant 13, the APB claim was run as well. A copy of the bench with the
+``pclk`` start moved from 3.217 ns to 4.017 ns in steps of 0.2 ns ran
+``idle_apb`` on the RTL and on a copy with the test enable tied high. In all
+five runs the 2,214 transfers completed in the same ``pclk`` cycle with the
+same ``apb_pslverr`` and ``apb_prdata``. The core takes the command one cycle
+earlier (cycle 206 against 207 for the first access), and the acknowledge
+still reaches ``pclk`` at the same edge.
+
+The gate checker on the three mutants
+-------------------------------------
+
+Each mutant was made by hand in a copy of the RTL under
+``build/mut/scratch/`` and run through all 12 runs with
+``tests/enables/run_enables.py --rtl``. The bench passed every run of every
+copy, and the gate checker failed every run:
+
+======  ======================================  ===========  =================
+mutant  copy                                    runs failed  violations a run
+======  ======================================  ===========  =================
+13      ``g_seq`` with ``.test_en (1'b1)``      12 of 12     125 to 40,047
+23      ``g_detect`` with ``.en (en_detect)``   12 of 12     152 to 8,888
+30      ``proj_hold <= 4'd2`` in reset          12 of 12     3 to 237
+======  ======================================  ===========  =================
+
+The first lines of the three ``workload`` runs::
+
+    GATES VIOLATION: 159.984 ns: g_seq open after 20 quiet cycles in idle
+    GATES VIOLATION: 4.545 ns: g_detect closed where the schedule has it open
+    GATES VIOLATION: 143.622 ns: g_proj open where the schedule has it closed
+
+On the unchanged RTL all 12 runs pass with no violation. Mutant 100 of the
+control draw, which ties the block gate's wake condition high and survives
+the bench too, fails the same 12 runs with the same counts as mutant 13.
+
+Why the count moves between runs
+--------------------------------
+
+Mutant 26 decides whether a run counts 22 or 23, and it is the one that is
+set aside in some runs and not in others. After a mutant survives the bench,
+sign-off asks a model checker whether its difference can reach an output,
+first with the assumptions that scan stays off and that each macro acts as a
+RAM, then without them. Each question has a processor-time limit of 8 s plus
+1 s for each megabyte of the model, here 14 s. The first proof decides
+whether the mutant is replaced at all, the second whether it is replaced as
+equivalent or as set aside. A replaced mutant is followed by the next one in
+the draw, mutant 31 (the reset value of ``stream_active``), which the
+``errors`` run catches.
+
+========================  ==================  ==================  ===========  ======
+run                       first proof         second proof        verdict      caught
+========================  ==================  ==================  ===========  ======
+``build/b2/signoff``      out of time         not asked           survived     22
+``build/mut/function0``   proved in 5.1 s     proved in 7.6 s     equivalent   23
+``build/mut/function1``   proved in 6.0 s     out of time         set aside    23
+``build/mut/function2``   proved in 6.2 s     proved in 5.7 s     equivalent   23
+========================  ==================  ==================  ===========  ======
+
+Both proofs sit near the limit. The same first proof took 5.1 to 6.2 s in
+the three runs here and did not finish in 14 s in the earlier one, so the
+outcome most likely follows the load of the machine at the time. Mutant 109 of the control draw sits at the same edge: its first
+proof took 3.9 to 7.0 s and its second ran out of time in every run above,
+so it was set aside each time. Nothing in the project decides either
+outcome, and no test can catch mutant 26 (no slot reaches state 14).
+
+Runs
+----
+
+``signoff run signoff/pnt.toml --only lock,design,bench,coverage,mutants``
+(as ``make signoff-function``), with 4 cores. An earlier run from another
+folder, ``build/b2/signoff``, counted 22 of 30 and 17 of 20.
+
+========================  ======  ==============  ================  ==========
+run                       all     control         bench             wall time
+========================  ======  ==============  ================  ==========
+``build/mut/function0``   23/30   17/20           16 of 16 passed   10.6 min
+``build/mut/function1``   23/30   17/20           16 of 16 passed   9.5 min
+``build/mut/function2``   23/30   17/20           16 of 16 passed   8.6 min
+========================  ======  ==============  ================  ==========
+
+Coverage passed in all three runs (98.5% of lines, 96.8% of branches). The
+first run was made before the gate checker and the schedule landed, the
+other two after; neither change touches the RTL or the sign-off bench. The
+``mutants`` group failed in every run, so ``signoff/pending`` keeps its row
+with the figure.

@@ -106,11 +106,19 @@ handshake and the macros' chip enables, and applies the schedule's latency:
 * a macro gate passes exactly the edges that end a cycle with its chip
   enable high, or a reset cycle;
 * ``g_seq`` is open for every condition of the gates below it and for port
-  activity, a requested mode other than ``idle``, a core command or a reset,
-  and closed after 20 quiet cycles (``idle`` requested, no block in flight,
-  no port activity, no command and no reset);
+  activity, a requested mode other than ``idle``, a core command or a reset;
+* ``g_seq`` and ``g_pilot`` are closed after 20 quiet cycles (``idle``
+  requested, no block in flight, no port activity, no command and no
+  reset), since a UW estimate in ``idle`` lasts only while samples arrive;
 * ``g_apb`` and ``g_log_rd`` follow the APB side's transfer, handshake,
   resend and reset state, one ``pclk`` edge later.
+
+The ``mode_change`` run fails on the current RTL. Its first burst ends while
+``idle`` is requested, and the postamble's UW window closes while the pilot
+gate is closed, so the pilot never returns that angle. The sequencer keeps
+the estimate pending, and ``g_seq`` and ``g_pilot`` pass every edge in
+``idle`` until the next burst's first angle clears it (409 cycles in that
+run, without end if no further samples come).
 
 Each run prints the edges that every gate passed in each mode in force and in
 each reset, and ends with ``GATES PASS`` or ``GATES FAIL``. A run passes
@@ -162,9 +170,10 @@ scan shift, final      not run, no final layout yet
 four-state reset       pass: 48,605 output checks, 1,265 ``eq1`` and 768
                        ``eq2`` pairs, no miss
 memory enables         pass: 12 of 12 runs, no violation
-clock gates            pass: 12 of 12 runs, no violation (``make enables``
-                       on the RTL of commit e5c74e9, with the checker of
-                       commit f17d0d5)
+clock gates            fail: 11 of 12 runs pass; ``mode_change`` has 409
+                       violations each of ``g_seq`` and ``g_pilot``, which
+                       stay open in ``idle`` after the burst ends (``make
+                       enables`` on the RTL of commit e5c74e9)
 =====================  ========================================================
 
 Cycles in each mode in force, with the cycles of APB basis access in
@@ -205,5 +214,5 @@ Each check was seen to fail on a bad input:
 * clock gates on three copies of the RTL, with the test enable of ``g_seq``
   tied high, with ``g_detect`` not held open by the core reset, and with the
   projection's hold count reset to 2: every one of the 12 runs failed for
-  each copy (125 to 40,047, 152 to 8,888 and 3 to 237 violations), while the
-  bench passed them all.
+  each copy (in the 11 runs that pass on the RTL, 125 to 40,058, 152 to
+  8,888 and 3 to 237 violations), while the bench passed them all.

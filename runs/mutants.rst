@@ -84,12 +84,13 @@ The gate checker on the three mutants
 Each mutant was made by hand in a copy of the RTL under
 ``build/mut/scratch/`` and run through all 12 runs with
 ``tests/enables/run_enables.py --rtl``. The bench passed every run of every
-copy, and the gate checker failed every run:
+copy, and the gate checker failed every run. The counts leave out
+``mode_change``, which also fails on the unchanged RTL (below):
 
 ======  ======================================  ===========  =================
 mutant  copy                                    runs failed  violations a run
 ======  ======================================  ===========  =================
-13      ``g_seq`` with ``.test_en (1'b1)``      12 of 12     125 to 40,047
+13      ``g_seq`` with ``.test_en (1'b1)``      12 of 12     125 to 40,058
 23      ``g_detect`` with ``.en (en_detect)``   12 of 12     152 to 8,888
 30      ``proj_hold <= 4'd2`` in reset          12 of 12     3 to 237
 ======  ======================================  ===========  =================
@@ -100,7 +101,12 @@ The first lines of the three ``workload`` runs::
     GATES VIOLATION: 4.545 ns: g_detect closed where the schedule has it open
     GATES VIOLATION: 143.622 ns: g_proj open where the schedule has it closed
 
-On the unchanged RTL all 12 runs pass with no violation. Mutant 100 of the
+On the unchanged RTL, 11 of the 12 runs pass with no violation. The
+``mode_change`` run fails with 409 violations each of ``g_seq`` and
+``g_pilot``, a fault of the RTL that the checker found: after a burst that
+ends with ``idle`` requested, the pilot misses the postamble's window and the
+sequencer keeps its estimate pending, so both gates stay open until samples
+come again. Mutant 100 of the
 control draw, which ties the block gate's wake condition high and survives
 the bench too, fails the same 12 runs with the same counts as mutant 13.
 

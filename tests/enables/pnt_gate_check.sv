@@ -200,7 +200,7 @@ module pnt_gate_check #(
                  || command_open === 1'b1 || need[NEEDS-1:1] != '0;
     quiet = !reset && apb_rst_clk === 1'b0 && scan_en === 1'b0 && rx_valid === 1'b0 && dec_valid === 1'b0
          && slot_free === '1 && mode_req === 2'd0 && mode_req_next === 2'd0 && command_open === 1'b0
-         && command_valid === 1'b0 && eq1_valid === 1'b0 && eq2_valid === 1'b0 && estimate_pending === 1'b0;
+         && command_valid === 1'b0 && eq1_valid === 1'b0 && eq2_valid === 1'b0;
 
     // Holds restart after each use and clear in reset
     if (reset) begin
@@ -247,6 +247,10 @@ module pnt_gate_check #(
         violation(SEQ, "closed with a block, a mode, port activity, a command or a reset to serve");
       if (quiet_run >= QUIET && tick[SEQ])
         violation(SEQ, $sformatf("open after %0d quiet cycles in idle", quiet_run));
+
+      // A UW estimate in idle lasts only while samples arrive
+      if (quiet_run >= QUIET && tick[PILOT])
+        violation(PILOT, $sformatf("open after %0d quiet cycles in idle", quiet_run));
 
       // Unit gates sit under the block gate, two edges behind their condition
       for (int g = INPUT; g <= PASS2; g++) begin

@@ -647,9 +647,11 @@ module pnt_sequencer
         rx_writing <= rx_word != 8'(WORD_LAST);
       end
 
-      // Record whose head and tail the window in the pilot serves
+      // Record whose head and tail the window in the pilot serves. A window that
+      // serves no block is not waited for, since the pilot's gate may already
+      // have closed on it and its angle would then never come.
       if (uw_last) begin
-        pend_valid <= 1'b1;
+        pend_valid <= |(head_match | tail_match);
         pend_head <= head_match;
         pend_tail <= tail_match;
       end else if (angle_valid) begin

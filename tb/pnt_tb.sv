@@ -123,6 +123,13 @@ module pnt_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // Keep scan off in every run, as the functional constraints assume
+  always @(posedge clk) begin
+    if (scan_en !== 1'b0 || scan_mode !== 1'b0) begin
+      $error("scan_en or scan_mode is not low in a functional run");
+    end
+  end
+
   function automatic void fail(string msg);
     errors++;
     if (errors <= 60)

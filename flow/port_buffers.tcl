@@ -1,0 +1,31 @@
+# Input port buffers
+
+# Timing-driven global placement takes out the buffers that it counts as inner
+# before it buffers again, and on this netlist it takes the port buffers of
+# both resets with them. Put a buffer back on every data and reset input that
+# lost its own, and keep it from later repairs. Clocks and the scan ports are
+# left as the port buffering and the scan stitch leave them.
+set block [ord::get_db_block]
+set restored {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in {clk pclk} || [string match scan_* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[string match BUF* [$master getName]]} continue
+  }
+
+  # Stand the buffer at the pin
+  set name [$bterm getName]
+  set pins [$bterm getBBox]
+  set x [expr {([$pins xMin] + [$pins xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$pins yMin] + [$pins yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx3_ASAP7_75t_R \
+    -buffer_name "port_buffer_$name" -net_name "port_$name" -location [list $x $y]]
+  set_dont_touch $buffer
+  lappend restored $name
+}
+puts "port buffers: [llength $restored] restored[expr {[llength $restored] ? ": [join $restored {, }]" : ""}]"

@@ -11,3 +11,6 @@ OPENROAD_GUI := $(shell command -v openroad)
 # Clock tree: the router's tree builder trades skew for slack unless a bound is
 # given, so the bound goes in with the stock options, which these replace
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
+
+# Routing layers of single nets, in the router's own command
+export PNT_NET_LAYERS_TCL := $(PROJECT_ROOT)/tools/net_layers.tcl

@@ -89,4 +89,5 @@ signoff:
 	$(MAKE) checks scan-sim-final || status=1; \
 	$(MAKE) power || status=1; \
 	$(MAKE) ir || status=1; \
+	$(MAKE) handoff-figures || status=1; \
 	exit $$status

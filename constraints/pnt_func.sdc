@@ -80,6 +80,14 @@ set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_edge -max 4500 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[7]}]
 
+# Scan links of the APB chain
+# Scan enable is held low here, so no scan flop loads its SI pin, yet the kit's scan
+# flops keep an SI hold check that no condition on SE removes. The APB clock's 300 ps
+# hold uncertainty would then pad every link of the pclk chain with delay cells. The
+# shift constraints time these links with their own uncertainty. The link from
+# scan_in[7] stays timed here, since the layout is repaired in this mode only.
+set_false_path -hold -from [all_registers -clock pclk] -to [get_pins -hierarchical */SI]
+
 # Asynchronous resets
 # Both resets assert asynchronously and are released through their synchronizers,
 # so each path from the pins is bounded to one core period and has no hold check.

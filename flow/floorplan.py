@@ -11,6 +11,10 @@ from pathlib import Path
 UTILIZATION = 0.52
 ASPECT = 2.0
 
+# Outline fixed at RTL freeze, sized from the first synthesis at K = 6
+DIE_WIDTH = 115.020
+UTILIZATION_LIMIT = 0.56
+
 # Row and track grid of the ASAP7 sites
 ROW_HEIGHT = 0.270
 SITE_WIDTH = 0.054
@@ -113,17 +117,24 @@ def main():
     print(f"floorplan: {sum(cell_counts.values())} cells, {cell_area:.1f} um2 "
           f"({scan_cell_area:.1f} um2 with scan flops), {macros} macros, {macro_area:.1f} um2")
 
-    # Size the die at 2:1, long axis north-south, so that its core holds the target utilization
+    # Size a die at 2:1, long axis north-south, whose core holds the target utilization
     needed = (scan_cell_area + macro_area) / UTILIZATION
     margin = CORE_MARGIN
     exact = (6 * margin + math.sqrt(36 * margin ** 2 - 8 * (4 * margin ** 2 - needed))) / 4
-    die_width = snap_up(exact, CORE_STEP)
+    sized_width = snap_up(exact, CORE_STEP)
+    print(f"floorplan: this netlist alone would give a die {sized_width:.3f} um wide")
+
+    # Keep the frozen outline
+    die_width = DIE_WIDTH
     die_height = ASPECT * die_width
     width = die_width - 2 * margin
     height = die_height - 2 * margin
     utilization = (scan_cell_area + macro_area) / (width * height)
     print(f"floorplan: core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, "
           f"utilization {100 * utilization:.1f}%")
+    if utilization > UTILIZATION_LIMIT:
+        sys.exit(f"floorplan: utilization {100 * utilization:.1f}% is over {100 * UTILIZATION_LIMIT:.0f}% "
+                 "in the frozen outline")
 
     # Lay the bump grid centred on the die, rails alternating
     # A bump whose centre lies on the die feeds it, even where its footprint overhangs the edge

@@ -28,12 +28,12 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(FLOW_MK_DIR)/config.mk $(FLOW_MK_DIR)/fl
 	$(FLOW_MK_DIR)/floorplan.tcl $(FLOW_MK_DIR)/tapcell.tcl $(FLOW_MK_DIR)/pdn.tcl \
 	$(FLOW_MK_DIR)/scan_swap.tcl $(FLOW_MK_DIR)/hooks/post_floorplan.tcl $(FLOW_MK_DIR)/wire_rc.tcl \
 	$(FLOW_MK_DIR)/hooks/post_pdn.tcl $(FLOW_MK_DIR)/flow.mk $(PROJECT_ROOT)/tools/flow_tools.mk
-GLOBAL_PLACE_INPUTS := $(FLOW_BUILD)/floorplan.stamp $(FLOW_MK_DIR)/scan_stitch.tcl \
-	$(FLOW_MK_DIR)/hooks/post_global_place.tcl
+GLOBAL_PLACE_INPUTS := $(FLOW_BUILD)/floorplan.stamp $(FLOW_MK_DIR)/scan_stitch.tcl $(FLOW_MK_DIR)/port_buffers.tcl \
+	$(FLOW_MK_DIR)/tx_path.tcl $(FLOW_MK_DIR)/hooks/post_global_place.tcl
 PLACE_INPUTS := $(FLOW_BUILD)/global_place.stamp $(FLOW_MK_DIR)/hooks/post_detail_place.tcl \
 	$(FLOW_MK_DIR)/picture.tcl
 CTS_INPUTS := $(FLOW_BUILD)/place.stamp $(FLOW_MK_DIR)/hooks/post_cts.tcl $(FLOW_MK_DIR)/clock_report.tcl \
-	$(FLOW_MK_DIR)/macro_clocks.tcl
+	$(FLOW_MK_DIR)/macro_clocks.tcl $(FLOW_MK_DIR)/tx_clock.tcl
 ROUTE_INPUTS := $(FLOW_BUILD)/cts.stamp
 ECO_INPUTS := $(FLOW_BUILD)/route.stamp $(FLOW_MK_DIR)/eco.tcl
 FINAL_INPUTS := $(FLOW_BUILD)/eco.stamp $(FLOW_MK_DIR)/hooks/pre_final_report.tcl \

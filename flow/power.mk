@@ -103,3 +103,18 @@ ir: $(foreach test,$(POWER_TESTS),$(POWER_DIR)/$(test)/ir.log)
 	$(PYTHON) scripts/ir_check.py --limits signoff/pnt.limits.toml --factor $(IR_FULL_LOAD_FACTOR) \
 	  --full $(POWER_DIR)/workload/ir.log \
 	  --pass1 $(POWER_DIR)/pass1_qam16/ir.log --idle $(POWER_DIR)/idle_apb/ir.log
+
+# Power of the transmit pipeline's parts against the rest, at full load and in idle
+$(POWER_DIR)/%/instances.rpt: $(POWER_DIR)/activity.stamp flow/power.tcl flow/power_groups.tcl $(POWER_DEF)
+	@mkdir -p $(dir $@)
+	$(POWER_ENV) POWER_WORKLOAD=$* POWER_SAIF=$(POWER_DIR)/activity/$*.saif POWER_REPORT=$(dir $@)groups_power.rpt \
+	  POWER_INSTANCES=$@.new $(POWER_LAYOUT) flow/power_groups.tcl > $(dir $@)groups.log 2>&1 || \
+	  { tail -n 20 $(dir $@)groups.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: power-groups
+power-groups: $(POWER_DIR)/workload/instances.rpt $(POWER_DIR)/idle_apb/instances.rpt
+	for workload in workload idle_apb; do \
+	  echo "power groups: $$workload"; \
+	  $(PYTHON) scripts/power_groups.py --netlist $(POWER_DIR)/pnt.v --instances $(POWER_DIR)/$$workload/instances.rpt || exit 1; \
+	done

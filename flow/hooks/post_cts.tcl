@@ -8,8 +8,9 @@ estimate_parasitics -placement
 source $::env(PNT_FLOW_DIR)/clock_report.tcl
 report_clock_tree
 
-# Lead the macros' clocks, then legalize the tree
+# Lead the macros' clocks and the first transmit stage, then legalize the tree
 source $::env(PNT_FLOW_DIR)/macro_clocks.tcl
+source $::env(PNT_FLOW_DIR)/tx_clock.tcl
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree

@@ -51,6 +51,28 @@ proc net_shapes {} {
   return $shapes
 }
 
+# Upsize the driver of each held net over a slew limit, which repair leaves alone. These
+# are the transmit crossings, whose first-stage flop is sized for the common length.
+proc upsize_held_drivers {} {
+  set block [ord::get_db_block]
+  set upsized 0
+  with_output_to_variable limits {report_check_types -max_slew -violators}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $limits] {
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+    if {$net eq "NULL" || ![$net isDoNotTouch]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set larger [[ord::get_db] findMaster [regsub {x3_} [[$inst getMaster] getName] {x4_}]]
+      if {$larger eq "NULL" || [$larger getName] eq [[$inst getMaster] getName]} continue
+      $inst swapMaster $larger
+      puts "eco: [$inst getName] upsized to [$larger getName] for the slew at $name"
+      incr upsized
+    }
+  }
+  return $upsized
+}
+
 lassign [extract_and_report "routed layout"] setup hold over
 
 # Repair what fails on the extracted wires, then route the touched nets again
@@ -65,6 +87,7 @@ if {$setup < 0 || $hold < 0 || $over > 0} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
   }
   if {$over > 0} {
+    upsize_held_drivers
     repair_design_helper
     scan_enable_free repair_design_helper
   }

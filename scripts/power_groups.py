@@ -97,16 +97,33 @@ def main():
     def tree_sinks(net, seen):
         sinks = []
         for load, pin in loads.get(net, []):
-            if masters[load].startswith("BUF") and pin == "A" and load not in seen:
+            if is_buffer(load) and pin == "A" and load not in seen:
                 seen.add(load)
                 sinks.extend(tree_sinks(pins[load].get("Y"), seen))
             else:
                 sinks.append(load)
         return sinks
 
+    # Clock network: buffers, inverters and gates reached from the clock ports
+    clock_cells = set()
+    frontier = [net for net in ("clk", "pclk") if net in loads]
+    while frontier:
+        net = frontier.pop()
+        for load, pin in loads.get(net, []):
+            if load in clock_cells:
+                continue
+            if is_buffer(load) and pin == "A":
+                clock_cells.add(load)
+                frontier.append(pins[load].get("Y"))
+            elif masters[load].startswith("ICG") and pin == "CLK":
+                clock_cells.add(load)
+                frontier.append(pins[load].get("GCLK"))
+    if not clock_cells:
+        sys.exit("power groups: no clock network found from the ports clk and pclk")
+
     for label, stage in (("first", set(stage1)), ("second", set(stage2))):
-        for name, master in masters.items():
-            if not master.startswith("BUF") or not pins[name].get("Y", "").startswith("clknet"):
+        for name in clock_cells:
+            if not is_buffer(name):
                 continue
             sinks = tree_sinks(pins[name]["Y"], set())
             if sinks and all(sink in stage for sink in sinks):
@@ -119,7 +136,7 @@ def main():
             continue
         if master.startswith("fake"):
             kind = "macros"
-        elif pins[name].get("Y", "").startswith("clknet") or master.startswith("ICG"):
+        elif name in clock_cells:
             kind = "other clock tree and gates"
         elif re.match(r"(SDF|DFF|ASYNC)", master):
             kind = "other flops"

@@ -33,6 +33,7 @@ GLOBAL_PLACE_INPUTS := $(FLOW_BUILD)/floorplan.stamp $(FLOW_MK_DIR)/scan_stitch.
 PLACE_INPUTS := $(FLOW_BUILD)/global_place.stamp $(FLOW_MK_DIR)/hooks/post_detail_place.tcl \
 	$(FLOW_MK_DIR)/picture.tcl
 CTS_INPUTS := $(FLOW_BUILD)/place.stamp $(FLOW_MK_DIR)/hooks/post_cts.tcl $(FLOW_MK_DIR)/clock_report.tcl \
+	$(PROJECT_ROOT)/constraints/pnt_shift.sdc \
 	$(FLOW_MK_DIR)/macro_clocks.tcl $(FLOW_MK_DIR)/tx_clock.tcl
 ROUTE_INPUTS := $(FLOW_BUILD)/cts.stamp
 ECO_INPUTS := $(FLOW_BUILD)/route.stamp $(FLOW_MK_DIR)/eco.tcl

@@ -34,6 +34,20 @@ unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing_helper -max_buffer_percent 40
 set_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 set_clock_uncertainty -hold $apb_hold [get_clocks pclk]
+
+# Repair the APB chain's links for shift too. The functional constraints except them from
+# hold and the flow times no other mode, so here they are checked for a while with the
+# shift mode's hold uncertainty, again with 5 ps in hand for sign-off's extraction.
+set shift_sdc [file join $::env(PNT_FLOW_DIR) .. constraints pnt_shift.sdc]
+regexp {set_clock_uncertainty -hold (\S+) \[get_clocks pclk\]} [read [open $shift_sdc]] -> shift_hold
+set apb_links [list -from [all_registers -clock pclk] -to [get_pins -hierarchical */SI]]
+unset_path_exceptions -hold {*}$apb_links
+set_clock_uncertainty -hold [expr {$shift_hold + 5}] [get_clocks pclk]
+unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+set_clock_uncertainty -hold $apb_hold [get_clocks pclk]
+set_false_path -hold {*}$apb_links
 detailed_placement
 check_placement -verbose
 

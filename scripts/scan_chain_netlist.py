@@ -117,13 +117,15 @@ class Netlist:
             return owner, pin, inversions, passed
 
     def clock_root(self, instance, pin="CLK"):
-        """The clock port behind a clock pin, through buffers, inverters and clock gates, and its inversions."""
+        """The clock port behind a clock pin, through buffers, inverters and clock gates, and whether it inverts.
+
+        The tree may hold pairs of inverters, so only the parity of the inversions counts."""
         net_name = self.pins[instance][pin]
         inversions = 0
         while True:
             owner, driver_pin = self.driver[net_name]
             if owner == "port":
-                return driver_pin, inversions
+                return driver_pin, inversions % 2
             if owner == "assign":
                 net_name = driver_pin
                 continue

@@ -16,7 +16,14 @@ RTL        K    cells   flops  area um2  gated  SLVT  WNS ps
 6612d6d    5    39,432  5,921  12,596    90.27  0.0   -21
 6612d6d    6    40,438  6,145  12,734    90.63  0.0   -22
 1297763    6    40,438  6,145  12,734    90.63  0.0   -22
+ea01dd7    6    39,491  6,145  12,820    90.63  0.0   -27
 =========  ===  ======  =====  ========  =====  ====  =========
+
+Commit ea01dd7 holds the two RTL changes after the freeze, the inverted
+second transmit stage (825cf98) and the sequencer's wait for a pilot angle.
+The inverters that the transmit stages needed are gone (8,017 inverters
+against 8,863), and the worst path of the estimate is now the transmit
+output, which the estimate charges with the whole clock tree.
 
 First synthesis
 ~~~~~~~~~~~~~~~
@@ -73,7 +80,16 @@ netlist    stage reached       WNS ps       TNS    hold ps   overflow  DRC    ce
 1297763    sign-off, 1 fail    +25.5        0      +5.0      0         0      50,513  7,027       layout_first
 1297763    sign-off            +25.5        0      +5.1      0         0      50,518  7,028       layout_first
 e5c74e9    sign-off, 1 fail    +19.4        0      +7.8      0         0      51,070  7,037       signoff_first
+ea01dd7    three groups [3]_   +21.8        0      +1.2      0         0      --      --          power_idle
+ea01dd7    three groups [3]_   +19.8        0      +2.3      0         0      --      --          power_idle
+ea01dd7    two groups [3]_     +22.8        0      +10.4     0         0      --      --          power_idle
+ea01dd7    sign-off, open      +22.8        0      +10.4     0         0      48,116  6,805       signoff_release
 =========  ==================  ===========  =====  ========  ========  =====  ======  ==========  ===================
 
 .. [1] Ideal clocks and estimated wires.
 .. [2] 48,660 placed instances, taps and ties included.
+.. [3] ``signoff run --only`` on the flow of commits e353c11 (slack, electrical
+   and clocks), 836e6bc (the same) and bc3d809 (slack and electrical). The
+   hold figure is the worst of both modes; the first two runs fell short in
+   the APB clock's input paths and the APB chain's shift links, which the
+   flow of bc3d809 repairs with margin.

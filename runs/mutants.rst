@@ -101,12 +101,12 @@ The first lines of the three ``workload`` runs::
     GATES VIOLATION: 4.545 ns: g_detect closed where the schedule has it open
     GATES VIOLATION: 143.622 ns: g_proj open where the schedule has it closed
 
-On the unchanged RTL, 11 of the 12 runs pass with no violation. The
-``mode_change`` run fails with 409 violations each of ``g_seq`` and
+On the RTL of commit e5c74e9, 11 of the 12 runs passed with no violation.
+The ``mode_change`` run failed with 409 violations each of ``g_seq`` and
 ``g_pilot``, a fault of the RTL that the checker found: after a burst that
 ends with ``idle`` requested, the pilot misses the postamble's window and the
-sequencer keeps its estimate pending, so both gates stay open until samples
-come again. Mutant 100 of the
+sequencer kept its estimate pending, so both gates stayed open until samples
+came again. Commit ea01dd7 mends it, and all 12 runs then pass. Mutant 100 of the
 control draw, which ties the block gate's wake condition high and survives
 the bench too, fails the same 12 runs with the same counts as mutant 13.
 

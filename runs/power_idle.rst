@@ -1,63 +1,133 @@
 Idle power
 ==========
 
-Idle standard-cell power came out at 15.8% of full load on the first final
-layout (``runs/power_first.rst``), against the specification's 15%. Almost
-all of it is the transmit bus, which toggles at 50% in every workload and has
-neither a reset nor a clock gate: its 512 scan flops draw 1.33 mW, buffers on
-the transmit path and its clock branch 1.73 mW, hold buffers 0.18 mW and the
-polarity inverters 0.23 mW, of 3.60 mW in all.
+Idle standard-cell power came out at 15.4% of full load in the first whole
+sign-off (``make signoff`` at 83b1f62), against the specification's 15%.
+Almost all of it is the transmit pipeline, which toggles at 50% in every
+workload and has neither a reset nor a clock gate. Three attempts on a trial
+flow reached 15.05% at best, and a fourth, which removes the costs at their
+causes, brings idle to 14.3% in the whole sign-off of commit bc3d809.
 
-Three attempts were made on a trial branch of the flow, each on a layout
-rebuilt from the same netlist and measured with ``make power`` (TT, extracted
-wires). None of them is in the landed flow, because the best one still
-misses the target by 0.05 points and its layout had no sign-off run by the
-time of landing.
+Power is standard-cell power at TT with extracted wires, from ``make power``;
+the split into groups is ``make power-groups``, which gives each instance's
+power to the transmit stage that it serves (``scripts/power_groups.py``).
 
-Causes found
-------------
+Causes
+------
 
-* Timing-driven global placement put 300 ``BUFx2`` and ``BUFx3`` repeaters on
-  the 256 nets between the two stages, although that path has over 600 ps of
-  slack. They come from the placement's wire estimate, which prices every
-  signal wire at the platform mean of 32 ohm/um and ignores the M5 to M7
-  layers that the crossing is meant to use.
-* The polarity inverter of each bit (the scan flop has only QN) was placed
-  beside the second stage, so the weak first-stage output drove the whole
-  137 um crossing and needed the repeaters for slew.
-* The first stage is clocked up to 13 ps after the mean arrival, and its
-  inputs may change at the mean clock edge, so hold repair put two or three
-  delay cells on every ``tx_in`` bit.
-* The crossing's wire itself, about 23 fF a bit at 50% toggle, draws about
-  0.83 mW in idle. No change of buffering removes that part.
+* Polarity inverters. ASAP7's scan flop has only ``QN``, so a true-polarity
+  pipeline pays an inverter per bit at each stage (512 in all).
+* Repeaters on the crossing. Timing-driven placement buffered the 256 nets
+  between the stages with about 300 repeaters, since its wire estimate
+  prices every signal wire at the platform mean of 32 ohm/um while the two
+  bands are still apart, although the path has over 600 ps of slack.
+* Hold cells at the ports. The ports' budgets count from the mean clock
+  arrival, and the hold check takes that mean early and the register's own
+  clock late. On a balanced tree each ``tx_in`` bit is then about 25 ps
+  short of hold at both corners, and each ``tx_out`` bit a few picoseconds.
+* The first stage's clock branch, ten to seventeen tree buffers that the
+  tree builder spread over the band.
+* The crossing's wire itself, about 21 fF a bit on average. No change of
+  buffering removes that part.
 
-Attempts
---------
+Fourth attempt
+--------------
 
-======================================================  ======  ======  ======
-layout                                                  full    idle    share
-======================================================  ======  ======  ======
-landed flow, rebuilt on the trial branch                23.310  3.597   15.4%
-1: repeaters removed, an ``INVx4`` beside each first    23.646  3.593   15.2%
-   stage flop, crossing routed on M5 to M7
-2: as 1, and the first stage's clock branch fed from    23.537  3.542   15.05%
-   one level higher, 25 ps early
-3: a latency request to the tree builder at the first   --      --      worse
-   stage (the tree was rebuilt with 110 ps more
-   insertion and 4,600 hold cells)
-======================================================  ======  ======  ======
+* RTL (commit 825cf98): the second stage holds its bit inverted. The first
+  stage's ``QN`` drives the crossing and the second stage's ``QN`` drives
+  the port, so the two inversions cancel with no cell. ``tx_out`` still
+  equals ``tx_in`` two cycles earlier, and the netlist is equivalent to the
+  RTL.
+* Crossing (``flow/tx_path.tcl``): the repeaters are taken out after global
+  placement, the first-stage flop is sized to ``SDFHx3`` for the wire's slew,
+  and the nets are held to M5 to M7 and marked ``dont_touch``.
+* Clock branches (``flow/tx_clock.tcl``): each stage gets a branch of its
+  own, a root buffer at a tap of the tree, a branch buffer amid the stage
+  and eight leaves. The tap and sizes are chosen nearest to a lead of 35 ps
+  (first stage) or a lag of 20 ps (second stage) at the slow corner, inside
+  sign-off's 45 ps window for port registers, while no other register moves
+  by more than 4 ps. The tree buffers that clocked only the stage are removed
+  (17 and 18 in the release run).
+* Reference of the port budgets (``flow/hooks/post_cts.tcl``): the flow read
+  the constraints before these branches, so its port budgets counted from a
+  register 13 ps off the new mean and hold repair padded every ``tx_out``
+  bit. The constraints are now read after the branches.
 
-Power is in mW. The full-load figure moved by 0.2 to 0.3 mW between rebuilds
-of unchanged logic, which is the noise of this comparison. Timing of the
-second attempt was clean at both corners in the flow's final report (setup
-+24.3 ps at the slow corner, hold +6.6 ps at the fast one). A sign-off run
-of slack, electrical and clocks on the first attempt passed slack and failed
-electrical on 20 ``scan_en`` pins, which the landed ECO now repairs, and on
-the missing port buffers of the two reset inputs, which the landed flow
-shows too on the same netlist (``runs/signoff_first.rst``).
+Attempts 1 and 2 of the trial flow are carried forward where they still
+help: the repeater removal and the M5 to M7 crossing. Their ``INVx4``
+polarity inverter is gone with the RTL change, and their feed of the old
+branch buffers from higher up is replaced by the branches of their own.
 
-The target stays open in ``signoff/pending`` with the landed figure of
-15.4% from ``make signoff``. The next
-step is a clock branch of its own for the first stage, which would remove
-most of the remaining hold cells (about 0.1 mW by estimate), together with
-the first two changes after they pass a sign-off run.
+Spacing rule on the crossing
+----------------------------
+
+A non-default rule with twice the spacing on the crossing nets was judged
+on two layouts of the same netlist and flow, one with the rule and one
+without (both with the crossing on M5 to M7):
+
+===================================  ===========  ===========
+figure                               with rule    without
+===================================  ===========  ===========
+first-stage flops, idle, mW          1.281        1.313
+idle, standard cells, mW             3.369        3.290
+full load, standard cells, mW        23.363       23.210
+global route, edges over capacity    13 (M5, M7)  0
+===================================  ===========  ===========
+
+The rule saves 0.03 mW in idle, 2% of what the first stage and its
+crossing draw. It costs tracks on M5 and M7 over the buffer field, where the west-to-east
+datapath rises to cross the macros, and its layout overflowed 13 global
+route edges. It was not taken. Without the layer range the rule made the
+crossing jog through the channel between the macro columns, and seven nets
+reached a slew of up to 323 ps at the second stage, over the 250 ps limit.
+
+Results
+-------
+
+The figures below are ``make power`` and ``make power-groups`` on the final
+layout of ``make signoff`` at 83b1f62 (before) and at bc3d809 (after). Each
+group holds the cells that serve only that part of the pipeline: a stage's
+flops, its own clock buffers, the cells between the ``tx_in`` ports and the
+first stage (port buffers and delay cells), the cells on the crossing, and
+the cells between the second stage and the ``tx_out`` ports.
+
+=====================================  =======  =======  =======  =======
+group, mW                              idle     idle     full     full
+                                       before   after    before   after
+=====================================  =======  =======  =======  =======
+first-stage flops                      0.726    1.308    0.726    1.307
+first-stage clock buffers              0.130    0.169    0.130    0.169
+input cells (port and delay)           0.363    0.334    0.363    0.334
+crossing cells                         0.921    0        0.920    0
+second-stage flops                     0.610    0.674    0.610    0.673
+second-stage clock buffers             0.124    0.165    0.124    0.165
+output cells (port and inverters)      0.346    0.328    0.346    0.328
+transmit pipeline in all               3.220    2.977    3.219    2.976
+other clock tree and gates             0.238    0.214    5.511    5.939
+other flops                            0.104    0.103    6.369    6.417
+other logic                            0.036    0.030    8.210    7.957
+standard cells in all                  3.597    3.324    23.310   23.288
+idle against full load                 15.4%    14.3%
+=====================================  =======  =======  =======  =======
+
+The crossing's wire is now driven by the first-stage flop, so its power
+moved from the crossing cells into that flop's switching power. Cells on the
+transmit paths fell from 1,706 to 884 (input 622 to 519, crossing 560 to 0,
+output 524 to 365), of which 512 are the port buffers. The clock branches
+cost 0.08 mW more than the tree's own buffers, since each root sits at its
+tap and drives the wire to its stage.
+
+The ``make power`` run of the same sign-off gives idle 3.324 mW and full
+23.288 mW (14.3%), and pass 1 10.432 mW (44.8%). On a layout of commit
+836e6bc, whose flow repaired no shift-mode hold, the same runs gave 13.9%;
+the difference is the hold repair of the release layout, which left 263
+delay cells on ``tx_in`` against 89.
+
+What was not done
+-----------------
+
+The crossing's own wire, about 0.85 mW in every workload, stays: it is the
+bus that the block carries. The delay cells that remain on part of the
+``tx_in`` bits cover the first stage's smaller lead at the fast corner (10 to
+18 ps against 25 to 30 at the slow one); a larger lead at the slow corner
+would leave sign-off's 45 ps window for port registers.

@@ -2,12 +2,12 @@ Scan input hold in the functional mode
 ======================================
 
 The final layout carried 5,287 hold repair cells, and about 1,500 of them sat
-on the scan links of the APB chain. This record explains why, and proposes an
-exception for the functional constraints that removes them. The exception is
-only proposed, and ``constraints/pnt_func.sdc`` does not hold it yet. It was
-measured by a full layout run from the floorplan (``build/im6/flow_si_pclk2``,
-flow scripts of commit 7283e55), on the netlist of the final layout, with a
-copy of the functional constraints that holds the lines below.
+on the scan links of the APB chain. This record explains why, and gives the
+exception for the functional constraints that removes them. It was measured
+by a full layout run from the floorplan (``build/im6/flow_si_pclk2``, flow
+scripts of commit 7283e55), on the netlist of the final layout, with a copy
+of the functional constraints that holds the lines below.
+``constraints/pnt_func.sdc`` holds them since commit e353c11.
 
 Cause
 -----
@@ -44,8 +44,8 @@ modes give 8 ps of hold uncertainty and the same clock tree, so the functional
 check is what repairs the ``clk`` chains for shift. Only the APB chain is
 excepted, and only from its registers. The link from ``scan_in[7]`` keeps its
 check, because the shift budget of that port also needs delay, and nothing
-else would add it. The proposed lines for ``constraints/pnt_func.sdc``, after
-the scan ports::
+else would add it. The lines in ``constraints/pnt_func.sdc``, after the scan
+ports::
 
     # Scan links of the APB chain
     # Scan enable is held low here, so no scan flop loads its SI pin, yet the kit's scan
@@ -55,7 +55,8 @@ the scan ports::
     # scan_in[7] stays timed here, since the layout is repaired in this mode only.
     set_false_path -hold -from [all_registers -clock pclk] -to [get_pins -hierarchical */SI]
 
-The path is false inside one clock for these reasons:
+The path is false inside one clock for these reasons, which stand as its
+proof:
 
 * The Liberty state function of every scan flop is
   ``next_state : "(!D * !SE) + (!D * !SI) + (SE * !SI)"`` for the inverted
@@ -67,8 +68,9 @@ The path is false inside one clock for these reasons:
 * ``scan_en`` is 0 in the functional mode by definition. It is held by the
   same ``set_case_analysis`` that the mode already relies on, the
   testbench ties it to 0, and sign-off holds it at 0 as an inserted enable.
-  An assertion in the testbench that ``scan_en`` and ``scan_mode`` stay 0 in
-  every functional run makes that explicit.
+  The testbench checks on every clock edge of every run that ``scan_en`` and
+  ``scan_mode`` are low (commit 3b81f23), and that check fails the ``regs``
+  run when ``scan_en`` starts high.
 
 Before the scan flops are swapped in (synthesis and the floorplan), the line
 matches no pin and the timer warns that it does nothing. The flow reads the
@@ -97,7 +99,7 @@ shift check then failed at 56 links (-324 ps in all), worst at
 slow), and the shift bound of 909 ps from ``rst_n`` to
 ``u_reset_ctrl.core_pclk_retime_q[0]`` missed by 1 ps. With the clock as the
 start point, the link from ``scan_in[7]`` to ``u_log.rd_gray_q[6]/SI`` lost
-its delay and failed shift hold by 18 ps. The last form is the proposal.
+its delay and failed shift hold by 18 ps. The last form is the one taken.
 
 Results
 -------

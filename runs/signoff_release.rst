@@ -1,0 +1,86 @@
+Whole sign-off of the closure
+=============================
+
+``make signoff`` was run from a clean checkout of commit bc3d809, with the
+sign-off command recording its figures in ``runs/signoff.csv``. The RTL is
+that of the freeze with two changes (the inverted second transmit stage and
+the sequencer's wait for a pilot angle), and the layout carries the closure
+work of ``runs/port_buffers.rst``, ``runs/power_idle.rst`` and
+``runs/scan_hold.rst``. The whole target took 35 minutes: synthesis and the
+layout about 10, the sign-off command 21, and the project's own checks, power
+and drop the rest.
+
+Sign-off
+--------
+
+::
+
+    PASS  placement    4 of 4      PASS  parasitics   3 of 3
+    PASS  size         2 of 2      PASS  electrical  19 of 19
+    PASS  structure    6 of 6      PASS  slack       42 of 42
+    PASS  design      14 of 14     PASS  corners     11 of 11
+    PASS  grid         7 of 7      PASS  lvs          7 of 7
+    PASS  bench       16 of 16     PASS  routing      6 of 6
+    PASS  coverage     3 of 3      PASS  rtl          7 of 7
+    PASS  macros      11 of 11     PASS  power        4 of 4
+    PASS  crossings    6 of 6      PASS  gatesim     24 of 24
+    PASS  equiv        6 of 6      PASS  drc          3 of 3
+    PASS  lock         2 of 2      PASS  exceptions   3 of 3
+    PASS  clocks      16 of 16     PASS  constrained 19 of 19
+    PASS  sdc         21 of 21     PASS  ir           2 of 2
+    PASS  goals        4 of 4
+    OPEN  mutants      1 of 2
+            fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+    SIGNOFF OPEN pnt (not signed off): 27 passed; open: mutants
+
+=========================  ============  ============
+figure                     83b1f62       bc3d809
+=========================  ============  ============
+setup, func, SS            +19.4 ps      +22.8 ps
+hold, func, FF             +7.8 ps       +10.4 ps
+setup, shift, SS           +19.4 ps      +43.5 ps
+hold, shift, FF            +7.8 ps       +10.4 ps
+clock skew                 27.9 ps       45.8 ps
+port-register skew         15.8 ps       29.0 ps
+clock latency, SS          333 ps        354 ps
+placed cells               51,070        48,116
+utilization                56.1%         55.2%
+synthesized cells          41,040        39,480
+power (workload, TT)       69.4 mW       69.4 mW
+static drop                1.92%         1.36%
+excepted endpoints         880           1,082
+=========================  ============  ============
+
+The clock skew and port-register skew grew because the transmit stages are
+clocked off the mean on purpose (the first stage leads by up to 29 ps and the
+second trails by about 20 ps); both stay inside sign-off's limits. The
+``mutants`` group stays open in ``signoff/pending`` (``runs/mutants.rst``);
+every other group passes.
+
+Project checks
+--------------
+
+======================================  ======================================
+check                                   result
+======================================  ======================================
+counts on the synthesized netlist       pass: 90.63% gated, SLVT 0%
+counts on the final netlist             pass: 90.63% gated, SLVT 0%
+scan shift on the placed layout         pass: 8 chains, every bit in order
+scan shift on the final layout          pass: 8 chains, every bit in order
+four-state reset                        pass: 48,605 output checks
+memory enables and gate schedule        pass: 12 of 12 runs
+power ratios                            pass: pass 1 44.8%, idle 14.3%
+static drop, 1.0 x full load            pass: VDD 1.38%, VSS 1.48%
+static drop, 1.25 x full load           pass: VDD 1.72%, VSS 1.85%
+hand-off views                          fail, see below
+======================================  ======================================
+
+The hand-off target stopped at its scan-chain trace, which refused chain 1
+because some of its cells sit behind a pair of clock inverters and the trace
+compared inversion counts rather than their parity. Commit f26fd9b
+mends the trace; ``make handoff`` on the same layout then passed every
+read-back (``runs/README.rst``). The ``make signoff`` target itself exits
+with an error on that run, for the hand-off and for the open ``mutants``
+group.
+
+

@@ -237,33 +237,73 @@ Findings of the implementation
        analysis lifted.
      - Sign-off ``electrical`` (``runs/layout_first.rst``, fourth run).
    * - IM5
-     - The transmit bus alone takes about 14% of full-load standard-cell
-       power, since it toggles at 50% in every workload with no gate, so
-       idle sits at the edge of its 15% budget.
+     - The transmit bus takes most of idle power, since it toggles at 50% in
+       every workload with no gate: idle was 15.4% of full load on the first
+       final layout.
      - medium
-     - Not fixed at landing. Repeaters, polarity inverters and the first
-       stage's clock were reworked on a trial branch (best 15.05%).
-     - ``make power``; ``runs/power_idle.rst``; listed in
-       ``signoff/pending``.
+     - The second stage holds its bit inverted (no polarity inverters), the
+       crossing loses its repeaters and runs on M5 to M7 from an ``SDFHx3``
+       flop, and each stage has its own clock branch, so that the port
+       paths need no delay cells.
+     - ``make power`` and ``make power-groups``; ``runs/power_idle.rst``.
    * - IM6
-     - The APB clock's 300 ps hold uncertainty applies to every ``pclk``
-       path, and the scan inputs are timed in the functional mode, so about
-       650 endpoints need about 300 ps of delay each (about 2,500 delay
-       cells).
+     - The kit's scan flops keep an ``SI`` hold check that ``SE`` does not
+       condition, so the APB clock's 300 ps hold uncertainty put about 1,500
+       delay cells on the links of the ``pclk`` chain in the functional
+       mode, where ``SI`` is never sampled.
      - low
-     - None: the uncertainty is the specification's. The cells are counted
-       in the instance total.
-     - Sign-off ``slack`` (hold at both corners).
+     - The functional constraints take a hold exception from the ``pclk``
+       registers to ``SI`` pins, proved by the flop's state function with
+       ``SE`` low; the shift constraints still time the links.
+     - ``runs/scan_hold.rst``; the testbench's check that ``scan_en`` and
+       ``scan_mode`` stay low; sign-off ``slack`` and ``exceptions`` in both
+       modes.
+   * - IM7
+     - Timing-driven global placement took out the port buffers of both
+       resets on the netlist of e5c74e9, and sign-off's ``electrical``
+       failed.
+     - medium
+     - The global placement stage puts a buffer back on every input that
+       lost its own, and keeps it.
+     - ``runs/port_buffers.rst``; sign-off ``electrical``.
+   * - IM8
+     - After a burst that ended with ``idle`` requested, the sequencer waited
+       for the angle of a UW window that served no block, which the closed
+       pilot gate never produced, so ``g_seq`` and ``g_pilot`` stayed open
+       in ``idle`` until samples came again.
+     - medium
+     - The sequencer waits only for an angle whose window serves a block
+       (commit ea01dd7).
+     - ``make enables`` (gate schedule check, run ``mode_change``).
+   * - IM9
+     - Three mutants change only the clock gate schedule, and five more
+       change no output for any input that the interface allows. The
+       sign-off bench may not look inside the block, so none of them can
+       fail a run.
+     - low
+     - None in the design. The gate schedule is in the specification and
+       ``make enables`` checks it on every run.
+     - ``runs/mutants.rst``; listed in ``signoff/pending``.
+   * - IM10
+     - The flow read the port constraints before the transmit stages got
+       their own clock branches, so the ports counted from a register that
+       ended 13 ps off the new mean and hold repair padded every ``tx_out``
+       bit.
+     - low
+     - The constraints are read after the branches.
+     - ``runs/power_idle.rst``; sign-off ``slack``.
 
 Status at landing
 -----------------
 
-Every test and run named above exists and ran in ``make signoff`` at commit
-83b1f62 (``runs/signoff_first.rst``). All of them pass, with these
-exceptions, which stand in ``signoff/pending``:
+Every test and run named above exists and ran in ``make signoff`` from a
+clean checkout of commit bc3d809 (``runs/signoff_release.rst``), whose layout
+is that of release 1.0. All of them pass, with these exceptions:
 
-* IM5: idle power is 15.4% of full load, against 15%.
-* DR1 and DR6 rest partly on mutants: the mutant that stops holding
-  ``g_detect`` open in reset survives, because the detector's last enabled
-  edge already resets it and mutant runs start from all ones. Gate-level
-  simulation from random starts passes.
+* IM9 and the ``mutants`` group stay open in ``signoff/pending`` (22 of 30
+  caught against 26). DR1 and DR6 rest partly on mutants: the mutant that
+  stops holding ``g_detect`` open in reset survives the sign-off bench, and
+  ``make enables`` catches it with the gate schedule check.
+* The hand-off target of that run stopped at its scan-chain trace, whose
+  fault is mended in commit f26fd9b; ``make handoff`` on the same layout then
+  passed every read-back.

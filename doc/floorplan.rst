@@ -15,8 +15,9 @@ with the power grid in ``flow/pdn.tcl``.
 Outline
 -------
 
-The outline is derived from the first synthesis at K = 6 and was fixed with
-it:
+The outline was derived from the first synthesis at K = 6 and fixed with the
+RTL freeze. ``flow/floorplan.py`` keeps that die for every later netlist, and
+stops if the netlist would fill more than 56% of the core.
 
 ===============================================  ==============
 figure                                           value
@@ -28,11 +29,12 @@ starting utilization                             52%
 core area needed, (6,072 + 7,256) / 0.52         25,631 um2
 core, 2:1, snapped to rows and tracks            112.86 x 227.88 um
 die, with a 1.08 um margin                       115.02 x 230.04 um
-utilization at the floorplan                     51.8%
 ===============================================  ==============
 
 The scan flop (``SDFHx1``) is larger than the plain flop that synthesis maps,
-so the cell area is counted after the swap. Taps, port buffers and repair add
+so the cell area is counted after the swap. The netlist of the release
+(6,011 um2 with scan flops) fills 51.6% of the core at the floorplan, in the
+run that ``README.rst`` names. Taps, port buffers and repair add
 about two points of utilization by detailed placement.
 
 Macros
@@ -95,6 +97,21 @@ a small early offset, so that their 50 ps hold is met by the tree rather than
 by buffers. Synthesis adds leaf gates under the unit gates from register
 enables. In the ``pclk`` domain, ``g_apb`` is the block-level gate and the log
 read gate sits below it.
+
+Transmit pipeline
+-----------------
+
+The second stage holds its bit inverted, so the first stage's inverted
+output drives the crossing and the second stage's drives the port, with no
+polarity inverter. After global placement the flow takes out the repeaters
+that timing-driven placement puts on the 256 crossing nets, sizes the first
+stage to ``SDFHx3`` and keeps the crossing on M5 to M7 without buffers
+(``flow/tx_path.tcl``). Each stage has a clock branch of its own, a root
+buffer at a tap of the tree, a branch buffer amid the stage and eight leaf
+buffers (``flow/tx_clock.tcl``). The first stage leads the register mean by
+about 25 ps and the second trails it by about 20 ps at the slow corner, so
+that the ports' zero minimum delays from the mean need no delay cells. The
+record is ``runs/power_idle.rst``.
 
 Power
 -----

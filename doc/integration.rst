@@ -35,7 +35,7 @@ file                       content
                            ``idle``
 =========================  =================================================
 
-The views of the release are those of commit |fig-release-commit|.
+The views of the release are those that ``make handoff`` builds on the commit that ``README.rst`` names as release 1.0.
 
 One SPEF serves both corners because the platform's extraction rules hold a
 single process corner. The hand-off rule checks that before it copies the
@@ -85,19 +85,23 @@ which the table gives as the mean arrival at the registers.
 =========  ===========================  ===========================
 clock      SS                           FF
 =========  ===========================  ===========================
-``clk``    |fig-clk-insertion-slow|     |fig-clk-insertion-fast|
-``pclk``   |fig-pclk-insertion-slow|    |fig-pclk-insertion-fast|
+``clk``    341.0 ps     183.6 ps
+``pclk``   165.0 ps    89.4 ps
 =========  ===========================  ===========================
 
 Balance your tree so that the registers that talk to the block are clocked
-with that offset against the block's pin. Each model is written in a session
+with that offset against the block's pin. The block's own transmit stages
+are clocked off that mean on purpose: the first stage leads it by about
+25 ps and the second trails it by about 20 ps at SS, so that the ``tx_in``
+and ``tx_out`` budgets, which still count from the mean, need no delay
+cells inside the block. Each model is written in a session
 of its own, so the fast model carries only fast delays.
 
 The models' delay arcs are nominal, while their setup and hold checks
 already hold the block's 5% on-chip variation. Time each instance with the
 same 5% early and late derates on cells and nets that sign-off uses. With
 those derates the models give the same slack as the block's netlist and
-parasitics to within |fig-model-port-difference| at the sampled ports of
+parasitics to within 1.74 ps at the sampled ports of
 both corners (``pnt_model_check.txt``). The model check fails when the two
 differ by more than 5 ps.
 
@@ -170,16 +174,16 @@ on the M9 straps under each site, with the M8 straps below them.
 
 The static drop limit of 3% per rail at 1.25 times full-load power is shared
 between the block and the levels above it. At that load the block takes
-|fig-ir-full-125-vdd| on VDD and |fig-ir-full-125-vss| on VSS, fed at its own
+1.72% on VDD and 1.85% on VSS, fed at its own
 bump footprints, so the package and bumps may take the rest. Their share is
 not analysed here.
 
 ================  ==========================  ===========================
 workload          standard cells (TT)         SRAMs, estimated
 ================  ==========================  ===========================
-``full``          |fig-power-full|            |fig-sram-full|
-``pass1``         |fig-power-pass1|           |fig-sram-pass1|
-``idle``          |fig-power-idle|            |fig-sram-idle|
+``full``          23.288 mW            46.434 mW
+``pass1``         10.432 mW (44.8%)           33.846 mW
+``idle``          3.324 mW (14.3%)            27.918 mW
 ================  ==========================  ===========================
 
 Standard-cell power comes from gate-level activity of each testbench window
@@ -238,23 +242,6 @@ The following were not checked for the hand-off:
   every chain and by tracing the chains in the netlist.
 * The drop in the package and bumps is outside this block.
 
-Figures of the release run
---------------------------
-
-These figures come from the release run's ``pnt_handoff.txt``,
-``pnt_model_check.txt`` and ``pnt_power.txt``.
-
-.. |fig-release-commit| replace:: *(release run)*
-.. |fig-clk-insertion-slow| replace:: *(release run)*
-.. |fig-clk-insertion-fast| replace:: *(release run)*
-.. |fig-pclk-insertion-slow| replace:: *(release run)*
-.. |fig-pclk-insertion-fast| replace:: *(release run)*
-.. |fig-model-port-difference| replace:: *(release run)*
-.. |fig-ir-full-125-vdd| replace:: *(release run)*
-.. |fig-ir-full-125-vss| replace:: *(release run)*
-.. |fig-power-full| replace:: *(release run)*
-.. |fig-power-pass1| replace:: *(release run)*
-.. |fig-power-idle| replace:: *(release run)*
-.. |fig-sram-full| replace:: *(release run)*
-.. |fig-sram-pass1| replace:: *(release run)*
-.. |fig-sram-idle| replace:: *(release run)*
+The figures above come from ``make signoff`` and ``make handoff`` at commit
+bc3d809 (``pnt_handoff.txt``, ``pnt_model_check.txt`` and
+``pnt_power.txt``), whose layout is that of the release.

@@ -113,12 +113,14 @@ handshake and the macros' chip enables, and applies the schedule's latency:
 * ``g_apb`` and ``g_log_rd`` follow the APB side's transfer, handshake,
   resend and reset state, one ``pclk`` edge later.
 
-The ``mode_change`` run fails on the current RTL. Its first burst ends while
-``idle`` is requested, and the postamble's UW window closes while the pilot
-gate is closed, so the pilot never returns that angle. The sequencer keeps
-the estimate pending, and ``g_seq`` and ``g_pilot`` pass every edge in
-``idle`` until the next burst's first angle clears it (409 cycles in that
-run, without end if no further samples come).
+The checker found one fault of the RTL of commit e5c74e9 in the
+``mode_change`` run. Its first burst ended while ``idle`` was requested, and
+the postamble's UW window closed while the pilot gate was closed, so the
+pilot never returned that angle. The sequencer kept the estimate pending, and
+``g_seq`` and ``g_pilot`` passed every edge in ``idle`` until the next
+burst's first angle cleared it (409 cycles in that run, without end if no
+further samples came). Since commit ea01dd7 the sequencer waits only for an
+angle whose window serves a block, and all 12 runs pass.
 
 Each run prints the edges that every gate passed in each mode in force and in
 each reset, and ends with ``GATES PASS`` or ``GATES FAIL``. A run passes
@@ -156,9 +158,8 @@ the project.
 Latest results
 --------------
 
-These results were taken at commit ``d1e5afe``. The placed layout was built
-by the flow with the scan swap that connects the test enable of every clock
-gate to ``scan_en``.
+These results come from ``make signoff`` on a clean checkout of commit
+bc3d809, whose layout is that of release 1.0.
 
 =====================  ========================================================
 check                  result
@@ -166,14 +167,14 @@ check                  result
 scan shift, placed     pass: 8 chains (5 of 848 flops, 2 of 847 and 203 on
                        ``pclk``), 6,137 flops, every bit in order, 21,120
                        macro clock edges with no enable high
-scan shift, final      not run, no final layout yet
+scan shift, final      pass: 8 chains, 6,137 flops, every bit in order,
+                       21,120 macro clock edges with no enable high
 four-state reset       pass: 48,605 output checks, 1,265 ``eq1`` and 768
                        ``eq2`` pairs, no miss
 memory enables         pass: 12 of 12 runs, no violation
-clock gates            fail: 11 of 12 runs pass; ``mode_change`` has 409
-                       violations each of ``g_seq`` and ``g_pilot``, which
-                       stay open in ``idle`` after the burst ends (``make
-                       enables`` on the RTL of commit e5c74e9)
+clock gates            pass: 12 of 12 runs; on the RTL of commit e5c74e9
+                       ``mode_change`` had 409 violations each of
+                       ``g_seq`` and ``g_pilot``
 =====================  ========================================================
 
 Cycles in each mode in force, with the cycles of APB basis access in

@@ -1,0 +1,64 @@
+Release 1.0
+===========
+
+Release 1.0 of Erdenet-PNT is the commit that the tag ``v1.0`` marks, and the
+README names its hash. The README gives the sign-off verdict of ``make
+signoff`` on that commit and every target of the specification against its
+measured figure.
+
+Contents
+--------
+
+=============================  ================================================
+part                           where
+=============================  ================================================
+RTL, K = 6                     ``rtl/``, top level ``pnt``
+reference model and vectors    ``model/``, ``tests/cases/``
+testbench and own checks       ``tb/``, ``tests/``
+constraints by mode            ``constraints/pnt_func.sdc``,
+                               ``constraints/pnt_shift.sdc``
+synthesis and layout flow      ``tools/``, ``flow/``, ``Makefile``
+sign-off set-up                ``signoff/``
+documents                      ``doc/``, run records in ``runs/``
+=============================  ================================================
+
+The hand-off views are not committed. ``make handoff`` builds them from a
+clean checkout in ``build/handoff/``, from the final layout of the same run:
+
+* ``pnt.gds`` with filler and decap cells, and ``pnt.lef`` with the signal
+  pins on their edges, M1 to M7 obstructed and the supply pins on M9 at the
+  bump sites;
+* ``pnt_slow.lib`` and ``pnt_fast.lib``, written one corner a session;
+* ``pnt.v``, the scan netlist, with ``pnt_scan.stil`` and the chain tables
+  ``pnt_scan_chains.csv`` and ``pnt_scan_cells.csv``;
+* ``pnt.spef`` and the constraints of each mode;
+* ``pnt_handoff.txt``, which lists the views and the result of reading each
+  one back, and ``pnt_power.txt`` with the power and drop of each workload
+  (written by ``make handoff-figures`` after ``make power ir``).
+
+``doc/integration.rst`` tells the top level's owner how to use them.
+
+Tools
+-----
+
+Synthesis, layout, simulation and the equivalence check run on the tools
+and versions that ``tools/README.rst`` lists. The sign-off command is
+``signoff`` 1.6d. The ASAP7 platform is that of OpenROAD-flow-scripts in
+``$FLOW_HOME``, and OpenROAD, OpenSTA, Verilator and KLayout serve the
+pictures, the read-backs of the views and the project's own checks.
+
+Figures that rest on estimates
+------------------------------
+
+* SRAM power. The macro views carry no power, so each buffer or basis macro
+  is counted at 2.5 mW and the log at 1.5 mW when active. These estimates
+  enter the drop of each workload. The standard-cell power ratios leave them
+  out.
+* SRAM timing. The macro views are typical only. Sign-off derates them by
+  10% each way, and every path through a macro is an estimate.
+* SRAM models. The memories are the kit's ``fakeram`` and ``fakeregfile``
+  views with the project's own simulation models; their layouts are empty.
+* Parasitics. The kit's extraction rules hold one process corner, so one
+  SPEF serves both timing corners.
+* Metal fill. The platform has no fill or density rules, and the GDS carries
+  no metal fill.

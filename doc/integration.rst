@@ -223,12 +223,11 @@ since the kit's models do not match the macros' ports and behaviour.
 Not signed off or not checked
 -----------------------------
 
-The block is not signed off. Each open item stands in ``signoff/pending``
-with its figure.
-
-* ``rst_n`` and ``presetn`` reach their synchronizers with no port buffer.
-* Idle standard-cell power is above the specification's 15% of full load.
-* The testbench catches fewer mutants than the bar asks.
+The block is not signed off. The sign-off command passes every group but
+``mutants``, which stands in ``signoff/pending`` with its figure: the
+testbench catches 22 to 23 of 30 mutants against the bar of 26, because the
+survivors change no output that the ports show (``runs/mutants.rst``). The
+timing, power, drop, DRC and LVS of the block pass.
 
 The following were not checked for the hand-off:
 

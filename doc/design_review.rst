@@ -297,13 +297,14 @@ Status at landing
 -----------------
 
 Every test and run named above exists and ran in ``make signoff`` from a
-clean checkout of commit bc3d809 (``runs/signoff_release.rst``), whose layout
-is that of release 1.0. All of them pass, with these exceptions:
+clean checkout of commit bc3d809, and again on the release commit f1a24d3
+with the same figures (``runs/signoff_release.rst``). All of them pass, with
+these exceptions:
 
 * IM9 and the ``mutants`` group stay open in ``signoff/pending`` (22 of 30
   caught against 26). DR1 and DR6 rest partly on mutants: the mutant that
   stops holding ``g_detect`` open in reset survives the sign-off bench, and
   ``make enables`` catches it with the gate schedule check.
-* The hand-off target of that run stopped at its scan-chain trace, whose
-  fault is mended in commit f26fd9b; ``make handoff`` on the same layout then
-  passed every read-back.
+* The hand-off target of the first run stopped at its scan-chain trace,
+  whose fault is mended in commit f26fd9b; in the release run it passed
+  every read-back.

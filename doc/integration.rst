@@ -243,4 +243,5 @@ The following were not checked for the hand-off:
 
 The figures above come from ``make signoff`` and ``make handoff`` at commit
 bc3d809 (``pnt_handoff.txt``, ``pnt_model_check.txt`` and
-``pnt_power.txt``), whose layout is that of the release.
+``pnt_power.txt``). The release run on commit f1a24d3 rebuilt the same
+layout and gave the same figures.

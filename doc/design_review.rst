@@ -292,6 +292,21 @@ Findings of the implementation
      - low
      - The constraints are read after the branches.
      - ``runs/power_idle.rst``; sign-off ``slack``.
+   * - IM11
+     - Writing the gate schedule from the RTL showed four points where the
+       specification's text differs from the RTL: the pilot gate also opens
+       in ``idle`` for the UW windows of blocks that are not admitted,
+       ``g_detect`` runs from a full block's last pass-1 read through the
+       projection and 15 cycles more rather than to the stream's end,
+       ``g_pass2`` passes up to 9 edges after the mode in force drops to
+       ``pass1`` or ``idle``, and ``g_seq`` wakes on more conditions than
+       the text lists.
+     - low
+     - Open. The section "Clock gating schedule" of the specification
+       states the RTL's behaviour, which ``make enables`` checks on every
+       run, and the other sections still carry the older text. Each of the
+       four costs at most a few gated edges and none changes an output.
+     - ``make enables``; ``runs/mutants.rst``.
 
 Status at landing
 -----------------

@@ -181,7 +181,7 @@ not analysed here.
 ================  ==========================  ===========================
 workload          standard cells (TT)         SRAMs, estimated
 ================  ==========================  ===========================
-``full``          23.288 mW            46.434 mW
+``full``          23.288 mW                   46.434 mW
 ``pass1``         10.432 mW (44.8%)           33.846 mW
 ``idle``          3.324 mW (14.3%)            27.918 mW
 ================  ==========================  ===========================

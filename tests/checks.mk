@@ -87,3 +87,26 @@ enables:
 	$(PYTHON) tests/enables/run_enables.py --design design.json --out $(ENABLE_DIR) \
 	  --simulate "$(SIM_RUN) $(SIM_TOP) pnt_tb -I ." --models $(RTL_MODELS) --checker $(ENABLE_CHECKER) \
 	  $(if $(strip $(ENABLE_RUNS)),--runs $(ENABLE_RUNS))
+
+# ---------------------------------------------------------------------------
+# Mutant probe: each survivor of the sign-off draw, written out by hand as a
+# change to a copy of the RTL, beside the unchanged design in the bench, with
+# every output compared at every edge over all runs and seven variants
+
+MUTANT_PROBE_DIR := $(CHECKS_DIR)/mutant_probe
+MUTANT_PROBE_JOBS ?= 8
+MUTANT_PROBE = $(PYTHON) tests/mutants/probe.py --design design.json --verilate "$(VERILATE)" --models $(RTL_MODELS)
+
+.PHONY: mutant-probe mutant-probe-bad
+
+mutant-probe:
+	$(MUTANT_PROBE) --table tests/cases/mutant_probe.json --out $(MUTANT_PROBE_DIR) --jobs $(MUTANT_PROBE_JOBS)
+
+# Each bad input must make the probe fail
+mutant-probe-bad:
+	@for id in missing_text blind_control; do \
+	  if $(MUTANT_PROBE) --table tests/cases/mutant_probe_bad.json --only $$id --out $(MUTANT_PROBE_DIR)_bad/$$id \
+	    --jobs 2 > $(MUTANT_PROBE_DIR)_bad_$$id.log 2>&1; then \
+	    echo "mutant probe: $$id PASSED, a fault of the probe"; exit 1; \
+	  else echo "mutant probe: $$id failed as it must: $$(grep FAIL $(MUTANT_PROBE_DIR)_bad_$$id.log | head -n 1)"; fi; \
+	done

@@ -283,7 +283,8 @@ Findings of the implementation
      - low
      - None in the design. The gate schedule is in the specification and
        ``make enables`` checks it on every run.
-     - ``runs/mutants.rst``; listed in ``signoff/pending``.
+     - ``make mutant-probe`` (no survivor reaches an output in 84 runs
+       each); ``runs/mutants.rst``; listed in ``signoff/pending``.
    * - IM10
      - The flow read the port constraints before the transmit stages got
        their own clock branches, so the ports counted from a register that

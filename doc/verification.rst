@@ -155,6 +155,17 @@ therefore stays at 22 or 23 of 30 against the bar of 26, and the row in
 model-checker proof in sign-off that finishes or runs out of time, not on
 the project.
 
+``make mutant-probe`` searches for a stimulus that reaches a survivor. Each
+survivor is written out by hand as a change to a renamed copy of the RTL
+(``tests/cases/mutant_probe.json``) and simulated beside the unchanged
+design in the bench, with every output of both compared at every falling
+edge of either clock. Each bench run is repeated from zeros and from ones,
+with ``pclk`` at 8.7 ns and 13.1 ns, and with random pulses on either reset.
+Two control changes must show a difference, or the probe fails, and
+``make mutant-probe-bad`` sees it fail on two bad inputs. At commit 2777de1
+no survivor changed any output in 84 runs each (``runs/mutants.rst``). The
+probe is not part of ``make ci``; it takes about 4 minutes on 8 threads.
+
 Latest results
 --------------
 

@@ -110,6 +110,55 @@ came again. Commit ea01dd7 mends it, and all 12 runs then pass. Mutant 100 of th
 control draw, which ties the block gate's wake condition high and survives
 the bench too, fails the same 12 runs with the same counts as mutant 13.
 
+A search for any stimulus that reaches a survivor
+-------------------------------------------------
+
+The reasons in the table above were found by reading the RTL for an input
+that reaches each survivor (the first attempt), and the gate schedule check
+catches the three gate mutants outside sign-off (the second). As a third
+attempt, ``make mutant-probe`` (``tests/mutants/probe.py``) looks for
+any stimulus under which a survivor shows at a port. Each survivor is
+written out by hand as a change to a copy of the RTL
+(``tests/cases/mutant_probe.json``), the copy is renamed and simulated beside
+the unchanged design in the bench, both designs take the same inputs, and
+every output of both is compared at every falling edge of ``clk`` and
+``pclk``, valid or not. Each of the 12 bench runs is repeated in seven
+variants: the two start states of the sign-off mutant runs (zeros and
+ones), ``pclk`` at 8.7 ns and at 13.1 ns with other phases (so that the two
+clocks drift through every phase in a run, where 10 ns against 0.909 ns
+drifts by 1 ps a ``pclk`` cycle), and three seeds of random pulses of 1 to
+300 ns on ``rst_n``, on ``presetn`` or on both, every 0.2 to 20 us over the
+run. Two controls, changes that the bench catches, must show a difference,
+or the probe fails; ``make mutant-probe-bad`` sees the probe fail on a
+change whose text is not in its file and on a control that changes only a
+comment.
+
+Result of ``make mutant-probe`` at commit 2777de1 (RTL as released), 84
+runs a change, 201 s on 8 threads::
+
+    m04 (survivor): no output differs in 84 runs
+    m07 (survivor): no output differs in 84 runs
+    m13 (survivor): no output differs in 84 runs
+    m15 (survivor): no output differs in 84 runs
+    m23 (survivor): no output differs in 84 runs
+    m24 (survivor): no output differs in 84 runs
+    m26 (survivor): no output differs in 84 runs
+    m30 (survivor): no output differs in 84 runs
+    c1 (control): differs in 32 of 84 runs
+    c2 (control): differs in 4 of 84 runs
+    mutant probe: PASS, 10 changes
+
+The bench's own verdict is not read here: at the other ``pclk`` periods
+some runs fail the bench's timing checks on the unchanged design, which
+does not stop the compare. No output of ``pnt`` moved by one edge for any survivor, in any run or
+variant, also not ``apb_pready`` for mutant 13 with ``pclk`` off the 10 ns
+ratio, and not after resets laid at random over streams, log reads and
+register traffic. A simulation shows only the sequences that it ran, so
+this is no proof; it agrees with the reasons above, and it found no test
+to write. The bench is therefore unchanged, and the ``mutants`` group stays
+at 22 or 23 of 30 against 26 after these three attempts, with the figure
+and cause in ``signoff/pending``.
+
 Why the count moves between runs
 --------------------------------
 

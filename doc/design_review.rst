@@ -130,7 +130,8 @@ Findings on the plan
      - ``g_input`` and ``g_pilot`` open while a mode other than ``idle`` is
        requested. ``rx_valid``, ``rx_sob``, ``dec_valid`` and ``dec_sob`` are
        captured by always-on flops. ``g_detect`` is open from each ``full``
-       block's last pass-1 pair until its stream ends.
+       block's last pass-1 read until its projection ends and 15 cycles
+       more (IM11; the specification's section "Clock gating schedule").
      - Bench runs ``mode_change`` (``rx_sob`` in the first cycle after a
        mode write completes) and ``latency`` (L = 0, 1, 100, 250, 400).
 
@@ -303,10 +304,13 @@ Findings of the implementation
        ``pass1`` or ``idle``, and ``g_seq`` wakes on more conditions than
        the text lists.
      - low
-     - Open. The section "Clock gating schedule" of the specification
-       states the RTL's behaviour, which ``make enables`` checks on every
-       run, and the other sections still carry the older text. Each of the
-       four costs at most a few gated edges and none changes an output.
+     - Open against the architecture's shorter windows, with no change to
+       the RTL after release. The section "Clock gating schedule" of the
+       specification states the RTL's behaviour, which ``make enables``
+       checks on every run, and DR11 above now points to it. Each of the
+       four costs at most a few gated edges, none changes an output (the
+       mutant probe saw none for the two gate mutants of this kind), and
+       idle power meets its limit with them.
      - ``make enables``; ``runs/mutants.rst``.
 
 Status at landing

@@ -308,8 +308,7 @@ Findings of the implementation
        the RTL after release. The section "Clock gating schedule" of the
        specification states the RTL's behaviour, which ``make enables``
        checks on every run, and DR11 above now points to it. Each of the
-       four costs at most a few gated edges, none changes an output (the
-       mutant probe saw none for the two gate mutants of this kind), and
+       four costs at most a few gated edges, none changes an output, and
        idle power meets its limit with them.
      - ``make enables``; ``runs/mutants.rst``.
 

@@ -148,6 +148,11 @@ runs a change, 201 s on 8 threads::
     c2 (control): differs in 4 of 84 runs
     mutant probe: PASS, 10 changes
 
+``make mutant-probe-bad`` at the same commit::
+
+    mutant probe: missing_text failed as it must: mutant probe: FAIL, missing_text in rtl/pnt_input.sv: expected one 'pair <= 48'd1;', found 0
+    mutant probe: blind_control failed as it must: FAIL: blind_control: a control change reached no output, so the compare sees nothing
+
 The bench's own verdict is not read here: at the other ``pclk`` periods
 some runs fail the bench's timing checks on the unchanged design, which
 does not stop the compare. No output of ``pnt`` moved by one edge for any survivor, in any run or

@@ -110,3 +110,25 @@ mutant-probe-bad:
 	    echo "mutant probe: $$id PASSED, a fault of the probe"; exit 1; \
 	  else echo "mutant probe: $$id failed as it must: $$(grep FAIL $(MUTANT_PROBE_DIR)_bad_$$id.log | head -n 1)"; fi; \
 	done
+
+# ---------------------------------------------------------------------------
+# Mutant proof: each survivor, written out by hand as for the probe, in one
+# miter with the unchanged design, given to a model checker with both clocks
+# free and the macros replaced by observers of their accesses. It passes only
+# when every survivor is proved equivalent and every control differs.
+
+MUTANT_PROVE_DIR := $(CHECKS_DIR)/mutant_prove
+MUTANT_PROVE_JOBS ?= 6
+MUTANT_PROVE = $(PYTHON) tests/mutants/prove.py --design design.json
+
+.PHONY: mutant-prove mutant-prove-bad
+
+mutant-prove:
+	$(MUTANT_PROVE) --table tests/cases/mutant_prove.json --out $(MUTANT_PROVE_DIR) --jobs $(MUTANT_PROVE_JOBS)
+
+# A change that reaches a port, listed as a survivor, must make the proof fail
+mutant-prove-bad:
+	@if $(MUTANT_PROVE) --table tests/cases/mutant_prove_bad.json --out $(MUTANT_PROVE_DIR)_bad --jobs 1 \
+	  > $(MUTANT_PROVE_DIR)_bad.log 2>&1; then \
+	  echo "mutant proof: claimed_equivalent PASSED, a fault of the proof"; exit 1; \
+	else echo "mutant proof: claimed_equivalent failed as it must: $$(grep FAIL $(MUTANT_PROVE_DIR)_bad.log | head -n 1)"; fi

@@ -1,0 +1,218 @@
+#!/usr/bin/env python3
+"""Ask a model checker whether a changed copy of the RTL can differ at any port.
+
+Each entry is a change written out by hand (the same table as the mutant
+probe, tests/mutants/probe.py). The changed copy is renamed with the prefix
+mut_, and Yosys builds one miter of the unchanged and the changed design:
+
+- both clocks are free inputs and every register samples on its own clock's
+  rising edge (clk2fflogic), so every ratio and phase of clk and pclk is
+  covered, and each clock gate keeps its latch;
+- scan_en and scan_mode are held at 0, as in the functional mode;
+- each SRAM macro is replaced by an observer: its read data is a free input
+  that both designs share, and each access that the macro takes (a rising
+  clock edge with its enable high, with address, write flag and write data)
+  is compared, so that an extra clock edge with the enable low counts as
+  nothing, as in the macro;
+- every register starts at 0 and every undefined constant is 0 in both.
+
+The miter is then given to ABC's dprove under a wall-time limit. The verdict
+is 'equivalent' (no input sequence makes any port or macro access differ),
+'differs' (a counterexample was found), or 'undecided' (the limit ran out or
+the output could not be read). The check fails unless every survivor is
+equivalent and every control differs: an undecided proof is never a pass.
+"""
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import probe  # noqa: E402
+
+# Observers in place of the macros, for the proof only
+MACRO_OBSERVERS = """// Written by tests/mutants/prove.py: observers in place of the SRAM macros
+(* blackbox *)
+module proof_data64 (output logic [63:0] q);
+endmodule
+(* blackbox *)
+module proof_seen73 (input logic [72:0] d);
+endmodule
+(* blackbox *)
+module proof_seen134 (input logic [133:0] d);
+endmodule
+(* blackbox *)
+module proof_seen6 (input logic [5:0] d);
+endmodule
+module fakeram_256x64 (input logic clk, input logic ce_in, input logic we_in, input logic [7:0] addr_in,
+                       input logic [63:0] wd_in, output logic [63:0] rd_out);
+  logic [72:0] seen_q;
+  always_ff @(posedge clk) if (ce_in) seen_q <= {we_in, addr_in, we_in ? wd_in : 64'd0};
+  proof_data64 u_data (.q(rd_out));
+  proof_seen73 u_seen (.d(seen_q));
+endmodule
+module fakeregfile_64x64 (input logic wclk, input logic wen_in, input logic [5:0] waddr_in,
+                          input logic [63:0] wdata_in, input logic [63:0] wmask_in, input logic rclk,
+                          input logic ren_in, input logic [5:0] raddr_in, output logic [63:0] rdata_out);
+  logic [133:0] wseen_q;
+  logic [5:0] rseen_q;
+  always_ff @(posedge wclk) if (wen_in) wseen_q <= {waddr_in, wdata_in & wmask_in, wmask_in};
+  always_ff @(posedge rclk) if (ren_in) rseen_q <= raddr_in;
+  proof_data64 u_data (.q(rdata_out));
+  proof_seen134 u_wseen (.d(wseen_q));
+  proof_seen6 u_rseen (.d(rseen_q));
+endmodule
+"""
+
+MODEL_SCRIPT = """# Written by tests/mutants/prove.py
+read_slang --top pnt --top mut_pnt -I rtl {files}
+proc
+chformal -remove
+setundef -zero
+flatten -nocleanup
+expose -evert pnt/t:proof_* mut_pnt/t:proof_*
+cd pnt
+delete -port w:scan_en w:scan_mode
+connect -set scan_en 1'b0
+connect -set scan_mode 1'b0
+cd ..
+cd mut_pnt
+delete -port w:scan_en w:scan_mode
+connect -set scan_en 1'b0
+connect -set scan_mode 1'b0
+cd ..
+opt_clean
+memory -nomap
+memory_map
+setundef -zero
+opt -fast
+clk2fflogic
+opt -fast
+miter -equiv -flatten pnt mut_pnt miter
+hierarchy -top miter
+opt -fast
+techmap
+opt -fast
+setundef -zero -undriven -init
+aigmap
+opt_clean
+stat
+write_aiger -zinit {aiger}
+"""
+
+PROOF_SCRIPT = "read_aiger {aiger}; strash; scleanup; print_stats; dprove -v"
+
+
+def model(entry, design, out, limit):
+    out.mkdir(parents=True, exist_ok=True)
+    copies = probe.renamed_copy(design["files"], entry, out / "rtl")
+    observers = out / "macro_observers.sv"
+    observers.write_text(MACRO_OBSERVERS)
+    aiger = out / "miter.aig"
+    aiger.unlink(missing_ok=True)
+    files = " ".join(design["files"] + copies + ["tb/models/ICGx1_ASAP7_75t_L.sv", str(observers)])
+    script = out / "model.ys"
+    script.write_text(MODEL_SCRIPT.format(files=files, aiger=aiger))
+    env = dict(os.environ, TMPDIR="/tmp")
+    result = subprocess.run(["yosys", "-q", "-l", str(out / "model.log"), "-s", str(script)],
+                            capture_output=True, text=True, timeout=limit, env=env)
+    if result.returncode != 0 or not aiger.exists() or aiger.stat().st_size == 0:
+        raise probe.ProbeError(f"{entry['id']}: the model was not built, see {out / 'model.log'}")
+    header = aiger.read_bytes().split(b"\n", 1)[0].split()
+    if len(header) < 6 or header[0] != b"aig" or header[4] != b"1":
+        raise probe.ProbeError(f"{entry['id']}: the miter has not one output ({header[:6]})")
+    return aiger
+
+
+def verdict(text):
+    if re.search(r"Networks are not equivalent|was asserted in frame|\bSATISFIABLE\b", text):
+        return "differs"
+    if re.search(r"Networks are equivalent|\bUNSATISFIABLE\b|Property proved", text):
+        return "equivalent"
+    return "undecided"
+
+
+def prove(entry, design, out, limit):
+    start = time.monotonic()
+    try:
+        aiger = model(entry, design, out, limit)
+    except (probe.ProbeError, subprocess.TimeoutExpired) as error:
+        return "broken", str(error), time.monotonic() - start
+    built = time.monotonic() - start
+    command = ["yosys-abc", "-c", PROOF_SCRIPT.format(aiger=aiger)]
+    (out / "proof.cmd").write_text(" ".join(command) + "\n")
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=limit)
+        text = result.stdout + result.stderr
+        note = f"exit {result.returncode}"
+    except subprocess.TimeoutExpired as error:
+        text = (error.stdout or b"").decode() if isinstance(error.stdout, bytes) else (error.stdout or "")
+        note = f"stopped at the limit of {limit} s"
+    (out / "proof.log").write_text(text + f"\n{note}\n")
+    found = verdict(text) if note.startswith("exit 0") else "undecided"
+    frames = re.findall(r"No output failed in (\d+) frames", text)
+    depth = f"; no difference within {max(map(int, frames))} frames" if frames else ""
+    return found, f"{note}, model {built:.0f} s{depth}", time.monotonic() - start
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--table", default="tests/cases/mutant_prove.json")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--only", nargs="*", help="table ids to prove")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--limit", type=int, help="wall-time limit of each proof in seconds")
+    args = parser.parse_args()
+
+    design = json.loads(Path(args.design).read_text())
+    table = json.loads(Path(args.table).read_text())
+    entries = list(table.get("changes", []))
+    if "from_probe" in table:
+        probe_table = json.loads(Path(table["from_probe"]["table"]).read_text())
+        wanted = table["from_probe"]["ids"]
+        taken = [entry for entry in probe_table["changes"] if entry["id"] in wanted]
+        if len(taken) != len(wanted):
+            print(f"mutant proof: FAIL, the probe table lacks {sorted(set(wanted) - {e['id'] for e in taken})}")
+            return 1
+        entries = taken + entries
+    if args.only:
+        entries = [entry for entry in entries if entry["id"] in args.only]
+    if not entries:
+        print("mutant proof: FAIL, no table entry chosen")
+        return 1
+    limit = args.limit or table["limit_s"]
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {pool.submit(prove, entry, design, out / entry["id"], limit): entry["id"] for entry in entries}
+        for future in concurrent.futures.as_completed(futures):
+            results[futures[future]] = future.result()
+
+    lines = [f"Mutant proof: {len(entries)} changes, limit {limit} s a proof", ""]
+    failures = []
+    for entry in entries:
+        found, note, seconds = results[entry["id"]]
+        lines.append(f"{entry['id']} ({entry['kind']}): {found} after {seconds:.0f} s ({note}); {entry['label']}")
+        wanted = "differs" if entry["kind"] == "control" else "equivalent"
+        if found != wanted:
+            failures.append(f"{entry['id']}: {found}, where a {entry['kind']} must be {wanted}")
+    for line in failures:
+        lines.append(f"FAIL: {line}")
+    lines.append(f"mutant proof: {'FAIL' if failures else 'PASS'}, {len(entries)} changes")
+    report = "\n".join(lines) + "\n"
+    (out / "proof.txt").write_text(report)
+    print(report, end="")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -285,7 +285,8 @@ Findings of the implementation
      - None in the design. The gate schedule is in the specification and
        ``make enables`` checks it on every run.
      - ``make mutant-probe`` (no survivor reaches an output in 84 runs
-       each); ``runs/mutants.rst``; listed in ``signoff/pending``.
+       each); ``make mutant-prove`` (fails: no survivor decided in 25
+       minutes); ``runs/mutants.rst``; listed in ``signoff/pending``.
    * - IM10
      - The flow read the port constraints before the transmit stages got
        their own clock branches, so the ports counted from a register that

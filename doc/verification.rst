@@ -166,6 +166,19 @@ Two control changes must show a difference, or the probe fails, and
 no survivor changed any output in 84 runs each (``runs/mutants.rst``). The
 probe is not part of ``make ci``; it takes about 4 minutes on 8 threads.
 
+``make mutant-prove`` asks a model checker whether a survivor can differ at
+a port or at a macro access. Each change of the probe's table is built with
+the unchanged design into one miter (``tests/mutants/prove.py``): both
+clocks free, the clock gates with their latches, scan held off, a start of
+zeros, and each SRAM macro replaced by an observer of its accesses with
+shared read data. It passes only when every survivor is proved equivalent
+and every control differs. At commit 1d23135 no survivor and neither of the
+probe's controls was decided in 25 minutes, and its own two shallow
+controls were found to differ, so the check fails and stays listed as a
+miss (``runs/mutants.rst``). ``make mutant-prove-bad`` sees it fail on a
+change that reaches ``tx_out``, listed as a survivor. It is not part of
+``make ci``; it takes about 30 minutes with 12 proofs side by side.
+
 Latest results
 --------------
 

@@ -6,8 +6,10 @@ runs the 12 bench runs on each. The bar is 26 of 30 and 14 of 20. The
 control draw passes with 16 or 17 of 20. The whole draw stays at 22 or 23 of
 30, because eight of its mutants change no output of ``pnt`` for any input
 that the interface allows, from either start that the mutant runs use
-(zeros, or all ones). The bench cannot catch them, and no better test at the
-ports can.
+(zeros, or all ones), by the reasons in the table below. The bench cannot
+catch them, and no better test at the ports was found: a simulation search
+found no difference, and a model checker could decide none of them either
+way in 25 minutes each (the third and fourth attempts below).
 
 Survivors
 ---------
@@ -163,6 +165,70 @@ this is no proof; it agrees with the reasons above, and it found no test
 to write. The bench is therefore unchanged, and the ``mutants`` group stays
 at 22 or 23 of 30 against 26 after these three attempts, with the figure
 and cause in ``signoff/pending``.
+
+A model checker on each survivor
+--------------------------------
+
+Sign-off replaces a survivor only when its own proof shows that the
+difference reaches no output, and its command files give each proof a
+processor-time limit (``prlimit --cpu=20`` in ``mutants/proofs/`` at
+version 1.6d). Its help says that the key ``patience`` multiplies every
+tool's time-out. ``make signoff-function`` from a scratch copy of commit
+df211b6 with ``patience = 6`` added still gave every proof ``--cpu=20``,
+took 3.0 minutes and counted 23 of 30 with the same survivors, so the key
+did not lengthen the proofs and was not kept.
+
+As a fourth attempt, ``make mutant-prove`` (``tests/mutants/prove.py``)
+asks a model checker the same question with a limit of 25 minutes a
+survivor. Each change of the probe's table is built beside the unchanged
+design into one miter by Yosys: both clocks are free inputs, so every ratio
+and phase of ``clk`` and ``pclk`` is included, each clock gate keeps its
+latch, ``scan_en`` and ``scan_mode`` are 0, every register starts at 0, and
+each SRAM macro becomes an observer whose read data is an input that both
+designs share and whose accesses (a rising clock edge with the enable high,
+with address, write flag and data) are compared. ABC's ``dprove`` then
+looks for a difference at a port or a macro access. This model is stricter
+than sign-off's, which cuts the macros out and sets the clock gates aside,
+and larger, since every register also samples its clock. The check passes
+only when every survivor is proved equivalent and every control differs;
+an undecided proof fails it. Two controls of its own, ``p1`` (the transmit
+bus inverted after two edges) and ``p2`` (a log read with nothing to read
+answered without an error), show that it finds a shallow difference.
+
+Result of ``make mutant-prove`` at commit 1d23135 (RTL as released), 12
+proofs side by side, 28 minutes::
+
+    m04 (survivor): undecided after 1701 s (stopped at the limit of 1500 s, model 200 s; no difference within 19 frames)
+    m07 (survivor): undecided after 1691 s (stopped at the limit of 1500 s, model 190 s; no difference within 19 frames)
+    m13 (survivor): undecided after 1689 s (stopped at the limit of 1500 s, model 189 s; no difference within 14 frames)
+    m15 (survivor): undecided after 1701 s (stopped at the limit of 1500 s, model 200 s; no difference within 19 frames)
+    m23 (survivor): undecided after 1708 s (stopped at the limit of 1500 s, model 208 s; no difference within 14 frames)
+    m24 (survivor): undecided after 1691 s (stopped at the limit of 1500 s, model 191 s; no difference within 19 frames)
+    m26 (survivor): undecided after 1696 s (stopped at the limit of 1500 s, model 196 s; no difference within 19 frames)
+    m30 (survivor): undecided after 1695 s (stopped at the limit of 1500 s, model 195 s; no difference within 14 frames)
+    c1 (control): undecided after 1683 s (stopped at the limit of 1500 s, model 183 s; no difference within 19 frames)
+    c2 (control): undecided after 1696 s (stopped at the limit of 1500 s, model 195 s; no difference within 19 frames)
+    p1 (control): differs after 223 s (exit 0, model 217 s)
+    p2 (control): differs after 198 s (exit 0, model 191 s)
+    mutant proof: FAIL, 12 changes
+
+``make mutant-prove-bad`` at the same commit::
+
+    mutant proof: claimed_equivalent failed as it must: FAIL: claimed_equivalent: differs, where a survivor must be equivalent
+
+No survivor was decided. The bounded search found no difference within 14
+to 20 steps of the free clocks, but it also found none for the probe's two
+controls, which the bench catches only after a pilot or a log read, so the
+depth says little. The unbounded proof did not end within 25 minutes for
+any change. The attempt therefore neither proves a survivor equivalent nor
+finds a test: it does not show that sign-off's 20 s limit is what keeps
+the survivors, since this model is harder than sign-off's. The check stays
+in the repository failing, as a listed miss, and is not part of
+``make ci``. Earlier scratch runs of the same model, before its macro
+observers and with the macros' clock pins compared as ports, reported
+differences that came only from clock pins toggling with the enable low,
+and one with undefined start states reported differences at the first
+step; neither is in the record above.
 
 Why the count moves between runs
 --------------------------------

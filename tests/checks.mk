@@ -15,7 +15,7 @@ RTL_MODELS := $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.sv
 
 .PHONY: checks scan-sim scan-sim-final xprop enables
 
-checks: scan-sim xprop enables
+checks: scan-sim xprop enables gate-mutants gate-mutants-bad
 
 # ---------------------------------------------------------------------------
 # Scan shift through every chain of a layout netlist
@@ -121,10 +121,15 @@ MUTANT_PROVE_DIR := $(CHECKS_DIR)/mutant_prove
 MUTANT_PROVE_JOBS ?= 6
 MUTANT_PROVE = $(PYTHON) tests/mutants/prove.py --design design.json
 
-.PHONY: mutant-prove mutant-prove-bad
+.PHONY: mutant-prove mutant-prove-single mutant-prove-bad
 
 mutant-prove:
 	$(MUTANT_PROVE) --table tests/cases/mutant_prove.json --out $(MUTANT_PROVE_DIR) --jobs $(MUTANT_PROVE_JOBS)
+
+# The same changes in the single-clock model, with the clock gates passing
+# their clock: a smaller model, which cannot see a change of the gate schedule
+mutant-prove-single:
+	$(MUTANT_PROVE) --table tests/cases/mutant_prove_single.json --out $(MUTANT_PROVE_DIR)_single --jobs $(MUTANT_PROVE_JOBS)
 
 # A change that reaches a port, listed as a survivor, must make the proof fail
 mutant-prove-bad:
@@ -132,3 +137,27 @@ mutant-prove-bad:
 	  > $(MUTANT_PROVE_DIR)_bad.log 2>&1; then \
 	  echo "mutant proof: claimed_equivalent PASSED, a fault of the proof"; exit 1; \
 	else echo "mutant proof: claimed_equivalent failed as it must: $$(grep FAIL $(MUTANT_PROVE_DIR)_bad.log | head -n 1)"; fi
+
+# ---------------------------------------------------------------------------
+# Gate-only changes: for each survivor that moves only a clock gate's
+# schedule, the fanout of the site that its change writes, followed through
+# every cell of the flattened RTL, must end only at clock-gate ENA or SE pins;
+# each control's fanout must reach an output. Seconds; runs in make ci.
+
+GATE_ONLY_DIR := $(CHECKS_DIR)/gate_only
+GATE_ONLY = $(PYTHON) tests/mutants/gate_only.py --design design.json
+
+.PHONY: gate-mutants gate-mutants-bad
+
+gate-mutants:
+	$(GATE_ONLY) --table tests/cases/mutant_gate_only.json --out $(GATE_ONLY_DIR)
+
+# Each bad table must make the check fail
+gate-mutants-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@for case in port site; do \
+	  if $(GATE_ONLY) --table tests/cases/mutant_gate_only_bad_$$case.json --out $(GATE_ONLY_DIR)_bad_$$case \
+	    > $(GATE_ONLY_DIR)_bad_$$case.log 2>&1; then \
+	    echo "gate-only check: bad_$$case PASSED, a fault of the check"; exit 1; \
+	  else echo "gate-only check: bad_$$case failed as it must: $$(grep FAIL $(GATE_ONLY_DIR)_bad_$$case.log | head -n 1)"; fi; \
+	done

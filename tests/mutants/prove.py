@@ -16,6 +16,10 @@ mut_, and Yosys builds one miter of the unchanged and the changed design:
   nothing, as in the macro;
 - every register starts at 0 and every undefined constant is 0 in both.
 
+A table may ask for the single-clock model instead ("clocks": "single"),
+in which every register takes one common clock edge in each step and each
+clock gate passes its clock (see CLOCKING below).
+
 The miter is then given to ABC's dprove under a wall-time limit. The verdict
 is 'equivalent' (no input sequence makes any port or macro access differ),
 'differs' (a counterexample was found), or 'undecided' (the limit ran out or
@@ -92,7 +96,7 @@ memory -nomap
 memory_map
 setundef -zero
 opt -fast
-clk2fflogic
+{clocking}
 opt -fast
 miter -equiv -flatten pnt mut_pnt miter
 hierarchy -top miter
@@ -100,25 +104,44 @@ opt -fast
 techmap
 opt -fast
 setundef -zero -undriven -init
-aigmap
+{unmap}aigmap
 opt_clean
 stat
 write_aiger -zinit {aiger}
 """
 
+# Two models. "free": both clocks are free inputs and each clock gate keeps
+# its latch (clk2fflogic). "single": every register takes one common clock
+# edge in each step, as in a single-clock netlist, and each clock gate passes
+# its clock; this model is far smaller, but it cannot see a change that only
+# moves a gate's schedule, and a proof in it says nothing about clk and pclk
+# at other ratios.
+CLOCKING = {"free": "clk2fflogic", "single": "async2sync"}
+UNMAP = {"free": "", "single": "dffunmap\n"}
+
+GATE_PASS = """// Written by tests/mutants/prove.py: the clock gate passes its clock (single-clock model)
+module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  assign GCLK = CLK;
+endmodule
+"""
+
 PROOF_SCRIPT = "read_aiger {aiger}; strash; scleanup; print_stats; dprove -v"
 
 
-def model(entry, design, out, limit):
+def model(entry, design, out, limit, clocks):
     out.mkdir(parents=True, exist_ok=True)
     copies = probe.renamed_copy(design["files"], entry, out / "rtl")
     observers = out / "macro_observers.sv"
     observers.write_text(MACRO_OBSERVERS)
+    gate = "tb/models/ICGx1_ASAP7_75t_L.sv"
+    if clocks == "single":
+        gate = str(out / "gate_pass.sv")
+        Path(gate).write_text(GATE_PASS)
     aiger = out / "miter.aig"
     aiger.unlink(missing_ok=True)
-    files = " ".join(design["files"] + copies + ["tb/models/ICGx1_ASAP7_75t_L.sv", str(observers)])
+    files = " ".join(design["files"] + copies + [gate, str(observers)])
     script = out / "model.ys"
-    script.write_text(MODEL_SCRIPT.format(files=files, aiger=aiger))
+    script.write_text(MODEL_SCRIPT.format(files=files, aiger=aiger, clocking=CLOCKING[clocks], unmap=UNMAP[clocks]))
     env = dict(os.environ, TMPDIR="/tmp")
     result = subprocess.run(["yosys", "-q", "-l", str(out / "model.log"), "-s", str(script)],
                             capture_output=True, text=True, timeout=limit, env=env)
@@ -138,10 +161,10 @@ def verdict(text):
     return "undecided"
 
 
-def prove(entry, design, out, limit):
+def prove(entry, design, out, limit, clocks):
     start = time.monotonic()
     try:
-        aiger = model(entry, design, out, limit)
+        aiger = model(entry, design, out, limit, clocks)
     except (probe.ProbeError, subprocess.TimeoutExpired) as error:
         return "broken", str(error), time.monotonic() - start
     built = time.monotonic() - start
@@ -188,16 +211,20 @@ def main():
         print("mutant proof: FAIL, no table entry chosen")
         return 1
     limit = args.limit or table["limit_s"]
+    clocks = table.get("clocks", "free")
+    if clocks not in CLOCKING:
+        print(f"mutant proof: FAIL, unknown clock model '{clocks}'")
+        return 1
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(prove, entry, design, out / entry["id"], limit): entry["id"] for entry in entries}
+        futures = {pool.submit(prove, entry, design, out / entry["id"], limit, clocks): entry["id"] for entry in entries}
         for future in concurrent.futures.as_completed(futures):
             results[futures[future]] = future.result()
 
-    lines = [f"Mutant proof: {len(entries)} changes, limit {limit} s a proof", ""]
+    lines = [f"Mutant proof: {len(entries)} changes, {clocks} clocks, limit {limit} s a proof", ""]
     failures = []
     for entry in entries:
         found, note, seconds = results[entry["id"]]

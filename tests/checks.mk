@@ -121,7 +121,7 @@ MUTANT_PROVE_DIR := $(CHECKS_DIR)/mutant_prove
 MUTANT_PROVE_JOBS ?= 6
 MUTANT_PROVE = $(PYTHON) tests/mutants/prove.py --design design.json
 
-.PHONY: mutant-prove mutant-prove-single mutant-prove-bad
+.PHONY: mutant-prove mutant-prove-single mutant-prove-units mutant-prove-units-bad mutant-prove-units-open mutant-prove-bad
 
 mutant-prove:
 	$(MUTANT_PROVE) --table tests/cases/mutant_prove.json --out $(MUTANT_PROVE_DIR) --jobs $(MUTANT_PROVE_JOBS)
@@ -130,6 +130,26 @@ mutant-prove:
 # their clock: a smaller model, which cannot see a change of the gate schedule
 mutant-prove-single:
 	$(MUTANT_PROVE) --table tests/cases/mutant_prove_single.json --out $(MUTANT_PROVE_DIR)_single --jobs $(MUTANT_PROVE_JOBS)
+
+# Survivors proved at the ports of the unit that they change, every input of
+# the unit free: equivalence there implies equivalence at pnt. Under a
+# minute; runs in make ci.
+mutant-prove-units:
+	$(MUTANT_PROVE) --table tests/cases/mutant_prove_units.json --out $(MUTANT_PROVE_DIR)_units --jobs 4
+
+# A change of the sequencer that the bench catches, listed as a survivor,
+# must make the unit proof fail
+mutant-prove-units-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(MUTANT_PROVE) --table tests/cases/mutant_prove_units_bad.json --out $(MUTANT_PROVE_DIR)_units_bad --jobs 1 \
+	  > $(MUTANT_PROVE_DIR)_units_bad.log 2>&1; then \
+	  echo "mutant proof: claimed_equivalent_unit PASSED, a fault of the proof"; exit 1; \
+	else echo "mutant proof: claimed_equivalent_unit failed as it must: $$(grep FAIL $(MUTANT_PROVE_DIR)_units_bad.log | head -n 1)"; fi
+
+# The other four survivors at their units, where they differ because their
+# reasons rest on the rest of pnt: fails, kept as a listed miss
+mutant-prove-units-open:
+	$(MUTANT_PROVE) --table tests/cases/mutant_prove_units_open.json --out $(MUTANT_PROVE_DIR)_units_open --jobs 4
 
 # A change that reaches a port, listed as a survivor, must make the proof fail
 mutant-prove-bad:

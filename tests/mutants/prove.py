@@ -75,30 +75,20 @@ endmodule
 """
 
 MODEL_SCRIPT = """# Written by tests/mutants/prove.py
-read_slang --top pnt --top mut_pnt -I rtl {files}
+read_slang --top {top} --top mut_{top} -I rtl {files}
 proc
 chformal -remove
 setundef -zero
 flatten -nocleanup
-expose -evert pnt/t:proof_* mut_pnt/t:proof_*
-cd pnt
-delete -port w:scan_en w:scan_mode
-connect -set scan_en 1'b0
-connect -set scan_mode 1'b0
-cd ..
-cd mut_pnt
-delete -port w:scan_en w:scan_mode
-connect -set scan_en 1'b0
-connect -set scan_mode 1'b0
-cd ..
-opt_clean
+expose -evert {top}/t:proof_* mut_{top}/t:proof_*
+{ties}opt_clean
 memory -nomap
 memory_map
 setundef -zero
 opt -fast
 {clocking}
 opt -fast
-miter -equiv -flatten pnt mut_pnt miter
+miter -equiv -flatten {top} mut_{top} miter
 hierarchy -top miter
 opt -fast
 techmap
@@ -128,7 +118,7 @@ endmodule
 PROOF_SCRIPT = "read_aiger {aiger}; strash; scleanup; print_stats; dprove -v"
 
 
-def model(entry, design, out, limit, clocks):
+def model(entry, design, out, limit, clocks, top, tie_low):
     out.mkdir(parents=True, exist_ok=True)
     copies = probe.renamed_copy(design["files"], entry, out / "rtl")
     observers = out / "macro_observers.sv"
@@ -141,7 +131,11 @@ def model(entry, design, out, limit, clocks):
     aiger.unlink(missing_ok=True)
     files = " ".join(design["files"] + copies + [gate, str(observers)])
     script = out / "model.ys"
-    script.write_text(MODEL_SCRIPT.format(files=files, aiger=aiger, clocking=CLOCKING[clocks], unmap=UNMAP[clocks]))
+    ties = "".join(f"cd {name}\n" + f"delete -port {' '.join('w:' + port for port in tie_low)}\n"
+                   + "".join(f"connect -set {port} 1'b0\n" for port in tie_low) + "cd ..\n"
+                   for name in (top, "mut_" + top)) if tie_low else ""
+    script.write_text(MODEL_SCRIPT.format(files=files, aiger=aiger, clocking=CLOCKING[clocks], unmap=UNMAP[clocks],
+                                          top=top, ties=ties))
     env = dict(os.environ, TMPDIR="/tmp")
     result = subprocess.run(["yosys", "-q", "-l", str(out / "model.log"), "-s", str(script)],
                             capture_output=True, text=True, timeout=limit, env=env)
@@ -161,10 +155,10 @@ def verdict(text):
     return "undecided"
 
 
-def prove(entry, design, out, limit, clocks):
+def prove(entry, design, out, limit, clocks, top, tie_low):
     start = time.monotonic()
     try:
-        aiger = model(entry, design, out, limit, clocks)
+        aiger = model(entry, design, out, limit, clocks, top, tie_low)
     except (probe.ProbeError, subprocess.TimeoutExpired) as error:
         return "broken", str(error), time.monotonic() - start
     built = time.monotonic() - start
@@ -212,6 +206,15 @@ def main():
         return 1
     limit = args.limit or table["limit_s"]
     clocks = table.get("clocks", "free")
+    # The module whose ports are compared, and its inputs held at 0 (scan off at pnt)
+    # An entry may be proved at the ports of the unit that it changes ("tops"):
+    # equivalence there implies equivalence at pnt, a difference there does not
+    # imply one at pnt, since the unit's inputs are then free.
+    def top_of(entry):
+        return table.get("tops", {}).get(entry["id"], "pnt")
+
+    def ties_of(entry):
+        return ["scan_en", "scan_mode"] if top_of(entry) == "pnt" else []
     if clocks not in CLOCKING:
         print(f"mutant proof: FAIL, unknown clock model '{clocks}'")
         return 1
@@ -220,7 +223,7 @@ def main():
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(prove, entry, design, out / entry["id"], limit, clocks): entry["id"] for entry in entries}
+        futures = {pool.submit(prove, entry, design, out / entry["id"], limit, clocks, top_of(entry), ties_of(entry)): entry["id"] for entry in entries}
         for future in concurrent.futures.as_completed(futures):
             results[futures[future]] = future.result()
 
@@ -228,7 +231,7 @@ def main():
     failures = []
     for entry in entries:
         found, note, seconds = results[entry["id"]]
-        lines.append(f"{entry['id']} ({entry['kind']}): {found} after {seconds:.0f} s ({note}); {entry['label']}")
+        lines.append(f"{entry['id']} ({entry['kind']}) at {top_of(entry)}: {found} after {seconds:.0f} s ({note}); {entry['label']}")
         wanted = "differs" if entry["kind"] == "control" else "equivalent"
         if found != wanted:
             failures.append(f"{entry['id']}: {found}, where a {entry['kind']} must be {wanted}")

@@ -286,7 +286,10 @@ Findings of the implementation
        ``make enables`` checks it on every run.
      - ``make mutant-probe`` (no survivor reaches an output in 84 runs
        each); ``make mutant-prove`` (fails: no survivor decided in 25
-       minutes); ``runs/mutants.rst``; listed in ``signoff/pending``.
+       minutes); ``make gate-mutants`` (the three gate mutants act only
+       through gate pins) and ``make mutant-prove-units`` (mutant 26 proved
+       at the sequencer), both in ``make ci``; ``runs/mutants.rst``; listed
+       in ``signoff/pending`` with a ``tool:`` reason.
    * - IM10
      - The flow read the port constraints before the transmit stages got
        their own clock branches, so the ports counted from a register that
@@ -322,7 +325,12 @@ with the same figures (``runs/signoff_release.rst``). All of them pass, with
 these exceptions:
 
 * IM9 and the ``mutants`` group stay open in ``signoff/pending`` (22 of 30
-  caught against 26). DR1 and DR6 rest partly on mutants: the mutant that
+  caught against 26), with a ``tool:`` reason: sign-off's analysis ran out
+  of time on four survivors that its help says it replaces. The checks
+  named for IM9 came after the release and ran on their own at the commits
+  that ``runs/mutants.rst`` names (``make gate-mutants`` and ``make
+  mutant-prove-units`` also in continuous integration at caeca1c), not in
+  ``make signoff``. DR1 and DR6 rest partly on mutants: the mutant that
   stops holding ``g_detect`` open in reset survives the sign-off bench, and
   ``make enables`` catches it with the gate schedule check.
 * The hand-off target of the first run stopped at its scan-chain trace,

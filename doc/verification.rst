@@ -149,7 +149,8 @@ and five change state that no output can reach (a write bit read only with
 its request, a result flag that the sequencer already ignores, a count that
 is even at K = 6, a reset value that is reloaded before use and a state code
 that no slot takes). ``runs/mutants.rst`` gives the reason for each. The
-three gate mutants fail ``make enables`` in every run. The whole draw
+three gate mutants fail ``make enables`` in every run, and ``make
+gate-mutants`` shows that each acts only through a clock gate's pins (below). The whole draw
 therefore stays at 22 or 23 of 30 against the bar of 26, and the row in
 ``signoff/pending`` stays open. Whether a run gives 22 or 23 depends on a
 model-checker proof in sign-off that finishes or runs out of time, not on
@@ -178,6 +179,37 @@ controls were found to differ, so the check fails and stays listed as a
 miss (``runs/mutants.rst``). ``make mutant-prove-bad`` sees it fail on a
 change that reaches ``tx_out``, listed as a survivor. It is not part of
 ``make ci``; it takes about 30 minutes with 12 proofs side by side.
+``make mutant-prove-single`` builds the same changes in a single-clock
+model with the gates passing their clock; at commit 0bd58ea it decided no
+survivor in 10 minutes, not even the three gate mutants, which leave the
+two designs equal in that model, and found both shallow controls.
+
+Sign-off's help replaces a mutant that changes no output with the clock
+gates set aside, and sets aside one that shows only when a gate's test pin
+rises, but its analysis ran out of time on four survivors of those kinds.
+Two checks of the project's own stand in for it, each in seconds, and both
+run in ``make ci``:
+
+* ``make gate-mutants`` (``tests/mutants/gate_only.py``) follows, in the
+  flattened RTL, the fanout of the site that each gate mutant's change
+  writes (13, 23 and 30) and passes when it ends only at clock-gate ``ENA``
+  or ``SE`` pins, while two controls must reach an output;
+  ``make gate-mutants-bad`` sees it fail on a control listed as a survivor
+  and on a site that the design lacks.
+* ``make mutant-prove-units`` proves a survivor at the ports of the unit
+  that its change is in, with every input and clock of that unit free, so
+  that equivalence there implies equivalence at ``pnt``. At commit caeca1c
+  it proved mutant 26 at the sequencer in 3 s after a 16 s model, and its
+  three controls differ; ``make mutant-prove-units-bad`` sees it fail on a
+  sequencer change listed as a survivor. ``make mutant-prove-units-open``
+  gives the other four survivors the same proof at their units, where they
+  differ because their reasons rest on the rest of ``pnt``; it fails and
+  stays listed.
+
+The row in ``signoff/pending`` therefore names the cause as the tool's: with
+13, 23, 26 and 30 replaced as its help says, four survivors would remain,
+as many as the bar allows, and the group would pass if the four mutants
+drawn in their place were caught, which only sign-off can draw and judge.
 
 Latest results
 --------------

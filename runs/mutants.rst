@@ -9,7 +9,11 @@ that the interface allows, from either start that the mutant runs use
 (zeros, or all ones), by the reasons in the table below. The bench cannot
 catch them, and no better test at the ports was found: a simulation search
 found no difference, and a model checker could decide none of them either
-way in 25 minutes each (the third and fourth attempts below).
+way in 25 minutes each (the third and fourth attempts below). Four of them
+(13, 23, 26 and 30) are of the kinds that sign-off's own rules replace, and
+the project's own checks show that in seconds, where sign-off's analysis
+runs out of time (the fifth attempt, "Survivors that sign-off's own rules
+replace").
 
 Survivors
 ---------
@@ -230,6 +234,111 @@ differences that came only from clock pins toggling with the enable low,
 and one with undefined start states reported differences at the first
 step; neither is in the record above.
 
+Survivors that sign-off's own rules replace
+-------------------------------------------
+
+Sign-off's help (section "mutants") replaces a mutant whose proof shows no
+change at an output, from a start of zeros with the clock gates set aside,
+"which covers a power-saving enable whose extra loads nothing uses", and
+sets aside one that shows only when a clock gate's test pin rises where
+``[[inserted]]`` holds that input at 0. It adds that on a large design this
+analysis may not finish, and the mutant then stays a survivor. Four of the
+eight survivors are of these kinds, and sign-off left each of them in the
+count: its proofs of mutants 13, 23 and 30 in ``build/mut/function0`` ran
+under ``prlimit --cpu=20`` and left empty logs, where a proof that ends
+writes its verdict (as that of mutant 26 did). Mutants 13, 23 and 30 move only a
+clock gate's schedule, and mutant 26 is the one whose proof finishes in
+some runs and not in others (below). As a fifth attempt, two checks of the
+project's own show what sign-off's analysis would have to show for these
+four, each in seconds, and a third shows why a proof over the whole block
+does not finish.
+
+``make gate-mutants`` (``tests/mutants/gate_only.py``) reads the unchanged
+RTL with the kit's clock gate and the macros as boxes, flattens it, and
+follows the fanout of the site that each change writes through every cell,
+registers and memories included. The fanout is structural, so it can only
+be wider than the real influence. A survivor passes when its fanout ends
+only at clock-gate ``ENA`` or ``SE`` pins; a control passes when it reaches
+a port or a macro pin. Result at commit caeca1c, in 4 s::
+
+    m13 (survivor): fanout of 0 cells ends only at g_seq.u_icg.SE
+    m23 (survivor): fanout of 0 cells ends only at g_detect.u_icg.ENA
+    m30 (survivor): fanout of 23 cells ends only at g_proj.u_icg.ENA, g_seq.u_icg.ENA
+    c1 (control): fanout of 579 cells reaches eq2_data, u_log.u_log.u_regfile.wdata_in
+    c2 (control): fanout of 4549 cells reaches apb_prdata, apb_pready, apb_pslverr, eq1_data ...
+    gate-only check: PASS, 5 entries
+
+``make gate-mutants-bad`` at the same commit::
+
+    gate-only check: bad_port failed as it must: FAIL: c1: the change can act other than through a gate's ENA or SE pin
+    gate-only check: bad_site failed as it must: FAIL: CheckError: no net u_sequencer.proj_hold_gone in the flattened design
+
+Mutant 13 ties the test pin of ``g_seq``'s cell to 1, where
+``[[inserted]]`` holds ``scan_en`` at 0; mutants 23 and 30 change only the
+enables of ``g_detect`` and ``g_proj`` (and, for 30, of ``g_seq`` through
+the block's wake term). With the gates set aside, none of the three can
+change an output, and ``make enables`` fails on each in all 12 runs (above).
+
+``make mutant-prove-units`` proves a survivor at the ports of the unit
+that its change is in, with every input of that unit and both of its clocks
+free (``tests/mutants/prove.py`` with a ``tops`` entry). Equivalence at the
+unit's ports for every input sequence implies equivalence at ``pnt``. Result
+at commit caeca1c, 4 proofs side by side::
+
+    m26 (survivor) at pnt_sequencer: equivalent after 19 s (exit 0, model 16 s; no difference within 19 frames); bit 3 of the slot state left out of the stream compare
+    c1 (control) at pnt_detector: differs after 10 s (exit 0, model 7 s); UW beats taken as beats 32 to 63 in the detector
+    p1 (control) at pnt_tx_pipe: differs after 1 s (exit 0, model 1 s); the transmit bus's second stage stores the true value, so tx_out is inverted
+    p2 (control) at pnt_apb: differs after 6 s (exit 0, model 6 s); a log read with nothing to read ends without an error response
+    mutant proof: PASS, 4 changes
+
+The proof itself took 3 s after a model of 16 s. ``make mutant-prove-units-bad``
+lists a sequencer change that inverts every error answer as a survivor, and
+fails as it must (``differs``). Both checks and both bad inputs run in
+``make ci``.
+
+The other four survivors were given to the same proof at their units
+(``make mutant-prove-units-open``, commit caeca1c)::
+
+    m04 (survivor) at pnt_apb: differs after 6 s (exit 0, model 5 s); command write bit set in the APB log-read state
+    m07 (survivor) at pnt_projection: differs after 644 s (exit 0, model 19 s; no difference within 19 frames); projection abort never marks its stream killed
+    m15 (survivor) at pnt_log: differs after 1 s (exit 0, model 1 s); bit 0 of the synchronized read pointer inverted in the log's used count
+    m24 (survivor) at pnt_input: differs after 1 s (exit 0, model 0 s); reset value of bit 21 of the input pair set
+    mutant proof: FAIL, 4 changes
+
+Each of their reasons rests on what the rest of ``pnt`` does (the core's
+command protocol, the sequencer dropping a stray result, two log entries
+for each block, the input gate opening before an admission), so with the
+unit's inputs free they differ, and that says nothing at ``pnt``. The check
+fails and stays listed; these four remain the survivors of the draw, as
+many as the bar of 26 of 30 allows.
+
+Why a proof over the whole block does not finish: ``make
+mutant-prove-single`` (commit 0bd58ea, 12 proofs side by side, 600 s each)
+built each change beside the design in the single-clock model, in which
+every register takes one clock edge in each step and every gate passes its
+clock, a model of the kind that sign-off's help describes (one clock, a
+start of zeros, the gates set aside). No survivor and
+neither of the probe's controls was decided; the two shallow controls
+``p1`` and ``p2`` differed after 441 s and 443 s, almost all of it the
+model. In this model mutants 13, 23 and 30 leave the two designs the same
+once their dead enable logic is removed, yet their proofs were undecided
+too, as was mutant 26, which the unit proof decides in 3 s. A scratch run of
+ABC's signal correspondence on the miter of mutant 26 merged 131 of 12,331
+registers at its default conflict limit and 4,367 at a limit of 5,000, where
+two equal copies would merge about 6,000: the simulation that seeds the
+correspondence found all 335,045 signals constant from the start of zeros,
+so the registers of the two copies began in one class and few pairs were
+proved. A proof of this kind over
+the whole block therefore does not decide even two equal designs in ten
+minutes, where sign-off gives each proof 20 s of processor time.
+
+With these four replaced, as sign-off's help says they are, its count
+would rest on the four survivors above and on the four mutants drawn in
+their place, which only a run of sign-off can draw and judge. The pending
+row names the cause as the tool's: each of its proofs stops at 20 s of
+processor time, and ``patience`` did not raise the limit although the help
+says that it multiplies every tool's time-out.
+
 Why the count moves between runs
 --------------------------------
 
@@ -265,17 +374,20 @@ Runs
 
 ``signoff run signoff/pnt.toml --only lock,design,bench,coverage,mutants``
 (as ``make signoff-function``), with 4 cores. An earlier run from another
-folder, ``build/b2/signoff``, counted 22 of 30 and 17 of 20.
+folder, ``build/b2/signoff``, counted 22 of 30 and 17 of 20. The last row
+is a run on commit caeca1c with the pending row of the commit that lands
+this record, whose ``tool:`` reason sign-off read and listed as open.
 
-========================  ======  ==============  ================  ==========
-run                       all     control         bench             wall time
-========================  ======  ==============  ================  ==========
-``build/mut/function0``   23/30   17/20           16 of 16 passed   10.6 min
-``build/mut/function1``   23/30   17/20           16 of 16 passed   9.5 min
-``build/mut/function2``   23/30   17/20           16 of 16 passed   8.6 min
-========================  ======  ==============  ================  ==========
+==========================  ======  ==============  ================  ==========
+run                         all     control         bench             wall time
+==========================  ======  ==============  ================  ==========
+``build/mut/function0``     23/30   17/20           16 of 16 passed   10.6 min
+``build/mut/function1``     23/30   17/20           16 of 16 passed   9.5 min
+``build/mut/function2``     23/30   17/20           16 of 16 passed   8.6 min
+``build/ci/function_row``   23/30   17/20           16 of 16 passed   5.5 min
+==========================  ======  ==============  ================  ==========
 
-Coverage passed in all three runs (98.5% of lines, 96.8% of branches). The
+Coverage passed in all four runs (98.5% of lines, 96.8% of branches). The
 first run was made before the gate checker and the schedule landed, the
 other two after; neither change touches the RTL or the sign-off bench. The
 ``mutants`` group failed in every run, so ``signoff/pending`` keeps its row

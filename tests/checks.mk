@@ -121,7 +121,7 @@ MUTANT_PROVE_DIR := $(CHECKS_DIR)/mutant_prove
 MUTANT_PROVE_JOBS ?= 6
 MUTANT_PROVE = $(PYTHON) tests/mutants/prove.py --design design.json
 
-.PHONY: mutant-prove mutant-prove-single mutant-prove-units mutant-prove-units-bad mutant-prove-units-open mutant-prove-bad
+.PHONY: mutant-prove mutant-prove-single mutant-prove-units mutant-prove-units-bad mutant-prove-units-open mutant-prove-write-bit mutant-prove-bad
 
 mutant-prove:
 	$(MUTANT_PROVE) --table tests/cases/mutant_prove.json --out $(MUTANT_PROVE_DIR) --jobs $(MUTANT_PROVE_JOBS)
@@ -150,6 +150,12 @@ mutant-prove-units-bad:
 # reasons rest on the rest of pnt: fails, kept as a listed miss
 mutant-prove-units-open:
 	$(MUTANT_PROVE) --table tests/cases/mutant_prove_units_open.json --out $(MUTANT_PROVE_DIR)_units_open --jobs 4
+
+# Survivor 4 split into proofs at the APB unit (cmd_write compared only with
+# cmd_valid) and at the two units that read cmd_write (each ignores it while
+# its cmd_valid is low): fails at the APB unit, kept as a listed miss
+mutant-prove-write-bit:
+	$(MUTANT_PROVE) --table tests/cases/mutant_prove_write_bit.json --out $(MUTANT_PROVE_DIR)_write_bit --jobs 6
 
 # A change that reaches a port, listed as a survivor, must make the proof fail
 mutant-prove-bad:

@@ -118,9 +118,75 @@ endmodule
 PROOF_SCRIPT = "read_aiger {aiger}; strash; scleanup; print_stats; dprove -v"
 
 
-def model(entry, design, out, limit, clocks, top, tie_low):
+PORT = re.compile(r"^\s*(input|output)\s+(logic(?:\s*\[[^]]+\])?)\s+(\w+)\s*,?\s*(?://.*)?$")
+
+
+def wrapper(design, spec, out):
+    """Write a wrapper of one unit for a proof at its ports, and the change that its copy takes.
+
+    "mask": {output: port} drives the output as 0 while the port is low, in both
+    designs, so that its value then is not compared. "free": {input: port}
+    gives the changed copy a free input in place of the input while the port
+    is low, so that equivalence shows the unit ignores the input then.
+    "mask_changed": {output: port} masks the output in the changed copy only,
+    so that equivalence shows the output is never high while the port is low."""
+    name = spec["module"]
+    source = next((path for path in design["files"]
+                   if re.search(rf"^module\s+{name}\b", Path(path).read_text(), flags=re.M)), None)
+    if source is None:
+        raise probe.ProbeError(f"no design file holds module {name}")
+    text = Path(source).read_text()
+    header = text[re.search(rf"^module\s+{name}\b", text, flags=re.M).end():]
+    header = header[header.index("(") + 1:header.index(");")]
+    ports = []
+    for line in header.splitlines():
+        if not line.strip() or line.strip().startswith("//"):
+            continue
+        match = PORT.match(line)
+        if not match:
+            raise probe.ProbeError(f"{name}: a port line the wrapper cannot read: {line.strip()}")
+        ports.append(match.groups())
+    kinds = {port: (direction, kind) for direction, kind, port in ports}
+    mask = spec.get("mask", {})
+    free = spec.get("free", {})
+    changed_mask = spec.get("mask_changed", {})
+    for port, when in list(mask.items()) + list(free.items()) + list(changed_mask.items()):
+        if port not in kinds or when not in kinds:
+            raise probe.ProbeError(f"{name}: no port {port} or {when}")
+    if (any(kinds[port][0] != "output" for port in list(mask) + list(changed_mask))
+            or any(kinds[port][0] != "input" for port in free)):
+        raise probe.ProbeError(f"{name}: a mask names an input or a free port names an output")
+    declarations = [f"  {direction} {kind} {port}" for direction, kind, port in ports]
+    declarations += [f"  input {kinds[port][1]} wrap_free_{port}" for port in free]
+    lines = [f"// Written by tests/mutants/prove.py: {name} wrapped for a proof at its ports",
+             f"module wrap_{name}", "  import pnt_pkg::*;", "(", ",\n".join(declarations), ");"]
+    for port, when in mask.items():
+        lines += [f"  {kinds[port][1]} inner_{port};", f"  assign {port} = {when} ? inner_{port} : '0;"]
+    for port in changed_mask:
+        lines += [f"  {kinds[port][1]} inner_{port};", f"  assign {port} = inner_{port};"]
+    inner = set(mask) | set(changed_mask)
+    connections = [f"    .{port} ({'inner_' + port if port in inner else port})" for _, _, port in ports]
+    lines += [f"  {name} u_unit (", ",\n".join(connections), "  );", "endmodule", ""]
+    path = out / f"wrap_{name}.sv"
+    path.write_text("\n".join(lines))
+    changes = [{"file": str(path), "find": f"    .{port} ({port})",
+                "replace": f"    .{port} ({when} ? {port} : wrap_free_{port})"} for port, when in free.items()]
+    changes += [{"file": str(path), "find": f"  assign {port} = inner_{port};",
+                 "replace": f"  assign {port} = {when} ? inner_{port} : '0;"} for port, when in changed_mask.items()]
+    return str(path), changes
+
+
+def model(entry, design, out, limit, clocks, top, tie_low, wrap=None):
     out.mkdir(parents=True, exist_ok=True)
-    copies = probe.renamed_copy(design["files"], entry, out / "rtl")
+    sources = list(design["files"])
+    if wrap:
+        wrapped, changes = wrapper(design, wrap, out)
+        sources.append(wrapped)
+        if "file" not in entry:
+            if len(changes) != 1:
+                raise probe.ProbeError(f"{entry['id']}: an entry without a change needs one change of its wrapper")
+            entry = dict(entry, **changes[0])
+    copies = probe.renamed_copy(sources, entry, out / "rtl")
     observers = out / "macro_observers.sv"
     observers.write_text(MACRO_OBSERVERS)
     gate = "tb/models/ICGx1_ASAP7_75t_L.sv"
@@ -129,7 +195,7 @@ def model(entry, design, out, limit, clocks, top, tie_low):
         Path(gate).write_text(GATE_PASS)
     aiger = out / "miter.aig"
     aiger.unlink(missing_ok=True)
-    files = " ".join(design["files"] + copies + [gate, str(observers)])
+    files = " ".join(sources + copies + [gate, str(observers)])
     script = out / "model.ys"
     ties = "".join(f"cd {name}\n" + f"delete -port {' '.join('w:' + port for port in tie_low)}\n"
                    + "".join(f"connect -set {port} 1'b0\n" for port in tie_low) + "cd ..\n"
@@ -155,10 +221,10 @@ def verdict(text):
     return "undecided"
 
 
-def prove(entry, design, out, limit, clocks, top, tie_low):
+def prove(entry, design, out, limit, clocks, top, tie_low, wrap=None):
     start = time.monotonic()
     try:
-        aiger = model(entry, design, out, limit, clocks, top, tie_low)
+        aiger = model(entry, design, out, limit, clocks, top, tie_low, wrap)
     except (probe.ProbeError, subprocess.TimeoutExpired) as error:
         return "broken", str(error), time.monotonic() - start
     built = time.monotonic() - start
@@ -210,11 +276,19 @@ def main():
     # An entry may be proved at the ports of the unit that it changes ("tops"):
     # equivalence there implies equivalence at pnt, a difference there does not
     # imply one at pnt, since the unit's inputs are then free.
+    # Or at the ports of a wrapper of that unit ("wraps"), see wrapper()
+    wraps = table.get("wraps", {})
+
     def top_of(entry):
+        if entry["id"] in wraps:
+            return "wrap_" + wraps[entry["id"]]["module"]
         return table.get("tops", {}).get(entry["id"], "pnt")
 
+    # Inputs held at 0: scan at pnt, and at a unit what the table names ("tie_low")
     def ties_of(entry):
-        return ["scan_en", "scan_mode"] if top_of(entry) == "pnt" else []
+        if top_of(entry) == "pnt":
+            return ["scan_en", "scan_mode"]
+        return table.get("tie_low", {}).get(entry["id"], [])
     if clocks not in CLOCKING:
         print(f"mutant proof: FAIL, unknown clock model '{clocks}'")
         return 1
@@ -223,7 +297,8 @@ def main():
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(prove, entry, design, out / entry["id"], limit, clocks, top_of(entry), ties_of(entry)): entry["id"] for entry in entries}
+        futures = {pool.submit(prove, entry, design, out / entry["id"], limit, clocks, top_of(entry), ties_of(entry),
+                               wraps.get(entry["id"])): entry["id"] for entry in entries}
         for future in concurrent.futures.as_completed(futures):
             results[futures[future]] = future.result()
 

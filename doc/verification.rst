@@ -204,7 +204,11 @@ run in ``make ci``:
   sequencer change listed as a survivor. ``make mutant-prove-units-open``
   gives the other four survivors the same proof at their units, where they
   differ because their reasons rest on the rest of ``pnt``; it fails and
-  stays listed.
+  stays listed. ``make mutant-prove-write-bit`` splits survivor 4 into
+  proofs at the APB unit and at the two units that read ``cmd_write``: at
+  commit c35e567 both readers were proved to ignore it while their
+  ``cmd_valid`` is low, and the APB part differs with its resets free, so
+  it fails and stays listed.
 
 The row in ``signoff/pending`` therefore names the cause as the tool's: with
 13, 23, 26 and 30 replaced as its help says, four survivors would remain,

@@ -312,6 +312,30 @@ unit's inputs free they differ, and that says nothing at ``pnt``. The check
 fails and stays listed; these four remain the survivors of the draw, as
 many as the bar of 26 of 30 allows.
 
+Survivor 4 was also split into proofs at unit ports (``make
+mutant-prove-write-bit``, ``tests/cases/mutant_prove_write_bit.json``,
+commit c35e567), with wrappers that ``tests/mutants/prove.py`` writes. In
+``pnt``, ``cmd_write`` reaches only the sequencer and the basis unit. If the
+APB unit with the change gives the same outputs whenever ``cmd_valid`` is
+high, and both readers ignore ``cmd_write`` while their ``cmd_valid`` is
+low, the change reaches no output of ``pnt``::
+
+    m04 (survivor) at wrap_pnt_apb: differs after 7 s (exit 0, model 7 s); command write bit set in the APB log-read state
+    w1 (survivor) at wrap_pnt_sequencer: equivalent after 21 s (exit 0, model 18 s; no difference within 9 frames); the sequencer with a free cmd_write while cmd_valid is low
+    w2 (survivor) at wrap_pnt_sequencer: equivalent after 20 s (exit 0, model 18 s; no difference within 19 frames); the sequencer's basis_cmd_valid held low while cmd_valid is low
+    w3 (survivor) at wrap_pnt_basis: equivalent after 3 s (exit 0, model 3 s; no difference within 3 frames); the basis unit with a free cmd_write while its cmd_valid is low
+    k1 (control) at wrap_pnt_sequencer: differs after 19 s (exit 0, model 19 s); the sequencer with a free cmd_write while apb_rst is low
+    p2 (control) at wrap_pnt_apb: differs after 7 s (exit 0, model 7 s); a log read with nothing to read ends without an error response
+    mutant proof: FAIL, 6 changes
+
+The three reader proofs hold. The APB part differs: a trace of 12 steps
+from Yosys's ``sat`` on the same miter moves ``apb_rst``,
+``apb_rst_clk``, ``core_rst`` and ``core_rst_pclk`` on their own, while the
+reset controller synchronizes each pair from one reset port into the two
+clock domains, and both clocks are free. The proof would need the reset
+controller and the clock ratio around the APB unit, so survivor 4 keeps its
+reason by reading, and the check fails and stays listed.
+
 Why a proof over the whole block does not finish: ``make
 mutant-prove-single`` (commit 0bd58ea, 12 proofs side by side, 600 s each)
 built each change beside the design in the single-clock model, in which

@@ -70,6 +70,7 @@ ci:
 	status=0; \
 	$(MAKE) model-test check-vectors || status=1; \
 	$(MAKE) gate-mutants gate-mutants-bad mutant-prove-units mutant-prove-units-bad || status=1; \
+	$(MAKE) mutant-prove-apb-env mutant-prove-apb-env-bad || status=1; \
 	$(MAKE) signoff-function || status=1; \
 	$(MAKE) synth counts || status=1; \
 	$(MAKE) ci-place check-bumps || status=1; \

@@ -121,7 +121,8 @@ MUTANT_PROVE_DIR := $(CHECKS_DIR)/mutant_prove
 MUTANT_PROVE_JOBS ?= 6
 MUTANT_PROVE = $(PYTHON) tests/mutants/prove.py --design design.json
 
-.PHONY: mutant-prove mutant-prove-single mutant-prove-units mutant-prove-units-bad mutant-prove-units-open mutant-prove-write-bit mutant-prove-bad
+.PHONY: mutant-prove mutant-prove-single mutant-prove-units mutant-prove-units-bad mutant-prove-units-open mutant-prove-write-bit \
+	mutant-prove-apb-env mutant-prove-apb-env-bad mutant-prove-cut mutant-prove-bad
 
 mutant-prove:
 	$(MUTANT_PROVE) --table tests/cases/mutant_prove.json --out $(MUTANT_PROVE_DIR) --jobs $(MUTANT_PROVE_JOBS)
@@ -156,6 +157,25 @@ mutant-prove-units-open:
 # its cmd_valid is low): fails at the APB unit, kept as a listed miss
 mutant-prove-write-bit:
 	$(MUTANT_PROVE) --table tests/cases/mutant_prove_write_bit.json --out $(MUTANT_PROVE_DIR)_write_bit --jobs 6
+
+# The APB part of survivor 4 again, with the APB unit inside the reset
+# controller and block gate of pnt and at least one clk edge between two pclk
+# edges (tests/cases/mutant_apb_env.sv). Under a minute; runs in make ci.
+mutant-prove-apb-env:
+	$(MUTANT_PROVE) --table tests/cases/mutant_prove_apb_env.json --out $(MUTANT_PROVE_DIR)_apb_env --jobs 3
+
+# The same proof with the clock rule lifted must fail
+mutant-prove-apb-env-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(MUTANT_PROVE) --table tests/cases/mutant_prove_apb_env_bad.json --out $(MUTANT_PROVE_DIR)_apb_env_bad --jobs 1 \
+	  > $(MUTANT_PROVE_DIR)_apb_env_bad.log 2>&1; then \
+	  echo "mutant proof: free_clock_ratio PASSED, a fault of the proof"; exit 1; \
+	else echo "mutant proof: free_clock_ratio failed as it must: $$(grep FAIL $(MUTANT_PROVE_DIR)_apb_env_bad.log | head -n 1)"; fi
+
+# Survivors 7, 15 and 24 at pnt with the units that their reasons do not rest
+# on cut out as boxes: fails (undecided), kept as a listed miss
+mutant-prove-cut:
+	$(MUTANT_PROVE) --table tests/cases/mutant_prove_cut.json --out $(MUTANT_PROVE_DIR)_cut --jobs 4
 
 # A change that reaches a port, listed as a survivor, must make the proof fail
 mutant-prove-bad:

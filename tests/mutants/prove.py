@@ -18,7 +18,10 @@ mut_, and Yosys builds one miter of the unchanged and the changed design:
 
 A table may ask for the single-clock model instead ("clocks": "single"),
 in which every register takes one common clock edge in each step and each
-clock gate passes its clock (see CLOCKING below).
+clock gate passes its clock (see CLOCKING below). It may also prove a change
+at a unit's ports ("tops"), at a wrapper of a unit ("wraps", see wrapper()),
+in sources of its own that join the design's ("files", an environment around
+a unit), or at pnt with some units cut out as boxes ("cut", see cut_units()).
 
 The miter is then given to ABC's dprove under a wall-time limit. The verdict
 is 'equivalent' (no input sequence makes any port or macro access differ),
@@ -80,7 +83,7 @@ proc
 chformal -remove
 setundef -zero
 flatten -nocleanup
-expose -evert {top}/t:proof_* mut_{top}/t:proof_*
+expose -evert {top}/t:proof_* mut_{top}/t:proof_*{cut_expose}
 {ties}opt_clean
 memory -nomap
 memory_map
@@ -176,9 +179,39 @@ def wrapper(design, spec, out):
     return str(path), changes
 
 
-def model(entry, design, out, limit, clocks, top, tie_low, wrap=None):
+def cut_units(sources, cut, entry, out):
+    """Cut the named units out of both designs, and give the script text that exposes them.
+
+    Each unit's file is replaced by a box with the same ports: its inputs join
+    the compared outputs and its outputs become inputs that both designs share.
+    While the two designs agree at a unit's inputs, the unit would give both
+    the same outputs, so a shared free input in their place allows every value
+    that it could give and more: equivalence with the boxes implies
+    equivalence with the units, a difference does not imply one."""
+    sources = list(sources)
+    for name in cut:
+        source = next((path for path in sources
+                       if re.search(rf"^module\s+{name}\b", Path(path).read_text(), flags=re.M)), None)
+        if source is None:
+            raise probe.ProbeError(f"{entry['id']}: no design file holds module {name} to cut")
+        if source == entry.get("file"):
+            raise probe.ProbeError(f"{entry['id']}: the change is in {name}, which the table cuts")
+        text = Path(source).read_text()
+        if len(re.findall(r"^module\s", text, flags=re.M)) != 1:
+            raise probe.ProbeError(f"{entry['id']}: {source} holds more than one module")
+        start = re.search(rf"^module\s+{name}\b", text, flags=re.M).start()
+        header = text[start:text.index(");", start) + 2]
+        box = out / f"cut_{name}.sv"
+        box.write_text(f"// Written by tests/mutants/prove.py: {name} cut out as a box\n(* blackbox *)\n{header}\nendmodule\n")
+        sources[sources.index(source)] = str(box)
+    return sources
+
+
+def model(entry, design, out, limit, clocks, top, tie_low, wrap=None, cut=()):
     out.mkdir(parents=True, exist_ok=True)
     sources = list(design["files"])
+    if cut:
+        sources = cut_units(sources, cut, entry, out)
     if wrap:
         wrapped, changes = wrapper(design, wrap, out)
         sources.append(wrapped)
@@ -200,8 +233,9 @@ def model(entry, design, out, limit, clocks, top, tie_low, wrap=None):
     ties = "".join(f"cd {name}\n" + f"delete -port {' '.join('w:' + port for port in tie_low)}\n"
                    + "".join(f"connect -set {port} 1'b0\n" for port in tie_low) + "cd ..\n"
                    for name in (top, "mut_" + top)) if tie_low else ""
+    cut_expose = "".join(f" {top}/t:{name} mut_{top}/t:mut_{name}" for name in cut)
     script.write_text(MODEL_SCRIPT.format(files=files, aiger=aiger, clocking=CLOCKING[clocks], unmap=UNMAP[clocks],
-                                          top=top, ties=ties))
+                                          top=top, ties=ties, cut_expose=cut_expose))
     env = dict(os.environ, TMPDIR="/tmp")
     result = subprocess.run(["yosys", "-q", "-l", str(out / "model.log"), "-s", str(script)],
                             capture_output=True, text=True, timeout=limit, env=env)
@@ -221,17 +255,18 @@ def verdict(text):
     return "undecided"
 
 
-def prove(entry, design, out, limit, clocks, top, tie_low, wrap=None):
+def prove(entry, design, out, limit, clocks, top, tie_low, wrap=None, cut=()):
     start = time.monotonic()
     try:
-        aiger = model(entry, design, out, limit, clocks, top, tie_low, wrap)
+        aiger = model(entry, design, out, limit, clocks, top, tie_low, wrap, cut)
     except (probe.ProbeError, subprocess.TimeoutExpired) as error:
         return "broken", str(error), time.monotonic() - start
     built = time.monotonic() - start
-    command = ["yosys-abc", "-c", PROOF_SCRIPT.format(aiger=aiger)]
-    (out / "proof.cmd").write_text(" ".join(command) + "\n")
+    # ABC runs in the entry's folder, where an undecided dprove leaves its reduced miter
+    command = ["yosys-abc", "-c", PROOF_SCRIPT.format(aiger=aiger.resolve())]
+    (out / "proof.cmd").write_text(f"cd {out.resolve()} && " + " ".join(command) + "\n")
     try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=limit)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=limit, cwd=out)
         text = result.stdout + result.stderr
         note = f"exit {result.returncode}"
     except subprocess.TimeoutExpired as error:
@@ -256,6 +291,8 @@ def main():
 
     design = json.loads(Path(args.design).read_text())
     table = json.loads(Path(args.table).read_text())
+    # Sources of the table's own (an environment around a unit) join the design's
+    design = dict(design, files=list(design["files"]) + list(table.get("files", [])))
     entries = list(table.get("changes", []))
     if "from_probe" in table:
         probe_table = json.loads(Path(table["from_probe"]["table"]).read_text())
@@ -289,6 +326,9 @@ def main():
         if top_of(entry) == "pnt":
             return ["scan_en", "scan_mode"]
         return table.get("tie_low", {}).get(entry["id"], [])
+    # Units cut out of both designs as boxes, for each id ("cut"), see cut_units()
+    cuts = table.get("cut", {})
+
     if clocks not in CLOCKING:
         print(f"mutant proof: FAIL, unknown clock model '{clocks}'")
         return 1
@@ -298,7 +338,7 @@ def main():
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {pool.submit(prove, entry, design, out / entry["id"], limit, clocks, top_of(entry), ties_of(entry),
-                               wraps.get(entry["id"])): entry["id"] for entry in entries}
+                               wraps.get(entry["id"]), cuts.get(entry["id"], ())): entry["id"] for entry in entries}
         for future in concurrent.futures.as_completed(futures):
             results[futures[future]] = future.result()
 
@@ -306,7 +346,9 @@ def main():
     failures = []
     for entry in entries:
         found, note, seconds = results[entry["id"]]
-        lines.append(f"{entry['id']} ({entry['kind']}) at {top_of(entry)}: {found} after {seconds:.0f} s ({note}); {entry['label']}")
+        boxes = cuts.get(entry["id"], ())
+        place = top_of(entry) + (f" with {len(boxes)} units cut" if boxes else "")
+        lines.append(f"{entry['id']} ({entry['kind']}) at {place}: {found} after {seconds:.0f} s ({note}); {entry['label']}")
         wanted = "differs" if entry["kind"] == "control" else "equivalent"
         if found != wanted:
             failures.append(f"{entry['id']}: {found}, where a {entry['kind']} must be {wanted}")

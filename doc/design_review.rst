@@ -288,8 +288,12 @@ Findings of the implementation
        each); ``make mutant-prove`` (fails: no survivor decided in 25
        minutes); ``make gate-mutants`` (the three gate mutants act only
        through gate pins) and ``make mutant-prove-units`` (mutant 26 proved
-       at the sequencer), both in ``make ci``; ``runs/mutants.rst``; listed
-       in ``signoff/pending`` with a ``tool:`` reason.
+       at the sequencer), both in ``make ci``; ``make mutant-prove-apb-env``
+       (mutant 4's APB part proved inside the reset controller and block
+       gate, in ``make ci``) with ``make mutant-prove-write-bit`` (its
+       readers); ``make mutant-prove-cut`` (fails: 7, 15 and 24 undecided);
+       ``runs/mutants.rst``; listed in ``signoff/pending`` with a ``tool:``
+       reason.
    * - IM10
      - The flow read the port constraints before the transmit stages got
        their own clock branches, so the ports counted from a register that
@@ -326,11 +330,11 @@ these exceptions:
 
 * IM9 and the ``mutants`` group stay open in ``signoff/pending`` (22 of 30
   caught against 26), with a ``tool:`` reason: sign-off's analysis ran out
-  of time on four survivors that its help says it replaces. The checks
-  named for IM9 came after the release and ran on their own at the commits
-  that ``runs/mutants.rst`` names (``make gate-mutants`` and ``make
-  mutant-prove-units`` also in continuous integration at caeca1c), not in
-  ``make signoff``. DR1 and DR6 rest partly on mutants: the mutant that
+  of time on five survivors that the project's own checks show to change no
+  output. The checks named for IM9 came after the release and ran on their
+  own at the commits that ``runs/mutants.rst`` names (``make gate-mutants``
+  and ``make mutant-prove-units`` also in continuous integration at
+  caeca1c), not in ``make signoff``. DR1 and DR6 rest partly on mutants: the mutant that
   stops holding ``g_detect`` open in reset survives the sign-off bench, and
   ``make enables`` catches it with the gate schedule check.
 * The hand-off target of the first run stopped at its scan-chain trace,

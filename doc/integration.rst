@@ -226,10 +226,13 @@ Not signed off or not checked
 The block is not signed off. The sign-off command passes every group but
 ``mutants``, which stands in ``signoff/pending`` with its figure: the
 testbench catches 22 to 23 of 30 mutants against the bar of 26, because the
-survivors change no output that the ports show (``runs/mutants.rst``). Four
-of the eight are of kinds that the sign-off command's own rules replace but
-its analysis ran out of time on them, so the row's reason is the tool's;
-the project's own checks stand in for them. The timing, power, drop, DRC
+survivors change no output that the ports show (``runs/mutants.rst``). Five
+of the eight are shown by the project's own checks to change no output, a
+kind that the sign-off command's own rules replace, but its analysis ran out
+of time on them, so the row's reason is the tool's; the project's checks
+stand in for them. One of these proofs (mutant 4) assumes that ``clk`` has
+at least one rising edge between two rising edges of ``pclk``, as the
+specified clocks give whenever both run. The timing, power, drop, DRC
 and LVS of the block pass.
 
 The following were not checked for the hand-off:

@@ -186,9 +186,9 @@ two designs equal in that model, and found both shallow controls.
 
 Sign-off's help replaces a mutant that changes no output with the clock
 gates set aside, and sets aside one that shows only when a gate's test pin
-rises, but its analysis ran out of time on four survivors of those kinds.
-Two checks of the project's own stand in for it, each in seconds, and both
-run in ``make ci``:
+rises, but its analysis ran out of time on five survivors that the
+project's own checks show to be of those kinds. These checks take seconds
+to a minute each and run in ``make ci``, except where said:
 
 * ``make gate-mutants`` (``tests/mutants/gate_only.py``) follows, in the
   flattened RTL, the fanout of the site that each gate mutant's change
@@ -208,12 +208,29 @@ run in ``make ci``:
   proofs at the APB unit and at the two units that read ``cmd_write``: at
   commit c35e567 both readers were proved to ignore it while their
   ``cmd_valid`` is low, and the APB part differs with its resets free, so
-  it fails and stays listed.
+  it fails and stays listed. Neither of these two failing checks is in
+  ``make ci``.
+* ``make mutant-prove-apb-env`` proves the APB part of survivor 4 again,
+  with the APB unit inside the design's reset controller and block gate
+  (``tests/cases/mutant_apb_env.sv``) and at least one ``clk`` edge between
+  two ``pclk`` edges: at commit 7257148 it was equivalent in 48 s and its
+  two controls differ. With the readers' proofs above, mutant 4 changes no
+  output of ``pnt`` while the clocks keep that rule, which the
+  specification's clocks do. ``make mutant-prove-apb-env-bad`` lifts the
+  rule, and the check then fails as it must.
+
+``make mutant-prove-cut`` (not in ``make ci``) gives survivors 7, 15 and 24
+the proof at ``pnt`` with the units that their reasons do not rest on cut
+out as boxes, whose inputs are compared and whose outputs both designs
+share. At commit 7257148 none of them was decided in 25 minutes, nor was the
+control in the log, which shows only once a block has been logged, so the
+check fails and stays listed.
 
 The row in ``signoff/pending`` therefore names the cause as the tool's: with
-13, 23, 26 and 30 replaced as its help says, four survivors would remain,
-as many as the bar allows, and the group would pass if the four mutants
-drawn in their place were caught, which only sign-off can draw and judge.
+4, 13, 23, 26 and 30 replaced, as its help says a mutant that changes no
+output is, three survivors would remain, one fewer than the bar allows, and
+the group would pass if at most one of the five mutants drawn in their place
+survived, which only sign-off can draw and judge.
 
 Latest results
 --------------

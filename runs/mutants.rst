@@ -13,7 +13,10 @@ way in 25 minutes each (the third and fourth attempts below). Four of them
 (13, 23, 26 and 30) are of the kinds that sign-off's own rules replace, and
 the project's own checks show that in seconds, where sign-off's analysis
 runs out of time (the fifth attempt, "Survivors that sign-off's own rules
-replace").
+replace"). A sixth attempt proves survivor 4 as well, with the APB unit in
+the environment that its reason rests on ("Survivor 4 with the APB unit's
+environment"), so three survivors remain that no check of the project
+decides.
 
 Survivors
 ---------
@@ -336,6 +339,83 @@ clock domains, and both clocks are free. The proof would need the reset
 controller and the clock ratio around the APB unit, so survivor 4 keeps its
 reason by reading, and the check fails and stays listed.
 
+Survivor 4 with the APB unit's environment
+-------------------------------------------
+
+As a sixth attempt, ``make mutant-prove-apb-env`` (commit 7257148,
+``tests/cases/mutant_prove_apb_env.json``) gives the APB part the
+environment that its reason rests on. ``tests/cases/mutant_apb_env.sv``
+puts the APB unit inside the reset controller of ``pnt``, which derives the
+four resets from ``rst_n`` and ``presetn``, and inside the block gate, whose
+enable is ``en_seq | core_rst | apb_rst_clk`` as in ``pnt``, with ``en_seq``
+a register reset by ``core_rst`` that takes ``cmd_wake``, ``cmd_valid``,
+``apb_rst_clk`` (terms of the sequencer's ``need_seq``) or a free input for
+every other term. Both clocks stay free, with one rule: at least one rising
+edge of ``clk`` comes between two rising edges of ``pclk`` (the
+specification's clocks give about eleven). Once ``pclk`` breaks the rule,
+every output is held at 0 from that step on. The log and core inputs of the
+APB unit stay free, scan is off, and ``cmd_write`` is compared only while
+``cmd_valid`` is high::
+
+    m04 (survivor) at wrap_pnt_apb_env: equivalent after 48 s (exit 0, model 7 s; no difference within 19 frames); command write bit set in the APB log-read state
+    p2 (control) at wrap_pnt_apb_env: differs after 7 s (exit 0, model 7 s); a log read with nothing to read ends without an error response
+    c4 (control) at wrap_pnt_apb_env: differs after 8 s (exit 0, model 6 s); a core command sent with its write bit set, also for a read
+    mutant proof: PASS, 3 changes
+
+``make mutant-prove-apb-env-bad`` leaves the rule's input ``ratio_off``
+free, so that two edges of ``pclk`` may come with no edge of ``clk``
+between them, and the check then fails as it must::
+
+    mutant proof: free_clock_ratio failed as it must: FAIL: m04: differs, where a survivor must be equivalent
+
+A first version of the environment gave its two flags no start value, and
+synthesis took the flag with a constant input for a constant, so that every
+output was held at 0 and all three entries were equivalent in a second;
+the two controls failed that run, and the flags now start at 0. Scratch
+runs with the rule at 2, 4 and 8 edges of ``clk`` for each ``pclk`` period
+were equivalent as well, so the rule of one edge, the weakest, is kept.
+
+With the three reader proofs of ``make mutant-prove-write-bit`` (commit
+c35e567), this shows that mutant 4 changes no output of ``pnt`` for any
+input sequence while the clocks keep the rule: the APB unit gives both
+designs the same outputs except ``cmd_write`` while ``cmd_valid`` is low,
+and the sequencer and the basis unit, the only readers of ``cmd_write``,
+give the same outputs whatever it is then. The composition rests on the
+environment holding every behaviour of ``pnt`` around the APB unit: the
+reset controller is the design's own, the block gate's enable in ``pnt`` is
+one of those that the free input allows, and the log and core inputs are
+free. Both checks run in ``make ci``. Sign-off's own proof of mutant 4
+left an empty log, with no verdict, in each of the six runs of which the
+folders are kept (the four in the table at the end, ``build/b2/signoff``
+and ``build/try_mut`` below), as its proofs of 13, 23 and 30 did, so five of the eight
+survivors are now shown by the project's checks to change no output, and
+three (7, 15 and 24) remain, one fewer than the bar allows.
+
+The three that remain were given a proof at ``pnt`` with the units that
+their reasons do not rest on cut out (``make mutant-prove-cut``,
+``tests/cases/mutant_prove_cut.json``, commit 7257148). Each cut unit
+becomes a box: its inputs join the compared outputs and its outputs become
+inputs that both designs share, so that equivalence with the boxes implies
+equivalence with the units. The model keeps the sequencer, the APB unit,
+the log, the reset controller and the clock gates, and for mutant 7 the
+projection, for 24 the input unit, the pilot, the buffers and the first
+derotator. The control ``c2`` of the probe's table, in the log, was given
+the cuts of mutant 15. Four proofs side by side, 1,500 s each::
+
+    m07 (survivor) at pnt with 8 units cut: undecided after 1555 s (stopped at the limit of 1500 s, model 55 s; no difference within 19 frames); projection abort never marks its stream killed
+    m15 (survivor) at pnt with 9 units cut: undecided after 565 s (exit 0, model 27 s; no difference within 19 frames); bit 0 of the synchronized read pointer inverted in the log's used count
+    m24 (survivor) at pnt with 5 units cut: undecided after 1574 s (stopped at the limit of 1500 s, model 74 s; no difference within 19 frames); reset value of bit 21 of the input pair set
+    c2 (control) at pnt with 9 units cut: undecided after 561 s (exit 0, model 28 s; no difference within 19 frames); the log's read pointer synchronizer held in reset
+    mutant proof: FAIL, 4 changes
+
+The cuts took the model of mutant 15 from about 1,070,000 cells to 200,000,
+but the sequencer alone keeps it deep: the control, which shows only once a
+block has been logged, was not found within 19 steps either, and the
+model checker's last engine stopped at its own limit of 60 s in frame 18
+for the mutant and 15 for the control. A scratch run of that engine alone on the reduced model of
+mutant 15 reached frame 137 in 970 s without an end and was stopped. The
+check fails and stays listed as a miss; it is not part of ``make ci``.
+
 Why a proof over the whole block does not finish: ``make
 mutant-prove-single`` (commit 0bd58ea, 12 proofs side by side, 600 s each)
 built each change beside the design in the single-clock model, in which
@@ -409,7 +489,15 @@ run                         all     control         bench             wall time
 ``build/mut/function1``     23/30   17/20           16 of 16 passed   9.5 min
 ``build/mut/function2``     23/30   17/20           16 of 16 passed   8.6 min
 ``build/ci/function_row``   23/30   17/20           16 of 16 passed   5.5 min
+``build/try_mut``           22/30   17/20           not in the run    3.9 min
 ==========================  ======  ==============  ================  ==========
+
+The row ``build/try_mut`` is ``signoff run signoff/pnt.toml --only mutants
+--out build/try_mut`` on commit 9712aad, at version 1.6d, a new try of the
+``tool:`` row. It counted 22 of 30 with the same eight survivors, mutant 28
+replaced as equivalent, and in the control draw 103 replaced as equivalent
+and 109 set aside; the proofs of all eight survivors again left empty logs.
+The tool's behaviour has not changed, so the row stays.
 
 Coverage passed in all four runs (98.5% of lines, 96.8% of branches). The
 first run was made before the gate checker and the schedule landed, the

@@ -371,7 +371,14 @@ between them, and the check then fails as it must::
 A first version of the environment gave its two flags no start value, and
 synthesis took the flag with a constant input for a constant, so that every
 output was held at 0 and all three entries were equivalent in a second;
-the two controls failed that run, and the flags now start at 0. Scratch
+the two controls failed that run, and the flags now start at 0. The same
+step weakens every model of ``tests/mutants/prove.py`` a little: a register
+without a start value whose every load is one constant is taken as that
+constant from the first step (353 bits in the model of ``pnt`` in
+``make mutant-prove-cut``, by the log's count of "Setting constant"), where
+a start of zeros gives 0 until its first clock edge. Both designs are
+treated alike, so only the steps before such a register's first edge are
+left out of the proofs; this is listed here and was not mended. Scratch
 runs with the rule at 2, 4 and 8 edges of ``clk`` for each ``pclk`` period
 were equivalent as well, so the rule of one edge, the weakest, is kept.
 

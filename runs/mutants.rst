@@ -497,6 +497,8 @@ run                         all     control         bench             wall time
 ``build/mut/function2``     23/30   17/20           16 of 16 passed   8.6 min
 ``build/ci/function_row``   23/30   17/20           16 of 16 passed   5.5 min
 ``build/try_mut``           22/30   17/20           not in the run    3.9 min
+``build/try_mut1``          23/30   17/20           not in the run    2.7 min
+``build/try_mut_pat``       23/30   17/20           not in the run    2.8 min
 ==========================  ======  ==============  ================  ==========
 
 The row ``build/try_mut`` is ``signoff run signoff/pnt.toml --only mutants
@@ -505,6 +507,18 @@ The row ``build/try_mut`` is ``signoff run signoff/pnt.toml --only mutants
 replaced as equivalent, and in the control draw 103 replaced as equivalent
 and 109 set aside; the proofs of all eight survivors again left empty logs.
 The tool's behaviour has not changed, so the row stays.
+
+The rows ``build/try_mut1`` and ``build/try_mut_pat`` are two more tries
+on commit deeeb08, at the same version 1.6d. The first is the same command
+with ``--out build/try_mut1``; it counted 23 of 30 with mutants 26 and 28
+replaced as equivalent, the other seven survivors as before, and in the
+control draw 103 equivalent and 109 set aside. The second ran a copy of
+``signoff/pnt.toml`` with ``patience = 6`` added at its top level (the copy
+was not committed) and gave the same verdict for every one of the 55
+mutants. In both runs each proof command ran under ``prlimit --cpu=20`` (54
+commands) or ``--cpu=14`` (18 commands), the same limits with and without
+``patience``, and the proofs of the seven survivors left empty logs. The
+row stays as it is.
 
 Coverage passed in all four runs (98.5% of lines, 96.8% of branches). The
 first run was made before the gate checker and the schedule landed, the

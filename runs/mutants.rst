@@ -499,6 +499,7 @@ run                         all     control         bench             wall time
 ``build/try_mut``           22/30   17/20           not in the run    3.9 min
 ``build/try_mut1``          23/30   17/20           not in the run    2.7 min
 ``build/try_mut_pat``       23/30   17/20           not in the run    2.8 min
+``build/try_mut2``          23/30   17/20           not in the run    2.1 min
 ==========================  ======  ==============  ================  ==========
 
 The row ``build/try_mut`` is ``signoff run signoff/pnt.toml --only mutants
@@ -519,6 +520,15 @@ mutants. In both runs each proof command ran under ``prlimit --cpu=20`` (54
 commands) or ``--cpu=14`` (18 commands), the same limits with and without
 ``patience``, and the proofs of the seven survivors left empty logs. The
 row stays as it is.
+
+The row ``build/try_mut2`` is one more try on commit 54a1e99, at the same
+version 1.6d: ``signoff run signoff/pnt.toml --only mutants --out
+build/try_mut2``. It counted 23 of 30 with the same seven survivors (4, 7,
+13, 15, 23, 24 and 30) and mutants 26 and 28 proved equivalent; in the
+control draw 103 was proved equivalent, 109 set aside and 93, 98 and 100
+survived. Its proof commands ran under ``prlimit --cpu=20`` (55) or
+``--cpu=14`` (18), and the proof logs of the seven survivors are empty, as
+before. The row stays.
 
 Coverage passed in all four runs (98.5% of lines, 96.8% of branches). The
 first run was made before the gate checker and the schedule landed, the

@@ -500,6 +500,7 @@ run                         all     control         bench             wall time
 ``build/try_mut1``          23/30   17/20           not in the run    2.7 min
 ``build/try_mut_pat``       23/30   17/20           not in the run    2.8 min
 ``build/try_mut2``          23/30   17/20           not in the run    2.1 min
+``build/try_mut3``          23/30   17/20           not in the run    2.4 min
 ==========================  ======  ==============  ================  ==========
 
 The row ``build/try_mut`` is ``signoff run signoff/pnt.toml --only mutants
@@ -529,6 +530,16 @@ control draw 103 was proved equivalent, 109 set aside and 93, 98 and 100
 survived. Its proof commands ran under ``prlimit --cpu=20`` (55) or
 ``--cpu=14`` (18), and the proof logs of the seven survivors are empty, as
 before. The row stays.
+
+The row ``build/try_mut3`` is a further try on commit 619cc03, in a clean
+clone, at the same version 1.6d: ``signoff run signoff/pnt.toml --only
+mutants --out build/try_mut3``. It drew the same 55 mutants and gave each
+the same verdict as ``build/try_mut2``: 23 of 30 with survivors 4, 7, 13,
+15, 23, 24 and 30, mutants 26 and 28 proved equivalent, and in the control
+draw 103 proved equivalent, 109 set aside and 93, 98 and 100 surviving. Its
+proof command files hold ``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18
+times, and the proof logs of the seven survivors are empty (0 bytes). The
+tool's behaviour is unchanged, so the row stays.
 
 Coverage passed in all four runs (98.5% of lines, 96.8% of branches). The
 first run was made before the gate checker and the schedule landed, the

@@ -501,6 +501,7 @@ run                         all     control         bench             wall time
 ``build/try_mut_pat``       23/30   17/20           not in the run    2.8 min
 ``build/try_mut2``          23/30   17/20           not in the run    2.1 min
 ``build/try_mut3``          23/30   17/20           not in the run    2.4 min
+``build/try_mut4``          23/30   17/20           not in the run    2.3 min
 ==========================  ======  ==============  ================  ==========
 
 The row ``build/try_mut`` is ``signoff run signoff/pnt.toml --only mutants
@@ -516,8 +517,9 @@ with ``--out build/try_mut1``; it counted 23 of 30 with mutants 26 and 28
 replaced as equivalent, the other seven survivors as before, and in the
 control draw 103 equivalent and 109 set aside. The second ran a copy of
 ``signoff/pnt.toml`` with ``patience = 6`` added at its top level (the copy
-was not committed) and gave the same verdict for every one of the 55
-mutants. In both runs each proof command ran under ``prlimit --cpu=20`` (54
+was not committed) and gave the same verdict for every one of the 54
+mutants (32 of the whole draw with the two drawn in place of 26 and 28,
+and 22 of the control draw). In both runs each proof command ran under ``prlimit --cpu=20`` (54
 commands) or ``--cpu=14`` (18 commands), the same limits with and without
 ``patience``, and the proofs of the seven survivors left empty logs. The
 row stays as it is.
@@ -527,19 +529,32 @@ version 1.6d: ``signoff run signoff/pnt.toml --only mutants --out
 build/try_mut2``. It counted 23 of 30 with the same seven survivors (4, 7,
 13, 15, 23, 24 and 30) and mutants 26 and 28 proved equivalent; in the
 control draw 103 was proved equivalent, 109 set aside and 93, 98 and 100
-survived. Its proof commands ran under ``prlimit --cpu=20`` (55) or
+survived. Its proof commands ran under ``prlimit --cpu=20`` (54) or
 ``--cpu=14`` (18), and the proof logs of the seven survivors are empty, as
 before. The row stays.
 
 The row ``build/try_mut3`` is a further try on commit 619cc03, in a clean
 clone, at the same version 1.6d: ``signoff run signoff/pnt.toml --only
-mutants --out build/try_mut3``. It drew the same 55 mutants and gave each
+mutants --out build/try_mut3``. It drew the same 54 mutants and gave each
 the same verdict as ``build/try_mut2``: 23 of 30 with survivors 4, 7, 13,
 15, 23, 24 and 30, mutants 26 and 28 proved equivalent, and in the control
 draw 103 proved equivalent, 109 set aside and 93, 98 and 100 surviving. Its
 proof command files hold ``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18
 times, and the proof logs of the seven survivors are empty (0 bytes). The
 tool's behaviour is unchanged, so the row stays.
+
+The row ``build/try_mut4`` is the same command with ``--out
+build/try_mut4`` on commit 99dc36f, in a clean clone, at the same version
+1.6d. Its ``mutants.csv`` gives each of the 54 mutants the same verdict as
+that of ``build/try_mut2`` (compared line by line), its proof command
+files again hold ``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times,
+and the proof logs of the seven survivors are again empty. The row stays.
+Earlier versions of this record gave 55 mutants for ``build/try_mut_pat``
+and ``build/try_mut3`` and 55 commands at 20 s for ``build/try_mut2``, a
+count that took in the header line of ``mutants.csv``: the kept folders of
+``build/try_mut_pat`` and ``build/try_mut2`` hold 54 mutants and 54 such
+commands each, and ``build/try_mut3``, whose folder is gone, drew the same
+mutants as ``build/try_mut2``.
 
 Coverage passed in all four runs (98.5% of lines, 96.8% of branches). The
 first run was made before the gate checker and the schedule landed, the

@@ -502,6 +502,7 @@ run                         all     control         bench             wall time
 ``build/try_mut2``          23/30   17/20           not in the run    2.1 min
 ``build/try_mut3``          23/30   17/20           not in the run    2.4 min
 ``build/try_mut4``          23/30   17/20           not in the run    2.3 min
+``build/try_mut5``          23/30   17/20           not in the run    2.4 min
 ==========================  ======  ==============  ================  ==========
 
 The row ``build/try_mut`` is ``signoff run signoff/pnt.toml --only mutants
@@ -549,6 +550,14 @@ build/try_mut4`` on commit 99dc36f, in a clean clone, at the same version
 that of ``build/try_mut2`` (compared line by line), its proof command
 files again hold ``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times,
 and the proof logs of the seven survivors are again empty. The row stays.
+The row ``build/try_mut5`` is the same command with ``--out
+build/try_mut5`` on commit 980ede9, in a clean clone, at the same version
+1.6d (``/opt/signoff`` unchanged since the previous try). Its
+``mutants.csv`` gives each of the 54 mutants the same verdict as those of
+``build/try_mut2`` and ``build/try_mut_pat`` (compared line by line), its
+proof command files hold ``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18
+times, and the proof logs of the seven survivors are empty (0 bytes). The
+row stays.
 Earlier versions of this record gave 55 mutants for ``build/try_mut_pat``
 and ``build/try_mut3`` and 55 commands at 20 s for ``build/try_mut2``, a
 count that took in the header line of ``mutants.csv``: the kept folders of

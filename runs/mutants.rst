@@ -504,6 +504,7 @@ run                         all     control         bench             wall time
 ``build/try_mut4``          23/30   17/20           not in the run    2.3 min
 ``build/try_mut5``          23/30   17/20           not in the run    2.4 min
 ``build/try_mut6``          23/30   17/20           not in the run    2.2 min
+``build/try_mut7``          23/30   17/20           not in the run    2.3 min
 ==========================  ======  ==============  ================  ==========
 
 The row ``build/try_mut`` is ``signoff run signoff/pnt.toml --only mutants
@@ -570,6 +571,15 @@ build/try_mut6`` on commit 8c12553, in a clean clone, at the same version
 proof logs are empty (0 bytes) as in ``build/try_mut2``: those of the seven
 survivors and of the control draw's survivors 93, 98 and 100. The row
 stays.
+
+The row ``build/try_mut7`` is the same command with ``--out
+build/try_mut7`` on commit fc6e7f4, in a clean clone, at the same version
+1.6d (``/opt/signoff`` unchanged since the previous try). Its
+``mutants.csv`` gives each of the 54 mutants the same verdict as that of
+``build/try_mut2`` (compared line by line), its proof command files hold
+``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times, and the same ten
+proof logs are empty (0 bytes): those of the seven survivors and of the
+control draw's survivors 93, 98 and 100. The row stays.
 
 Earlier versions of this record gave 55 mutants for ``build/try_mut_pat``
 and ``build/try_mut3`` and 55 commands at 20 s for ``build/try_mut2``, a

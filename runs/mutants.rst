@@ -513,6 +513,7 @@ run                         all     control         bench             wall time
 ``build/try_mut13``         23/30   17/20           not in the run    2.3 min
 ``build/try_mut14``         23/30   17/20           not in the run    2.1 min
 ``build/try_mut15``         23/30   17/20           not in the run    2.1 min
+``build/try_mut16``         23/30   17/20           not in the run    1.9 min
 ==========================  ======  ==============  ================  ==========
 
 The row ``build/try_mut`` is ``signoff run signoff/pnt.toml --only mutants
@@ -654,6 +655,15 @@ control draw's survivors 93, 98 and 100. The row stays.
 
 The row ``build/try_mut15`` is the same command with ``--out
 build/try_mut15`` on commit a6f31fb, in a clean clone, at the same version
+1.6d (``/opt/signoff`` unchanged since the previous try). Its
+``mutants.csv`` gives each of the 54 mutants the same verdict as that of
+``build/try_mut2`` (compared line by line), its proof command files hold
+``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times, and the same ten
+proof logs are empty (0 bytes): those of the seven survivors and of the
+control draw's survivors 93, 98 and 100. The row stays.
+
+The row ``build/try_mut16`` is the same command with ``--out
+build/try_mut16`` on commit 8c9f241, in a clean clone, at the same version
 1.6d (``/opt/signoff`` unchanged since the previous try). Its
 ``mutants.csv`` gives each of the 54 mutants the same verdict as that of
 ``build/try_mut2`` (compared line by line), its proof command files hold

@@ -483,193 +483,106 @@ outcome, and no test can catch mutant 26 (no slot reaches state 14).
 Runs
 ----
 
-``signoff run signoff/pnt.toml --only lock,design,bench,coverage,mutants``
-(as ``make signoff-function``), with 4 cores. An earlier run from another
-folder, ``build/b2/signoff``, counted 22 of 30 and 17 of 20. The last row
-is a run on commit caeca1c with the pending row of the commit that lands
-this record, whose ``tool:`` reason sign-off read and listed as open.
+Each row below is one run of the sign-off command's mutant groups. The first
+four are ``signoff run signoff/pnt.toml --only
+lock,design,bench,coverage,mutants`` (as ``make signoff-function``), with 4
+cores. The row ``build/ci/function_row`` ran on commit caeca1c with the
+pending row of the commit that lands this record, whose ``tool:`` reason
+sign-off read and listed as open. An earlier run from another folder,
+``build/b2/signoff``, counted 22 of 30 and 17 of 20. The ``try_mut`` rows
+are ``signoff run signoff/pnt.toml --only mutants --out build/try_mutN``,
+tries of the ``tool:`` row on the commit named, at version 1.6d.
 
-==========================  ======  ==============  ================  ==========
-run                         all     control         bench             wall time
-==========================  ======  ==============  ================  ==========
-``build/mut/function0``     23/30   17/20           16 of 16 passed   10.6 min
-``build/mut/function1``     23/30   17/20           16 of 16 passed   9.5 min
-``build/mut/function2``     23/30   17/20           16 of 16 passed   8.6 min
-``build/ci/function_row``   23/30   17/20           16 of 16 passed   5.5 min
-``build/try_mut``           22/30   17/20           not in the run    3.9 min
-``build/try_mut1``          23/30   17/20           not in the run    2.7 min
-``build/try_mut_pat``       23/30   17/20           not in the run    2.8 min
-``build/try_mut2``          23/30   17/20           not in the run    2.1 min
-``build/try_mut3``          23/30   17/20           not in the run    2.4 min
-``build/try_mut4``          23/30   17/20           not in the run    2.3 min
-``build/try_mut5``          23/30   17/20           not in the run    2.4 min
-``build/try_mut6``          23/30   17/20           not in the run    2.2 min
-``build/try_mut7``          23/30   17/20           not in the run    2.3 min
-``build/try_mut8``          23/30   17/20           not in the run    2.3 min
-``build/try_mut9``          23/30   17/20           not in the run    2.7 min
-``build/try_mut10``         23/30   17/20           not in the run    2.2 min
-``build/try_mut11``         23/30   17/20           not in the run    2.4 min
-``build/try_mut12``         23/30   17/20           not in the run    2.2 min
-``build/try_mut13``         23/30   17/20           not in the run    2.3 min
-``build/try_mut14``         23/30   17/20           not in the run    2.1 min
-``build/try_mut15``         23/30   17/20           not in the run    2.1 min
-``build/try_mut16``         23/30   17/20           not in the run    1.9 min
-==========================  ======  ==============  ================  ==========
+==========================  ========  ======  =======  ================  =========
+run                         commit    all     control  bench             wall time
+==========================  ========  ======  =======  ================  =========
+``build/mut/function0``               23/30   17/20    16 of 16 passed   10.6 min
+``build/mut/function1``               23/30   17/20    16 of 16 passed   9.5 min
+``build/mut/function2``               23/30   17/20    16 of 16 passed   8.6 min
+``build/ci/function_row``   caeca1c   23/30   17/20    16 of 16 passed   5.5 min
+``build/try_mut``           9712aad   22/30   17/20    not in the run    3.9 min
+``build/try_mut1``          deeeb08   23/30   17/20    not in the run    2.7 min
+``build/try_mut_pat``       deeeb08   23/30   17/20    not in the run    2.8 min
+``build/try_mut2``          54a1e99   23/30   17/20    not in the run    2.1 min
+``build/try_mut3``          619cc03   23/30   17/20    not in the run    2.4 min
+``build/try_mut4``          99dc36f   23/30   17/20    not in the run    2.3 min
+``build/try_mut5``          980ede9   23/30   17/20    not in the run    2.4 min
+``build/try_mut6``          8c12553   23/30   17/20    not in the run    2.2 min
+``build/try_mut7``          fc6e7f4   23/30   17/20    not in the run    2.3 min
+``build/try_mut8``          998859d   23/30   17/20    not in the run    2.3 min
+``build/try_mut9``          658874f   23/30   17/20    not in the run    2.7 min
+``build/try_mut10``         04543f6   23/30   17/20    not in the run    2.2 min
+``build/try_mut11``         6ab9053   23/30   17/20    not in the run    2.4 min
+``build/try_mut12``         d4eb5a9   23/30   17/20    not in the run    2.2 min
+``build/try_mut13``         fab3913   23/30   17/20    not in the run    2.3 min
+``build/try_mut14``         1ce17d7   23/30   17/20    not in the run    2.1 min
+``build/try_mut15``         a6f31fb   23/30   17/20    not in the run    2.1 min
+``build/try_mut16``         8c9f241   23/30   17/20    not in the run    1.9 min
+==========================  ========  ======  =======  ================  =========
 
-The row ``build/try_mut`` is ``signoff run signoff/pnt.toml --only mutants
---out build/try_mut`` on commit 9712aad, at version 1.6d, a new try of the
-``tool:`` row. It counted 22 of 30 with the same eight survivors, mutant 28
-replaced as equivalent, and in the control draw 103 replaced as equivalent
-and 109 set aside; the proofs of all eight survivors again left empty logs.
-The tool's behaviour has not changed, so the row stays.
+The row ``build/try_mut`` counted 22 of 30 with the same eight survivors,
+mutant 28 replaced as equivalent, and in the control draw 103 replaced as
+equivalent and 109 set aside; the proofs of all eight survivors again left
+empty logs.
 
-The rows ``build/try_mut1`` and ``build/try_mut_pat`` are two more tries
-on commit deeeb08, at the same version 1.6d. The first is the same command
-with ``--out build/try_mut1``; it counted 23 of 30 with mutants 26 and 28
-replaced as equivalent, the other seven survivors as before, and in the
-control draw 103 equivalent and 109 set aside. The second ran a copy of
-``signoff/pnt.toml`` with ``patience = 6`` added at its top level (the copy
-was not committed) and gave the same verdict for every one of the 54
-mutants (32 of the whole draw with the two drawn in place of 26 and 28,
-and 22 of the control draw). In both runs each proof command ran under ``prlimit --cpu=20`` (54
-commands) or ``--cpu=14`` (18 commands), the same limits with and without
-``patience``, and the proofs of the seven survivors left empty logs. The
-row stays as it is.
+The rows ``build/try_mut1`` and ``build/try_mut_pat`` ran on the same commit.
+The first counted 23 of 30 with mutants 26 and 28 replaced as equivalent, the
+other seven survivors as before, and in the control draw 103 equivalent and
+109 set aside. The second ran a copy of ``signoff/pnt.toml`` with ``patience
+= 6`` added at its top level (the copy was not committed) and gave the same
+verdict for every one of the 54 mutants (32 of the whole draw with the two
+drawn in place of 26 and 28, and 22 of the control draw). In both runs each
+proof command ran under ``prlimit --cpu=20`` (54 commands) or ``--cpu=14``
+(18 commands), the same limits with and without ``patience``, and the proofs
+of the seven survivors left empty logs.
 
-The row ``build/try_mut2`` is one more try on commit 54a1e99, at the same
-version 1.6d: ``signoff run signoff/pnt.toml --only mutants --out
-build/try_mut2``. It counted 23 of 30 with the same seven survivors (4, 7,
-13, 15, 23, 24 and 30) and mutants 26 and 28 proved equivalent; in the
+The row ``build/try_mut2`` counted 23 of 30 with the same seven survivors (4,
+7, 13, 15, 23, 24 and 30) and mutants 26 and 28 proved equivalent. In the
 control draw 103 was proved equivalent, 109 set aside and 93, 98 and 100
 survived. Its proof commands ran under ``prlimit --cpu=20`` (54) or
-``--cpu=14`` (18), and the proof logs of the seven survivors are empty, as
-before. The row stays.
+``--cpu=14`` (18), and ten proof logs are empty (0 bytes): those of the seven
+survivors and of the control survivors 93, 98 and 100.
 
-The row ``build/try_mut3`` is a further try on commit 619cc03, in a clean
-clone, at the same version 1.6d: ``signoff run signoff/pnt.toml --only
-mutants --out build/try_mut3``. It drew the same 54 mutants and gave each
-the same verdict as ``build/try_mut2``: 23 of 30 with survivors 4, 7, 13,
-15, 23, 24 and 30, mutants 26 and 28 proved equivalent, and in the control
-draw 103 proved equivalent, 109 set aside and 93, 98 and 100 surviving. Its
-proof command files hold ``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18
-times, and the proof logs of the seven survivors are empty (0 bytes). The
-tool's behaviour is unchanged, so the row stays.
+The rows ``build/try_mut3`` to ``build/try_mut16`` each ran in a clean clone
+of the commit named, with ``/opt/signoff`` unchanged since the try before.
+Each ``mutants.csv`` gives every one of the 54 mutants the same verdict as
+that of ``build/try_mut2`` (compared line by line), each run's proof command
+files hold ``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times, and the
+same ten proof logs are empty. A try that gives the same verdicts adds one
+row to this table, and the ``tool:`` row stays as it is.
 
-The row ``build/try_mut4`` is the same command with ``--out
-build/try_mut4`` on commit 99dc36f, in a clean clone, at the same version
-1.6d. Its ``mutants.csv`` gives each of the 54 mutants the same verdict as
-that of ``build/try_mut2`` (compared line by line), its proof command
-files again hold ``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times,
-and the proof logs of the seven survivors are again empty. The row stays.
+Continuous integration (``.ci/run`` on a clean clone with an empty ``HOME``)
+runs the same groups in ``make signoff-function``. Its count of the whole
+draw and its wall time, newest first:
 
-The row ``build/try_mut5`` is the same command with ``--out
-build/try_mut5`` on commit 980ede9, in a clean clone, at the same version
-1.6d (``/opt/signoff`` unchanged since the previous try). Its
-``mutants.csv`` gives each of the 54 mutants the same verdict as those of
-``build/try_mut2`` and ``build/try_mut_pat`` (compared line by line), its
-proof command files hold ``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18
-times, and the proof logs of the seven survivors are empty (0 bytes). The
-row stays.
+========  ======  ==============
+commit    all     wall time, min
+========  ======  ==============
+caeca1c   22/30   9.3
+4f34138   22/30   10.5
+f588a19   22/30   9.5
+05350e5   22/30   10.7
+8bbee15   23/30   5.7
+041647e   23/30   6.4
+30a7bb0   23/30   5.7
+96bc414   23/30   5.5
+7c7c550   23/30   6.0
+e084f30   23/30   5.2
+dcf81a2   23/30   6.2
+6d713f3   23/30   5.9
+65d977e   23/30   5.8
+a15f35b   23/30   5.4
+55d65f2   23/30   5.2
+f0a07b2   23/30   5.2
+3cb4afa   23/30   5.5
+6c93751   23/30   5.6
+59e5538   23/30   5.5
+2e1eb9f   23/30   5.0
+========  ======  ==============
 
-The row ``build/try_mut6`` is the same command with ``--out
-build/try_mut6`` on commit 8c12553, in a clean clone, at the same version
-1.6d (``/opt/signoff`` unchanged since the previous try). Its
-``mutants.csv`` gives each of the 54 mutants the same verdict as that of
-``build/try_mut2`` (compared line by line), its proof command files hold
-``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times, and the same ten
-proof logs are empty (0 bytes) as in ``build/try_mut2``: those of the seven
-survivors and of the control draw's survivors 93, 98 and 100. The row
-stays.
-
-The row ``build/try_mut7`` is the same command with ``--out
-build/try_mut7`` on commit fc6e7f4, in a clean clone, at the same version
-1.6d (``/opt/signoff`` unchanged since the previous try). Its
-``mutants.csv`` gives each of the 54 mutants the same verdict as that of
-``build/try_mut2`` (compared line by line), its proof command files hold
-``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times, and the same ten
-proof logs are empty (0 bytes): those of the seven survivors and of the
-control draw's survivors 93, 98 and 100. The row stays.
-
-The row ``build/try_mut8`` is the same command with ``--out
-build/try_mut8`` on commit 998859d, in a clean clone, at the same version
-1.6d (``/opt/signoff`` unchanged since the previous try). Its
-``mutants.csv`` gives each of the 54 mutants the same verdict as that of
-``build/try_mut2`` (compared line by line), its proof command files hold
-``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times, and the same ten
-proof logs are empty (0 bytes): those of the seven survivors and of the
-control draw's survivors 93, 98 and 100. The row stays.
-
-The row ``build/try_mut9`` is the same command with ``--out
-build/try_mut9`` on commit 658874f, in a clean clone, at the same version
-1.6d (``/opt/signoff`` unchanged since the previous try). Its
-``mutants.csv`` gives each of the 54 mutants the same verdict as that of
-``build/try_mut2`` (compared line by line), its proof command files hold
-``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times, and the same ten
-proof logs are empty (0 bytes): those of the seven survivors and of the
-control draw's survivors 93, 98 and 100. The row stays.
-
-The row ``build/try_mut10`` is the same command with ``--out
-build/try_mut10`` on commit 04543f6, in a clean clone, at the same version
-1.6d (``/opt/signoff`` unchanged since the previous try). Its
-``mutants.csv`` gives each of the 54 mutants the same verdict as that of
-``build/try_mut2`` (compared line by line), its proof command files hold
-``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times, and the same ten
-proof logs are empty (0 bytes): those of the seven survivors and of the
-control draw's survivors 93, 98 and 100. The row stays.
-
-The row ``build/try_mut11`` is the same command with ``--out
-build/try_mut11`` on commit 6ab9053, in a clean clone, at the same version
-1.6d (``/opt/signoff`` unchanged since the previous try). Its
-``mutants.csv`` gives each of the 54 mutants the same verdict as that of
-``build/try_mut2`` (compared line by line), its proof command files hold
-``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times, and the same ten
-proof logs are empty (0 bytes): those of the seven survivors and of the
-control draw's survivors 93, 98 and 100. The row stays.
-
-The row ``build/try_mut12`` is the same command with ``--out
-build/try_mut12`` on commit d4eb5a9, in a clean clone, at the same version
-1.6d (``/opt/signoff`` unchanged since the previous try). Its
-``mutants.csv`` gives each of the 54 mutants the same verdict as that of
-``build/try_mut2`` (compared line by line), its proof command files hold
-``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times, and the same ten
-proof logs are empty (0 bytes): those of the seven survivors and of the
-control draw's survivors 93, 98 and 100. The row stays.
-
-The row ``build/try_mut13`` is the same command with ``--out
-build/try_mut13`` on commit fab3913, in a clean clone, at the same version
-1.6d (``/opt/signoff`` unchanged since the previous try). Its
-``mutants.csv`` gives each of the 54 mutants the same verdict as that of
-``build/try_mut2`` (compared line by line), its proof command files hold
-``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times, and the same ten
-proof logs are empty (0 bytes): those of the seven survivors and of the
-control draw's survivors 93, 98 and 100. The row stays.
-
-The row ``build/try_mut14`` is the same command with ``--out
-build/try_mut14`` on commit 1ce17d7, in a clean clone, at the same version
-1.6d (``/opt/signoff`` unchanged since the previous try). Its
-``mutants.csv`` gives each of the 54 mutants the same verdict as that of
-``build/try_mut2`` (compared line by line), its proof command files hold
-``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times, and the same ten
-proof logs are empty (0 bytes): those of the seven survivors and of the
-control draw's survivors 93, 98 and 100. The row stays.
-
-The row ``build/try_mut15`` is the same command with ``--out
-build/try_mut15`` on commit a6f31fb, in a clean clone, at the same version
-1.6d (``/opt/signoff`` unchanged since the previous try). Its
-``mutants.csv`` gives each of the 54 mutants the same verdict as that of
-``build/try_mut2`` (compared line by line), its proof command files hold
-``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times, and the same ten
-proof logs are empty (0 bytes): those of the seven survivors and of the
-control draw's survivors 93, 98 and 100. The row stays.
-
-The row ``build/try_mut16`` is the same command with ``--out
-build/try_mut16`` on commit 8c9f241, in a clean clone, at the same version
-1.6d (``/opt/signoff`` unchanged since the previous try). Its
-``mutants.csv`` gives each of the 54 mutants the same verdict as that of
-``build/try_mut2`` (compared line by line), its proof command files hold
-``prlimit --cpu=20`` 54 times and ``--cpu=14`` 18 times, and the same ten
-proof logs are empty (0 bytes): those of the seven survivors and of the
-control draw's survivors 93, 98 and 100. The row stays.
+Mutant 26 was proved equivalent in the runs that counted 23 and left without
+a verdict in those that counted 22 (section "Why the count moves between
+runs").
 
 Earlier versions of this record gave 55 mutants for ``build/try_mut_pat``
 and ``build/try_mut3`` and 55 commands at 20 s for ``build/try_mut2``, a

@@ -14,3 +14,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 
 # Routing layers of single nets, in the router's own command
 export PNT_NET_LAYERS_TCL := $(PROJECT_ROOT)/tools/net_layers.tcl
+
+# Hold repair that pads only the ends under the margin, with nothing kept in hand
+export PNT_HOLD_MISSED_ONLY := -hold_missed_only

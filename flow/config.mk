@@ -66,6 +66,7 @@ export POST_PDN_TCL = $(PNT_FLOW_DIR)/hooks/post_pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(PNT_FLOW_DIR)/hooks/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PNT_FLOW_DIR)/hooks/post_detail_place.tcl
 export POST_CTS_TCL = $(PNT_FLOW_DIR)/hooks/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PNT_FLOW_DIR)/hooks/pre_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(PNT_FLOW_DIR)/hooks/pre_final_report.tcl
 export POST_FINAL_REPORT_TCL = $(PNT_FLOW_DIR)/hooks/post_final_report.tcl
 

@@ -4,6 +4,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
+# Release the transmit ports' nets, held since global routing, for repair here
+source $::env(PNT_FLOW_DIR)/tx_ports.tcl
+unset_dont_touch [tx_port_nets]
+
 # Time both corners on extracted wires
 # The extraction reaches the timer only through a SPEF file, read into each corner
 proc extract_and_report {label} {
@@ -75,8 +79,12 @@ proc upsize_held_drivers {} {
 
 lassign [extract_and_report "routed layout"] setup hold over
 
-# Repair what fails on the extracted wires, then route the touched nets again
-if {$setup < 0 || $hold < 0 || $over > 0} {
+# Repair what fails on the extracted wires, then route the touched nets again.
+# Hold is repaired to 11 ps, which keeps the 10 ps that the block signed off with
+# while the global-route repair still padded the transmit ports, and only at the ends
+# under it, since padding the rest in hand put a delay cell on most tx_in bits.
+set eco_hold_margin 11
+if {$setup < 0 || $hold < $eco_hold_margin || $over > 0} {
   set before [net_shapes]
   remove_fillers
   global_route -start_incremental
@@ -94,8 +102,9 @@ if {$setup < 0 || $hold < 0 || $over > 0} {
   if {$setup < 0} {
     repair_timing_helper -setup
   }
-  if {$hold < 0} {
-    repair_timing_helper -hold
+  if {$hold < $eco_hold_margin} {
+    set ::env(HOLD_SLACK_MARGIN) $eco_hold_margin
+    repair_timing_helper -hold {*}$::env(PNT_HOLD_MISSED_ONLY)
   }
   detailed_placement
   set touched 0

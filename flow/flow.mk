@@ -35,8 +35,8 @@ PLACE_INPUTS := $(FLOW_BUILD)/global_place.stamp $(FLOW_MK_DIR)/hooks/post_detai
 CTS_INPUTS := $(FLOW_BUILD)/place.stamp $(FLOW_MK_DIR)/hooks/post_cts.tcl $(FLOW_MK_DIR)/clock_report.tcl \
 	$(PROJECT_ROOT)/constraints/pnt_shift.sdc \
 	$(FLOW_MK_DIR)/macro_clocks.tcl $(FLOW_MK_DIR)/tx_clock.tcl
-ROUTE_INPUTS := $(FLOW_BUILD)/cts.stamp
-ECO_INPUTS := $(FLOW_BUILD)/route.stamp $(FLOW_MK_DIR)/eco.tcl
+ROUTE_INPUTS := $(FLOW_BUILD)/cts.stamp $(FLOW_MK_DIR)/hooks/pre_global_route.tcl $(FLOW_MK_DIR)/tx_ports.tcl
+ECO_INPUTS := $(FLOW_BUILD)/route.stamp $(FLOW_MK_DIR)/eco.tcl $(FLOW_MK_DIR)/tx_ports.tcl
 FINAL_INPUTS := $(FLOW_BUILD)/eco.stamp $(FLOW_MK_DIR)/hooks/pre_final_report.tcl \
 	$(FLOW_MK_DIR)/hooks/post_final_report.tcl $(FLOW_MK_DIR)/picture.tcl
 

@@ -319,6 +319,31 @@ Findings of the implementation
        four costs at most a few gated edges, none changes an output, and
        idle power meets its limit with them.
      - ``make enables``; ``runs/mutants.rst``.
+   * - IM12
+     - Idle power was put down to 263 delay cells on ``tx_in`` from a hold
+       repair for the shift mode. The ``tx_in`` hold paths read the same
+       in both modes, and the cells came from the global-route repair,
+       which kept hold slack in hand on ``tx_in`` and ``tx_out`` bits that
+       the extracted wires read 25 ps or more over hold.
+     - medium
+     - The transmit ports' nets are held from the global-route repair, and
+       the routed ECO repairs hold on extracted wires to 11 ps only at the
+       ends under it. Idle falls from 14.3% to 13.8% of full load with
+       setup and hold margins kept. The shift constraints are unchanged.
+     - ``runs/power_idle.rst`` (section "Hold cells on the transmit
+       ports"); ``make power``; sign-off ``slack``.
+   * - IM13
+     - The README's status and the pending row listed every retry of the
+       mutant group. The README gave 27 groups passed and 22 of 30 from
+       the release run, while a later whole sign-off of the same layout
+       counted 28 and 23, and the README did not say which figures came
+       from which run.
+     - low
+     - The retries and continuous-integration times are rows of the table
+       in ``runs/mutants.rst``. The README keeps the verdict, figure,
+       cause, the checks that stand in and the latest try, with the counts
+       of the release run that it names.
+     - ``runs/mutants.rst``; ``runs/signoff_release.rst``.
 
 Status at landing
 -----------------

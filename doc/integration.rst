@@ -206,8 +206,11 @@ To shift, hold ``scan_mode`` and ``scan_en`` high and run both clocks at
 10 ns (100 MHz). ``scan_mode`` bypasses the reset synchronizers, so the
 reset pins drive the retiming flops directly, and ``scan_en`` opens every
 clock gate and holds every SRAM enable low. The shift constraints give the
-tester 2 ns outside the block on every port. Hold ``scan_en`` and
-``scan_mode`` low in functional operation.
+tester 2 ns outside the block on every port. Every input, functional or
+scan, is timed in shift with a minimum input delay of zero, so the block
+needs no hold time from the tester: the inputs may change at the clock edge
+at the block's pins. Hold ``scan_en`` and ``scan_mode`` low in functional
+operation.
 
 SRAM models
 -----------

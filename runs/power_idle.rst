@@ -119,9 +119,70 @@ tap and drives the wire to its stage.
 
 The ``make power`` run of the same sign-off gives idle 3.324 mW and full
 23.288 mW (14.3%), and pass 1 10.432 mW (44.8%). On a layout of commit
-836e6bc, whose flow repaired no shift-mode hold, the same runs gave 13.9%;
-the difference is the hold repair of the release layout, which left 263
-delay cells on ``tx_in`` against 89.
+836e6bc the same runs gave 13.9%. This record first put the difference down
+to a hold repair for the shift mode, which left 263 delay cells on
+``tx_in`` against 89. The section below shows that no shift check needs
+those cells.
+
+Hold cells on the transmit ports
+--------------------------------
+
+The ``tx_in`` hold paths read the same in both modes. Each mode gives the
+functional inputs a minimum input delay of zero from the same reference
+register, and the first stage's ``D`` pin keeps its hold check in shift,
+since the kit's scan flop does not condition it on ``SE``. On the release
+layout (``make signoff`` at 7887b47, which rebuilt release 1.0), sign-off
+reads the 256 ``tx_in`` ends at +25.1 ps worst, +34.9 median and +48.5 best
+at FF in ``func`` and in ``shift`` alike. The flow times only the functional
+constraints, with the shift constraints read for the APB chain's links, so
+no shift check placed these cells.
+
+The netlists of each stage show where they came from. After the clock tree
+6 bits had a hold cell, and the port buffers were sized to delay cells. The
+global-route stage then added a buffer to 229 of the bits (250 cells). Its
+hold repair keeps slack in hand at ends that meet the margin, for the wires
+to come. Its own estimate read ``tx_in[0]`` at +38.8 ps at the fast corner
+with the new 24 ps buffer, so the bit met the 5 ps margin without it. It
+padded ``tx_out`` the same way (108 bits), where sign-off reads +56 ps or
+more at FF. The routed ECO, triggered
+by one end elsewhere at -2 ps, added a few more with the same habit.
+
+The fix is in the flow, with the constraints unchanged. A hook before global
+routing (``flow/hooks/pre_global_route.tcl``) holds the nets of the
+transmit ports (port, port buffer and first or second stage) as
+``dont_touch``. The routed ECO (``flow/eco.tcl``) releases them and repairs
+hold on extracted wires to 11 ps, padding only the ends under that margin.
+The 11 ps keep the +10.4 ps that the release signed off with. No tester
+timing is needed, since the shift constraints still give every functional
+input a zero minimum input delay.
+
+Each trial below is the flow from the same netlist, with ``make power`` and
+``signoff run --only slack`` on its final layout.
+
+=====================================  ========  =======  =======  =======  =======
+figure                                 release   trial 1  trial 2  trial 3  final
+=====================================  ========  =======  =======  =======  =======
+hold cells on ``tx_in``                263       9        9        about    22
+                                                                   300
+hold cells on ``tx_out``               108       237      237      1        0
+cells added by the routed ECO          309       0        1,305    525      38
+idle against full load                 14.3%     14.2%    14.4%    14.0%    13.8%
+worst hold at FF, ps                   +10.4     +7.3     not run  not run  +10.8
+=====================================  ========  =======  =======  =======  =======
+
+Trial 1 held only the ``tx_in`` nets, and the routed ECO did not run: the
+global-route repair moved its padding to ``tx_out`` instead, and the worst
+hold fell to +7.3 ps. Trial 2 added a routed repair to 10 ps with slack kept
+in hand, which placed 1,305 cells. Trial 3 held both ports with the ECO as
+released; its repair, at 5 ps with slack in hand, put one or two delay cells
+on most ``tx_in`` bits again. The final flow is trial 3 with the repair of
+trial 2 limited to the ends under its margin.
+
+The final trial gives idle 3.212 mW and full load 23.224 mW (13.8%), pass 1
+10.360 mW (44.6%), setup +22.9 ps at SS in ``func`` and +42.1 ps in
+``shift``, and hold +10.8 ps at FF in both. The transmit input cells draw
+0.255 mW against 0.334, and the output cells 0.288 mW against 0.328. The
+whole sign-off of this flow is in ``runs/signoff_release.rst``.
 
 What was not done
 -----------------

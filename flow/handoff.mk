@@ -3,7 +3,7 @@
 HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
 HANDOFF_SCRIPTS := $(addprefix $(PROJECT_ROOT)/scripts/,handoff_abstract.tcl handoff_ports.tcl handoff_read_block.tcl \
 	handoff_read_model.tcl handoff_read_gds.py handoff_wrapper.py handoff_compare_ports.py handoff_report.py \
-	handoff_damage.py scan_chain_netlist.py scan_chain_trace.py scan_chain_check.py)
+	handoff_damage.py handoff_read_sdc.tcl handoff_compare_sdc.py scan_chain_netlist.py scan_chain_trace.py scan_chain_check.py)
 HANDOFF_INPUTS = $(FLOW_BUILD)/final.stamp $(FLOW_MK_DIR)/handoff.tcl $(FLOW_MK_DIR)/handoff.mk $(HANDOFF_SCRIPTS) \
 	$(PROJECT_ROOT)/constraints/pnt_func.sdc $(PROJECT_ROOT)/constraints/pnt_shift.sdc
 
@@ -15,11 +15,18 @@ HANDOFF_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 HANDOFF_NETLIST_LEFS := $(wordlist 2,3,$(HANDOFF_CELL_LEFS)) $(MACRO_LEFS)
 HANDOFF_OPENROAD ?= openroad -no_splash -no_init -threads 4 -exit
-HANDOFF_STA ?= sta -no_splash -exit
+HANDOFF_STA ?= sta -no_splash -threads 4 -exit
 KLAYOUT ?= klayout
 
 # The model and the block may differ by this much at a port
 HANDOFF_PORT_TOLERANCE := 5
+
+# The hand-off SDC and the block's own may differ by this much in any slack, in ps.
+# The hand-off SDC takes the register nearest the mean clock arrival at both corners,
+# the own one the nearest at the corner timed, so every port delay can move by the gap
+# between those two registers' arrivals. A changed delay, period or exception moves
+# slack by tens of ps or leaves paths untimed.
+HANDOFF_SDC_TOLERANCE := 1
 
 # Read-backs of the views in folder $(1), each into its own log; $(2) names the corner or mode
 handoff_model = HANDOFF_VIEWS=$(1) HANDOFF_CORNER=$(2) HANDOFF_LEF="$(HANDOFF_CELL_LEFS)" \
@@ -39,8 +46,24 @@ handoff_ports = python3 $(PROJECT_ROOT)/scripts/handoff_compare_ports.py --toler
 	$(foreach corner,slow fast,--corner $(corner) $(1)/check/ports_block_$(corner).txt \
 	  $(1)/check/ports_model_$(corner).txt) --out $(1)/pnt_model_check.txt > $(1)/check/ports.log 2>&1
 
+# The hand-off constraints of mode $(2) at corner $(3) against the block's own, each timed on the
+# hand-off netlist and parasitics in a session of its own; $(4) names the SDC and $(5) the session
+handoff_sdc_session = HANDOFF_VIEWS=$(1) HANDOFF_CORNER=$(3) HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$(3))" \
+	HANDOFF_SDC=$(4) HANDOFF_SDC_FIGURES=$(1)/check/sdc_$(2)_$(3)_$(5).txt \
+	$(HANDOFF_STA) $(PROJECT_ROOT)/scripts/handoff_read_sdc.tcl > $(1)/check/sdc_$(2)_$(3)_$(5).out 2>&1
+handoff_sdc = ( rm -f $(1)/check/sdc_$(2)_$(3)_*.txt; \
+	$(call handoff_sdc_session,$(1),$(2),$(3),$(1)/pnt_$(2).sdc,views) & \
+	$(call handoff_sdc_session,$(1),$(2),$(3),$(PROJECT_ROOT)/constraints/pnt_$(2).sdc,own); own=$$?; \
+	wait $$!; views=$$?; \
+	cat $(1)/check/sdc_$(2)_$(3)_views.out $(1)/check/sdc_$(2)_$(3)_own.out; rm -f $(1)/check/sdc_$(2)_$(3)_*.out; \
+	python3 $(PROJECT_ROOT)/scripts/handoff_compare_sdc.py --mode $(2) --corner $(3) \
+	  --views $(1)/check/sdc_$(2)_$(3)_views.txt --own $(1)/check/sdc_$(2)_$(3)_own.txt \
+	  --tolerance $(HANDOFF_SDC_TOLERANCE); compared=$$?; \
+	if [ $$views$$own != 00 ]; then echo "handoff sdc: FAIL, $(2) $(3), a timing session ended with an error"; fi; \
+	[ $$views$$own$$compared = 000 ] ) > $(1)/check/sdc_$(2)_$(3).log 2>&1
+
 # Run one read-back, print its last line, and give its status
-handoff_run = if $(call handoff_$(1),$(2),$(3)); then tail -n 1 $(2)/check/$(4).log; \
+handoff_run = if $(call handoff_$(1),$(2),$(3),$(5)); then tail -n 1 $(2)/check/$(4).log; \
 	else tail -n 5 $(2)/check/$(4).log; false; fi
 
 # Every read-back runs, and any failure fails the whole
@@ -54,6 +77,8 @@ HANDOFF_CHECK_STEPS = \
 	  $(call handoff_run,model,$(HANDOFF_DIR),$(corner),model_$(corner)) || status=1; \
 	  $(call handoff_run,block,$(HANDOFF_DIR),$(corner),block_$(corner)) || status=1;) \
 	$(call handoff_run,ports,$(HANDOFF_DIR),,ports) || status=1; \
+	$(foreach mode,func shift,$(foreach corner,slow fast, \
+	  $(call handoff_run,sdc,$(HANDOFF_DIR),$(mode),sdc_$(mode)_$(corner),$(corner)) || status=1;)) \
 	test $$status -eq 0
 
 # Views: one session a corner for the timing models, since a session with both
@@ -111,6 +136,7 @@ handoff-damaged:
 	    model) $(call handoff_model,$(HANDOFF_DAMAGED)/$$1,slow) ;; \
 	    block) $(call handoff_block,$(HANDOFF_DAMAGED)/$$1,slow) ;; \
 	    ports) $(call handoff_ports,$(HANDOFF_DAMAGED)/$$1) ;; \
+	    sdc) $(call handoff_sdc,$(HANDOFF_DAMAGED)/$$1,$$3,slow) ;; \
 	  esac; \
 	  result=$$?; \
 	  log=$$(ls -t $(HANDOFF_DAMAGED)/$$1/check/*.log | head -n 1); \

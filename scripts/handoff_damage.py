@@ -101,6 +101,34 @@ def main():
     cases.append("model_port_shifted:ports")
     print(f"damage: model slack of {name} {delay} moved by 20 ps")
 
+    # Functional constraints with the core clock 10% slower
+    folder = link_views(views, out / "sdc_clock_period")
+    text = (views / "pnt_func.sdc").read_text()
+    match = re.search(r"(create_clock -name clk -period )(\S+)", text)
+    period = f"{float(match.group(2)) * 1.1:.4f}"
+    replace(folder, "pnt_func.sdc", text[:match.start(2)] + period + text[match.end(2):])
+    cases.append("sdc_clock_period:sdc:func")
+    print(f"damage: clk period in pnt_func.sdc changed from {match.group(2)} to {period}")
+
+    # Functional constraints without the input delays of the sample port
+    folder = link_views(views, out / "sdc_input_delay_dropped")
+    lines = (views / "pnt_func.sdc").read_text().splitlines(keepends=True)
+    kept = [line for line in lines if not (line.startswith("set_input_delay") and "{rx_" in line)]
+    if len(kept) == len(lines):
+        raise ValueError("pnt_func.sdc sets no input delay on rx_*")
+    replace(folder, "pnt_func.sdc", "".join(kept))
+    cases.append("sdc_input_delay_dropped:sdc:func")
+    print(f"damage: {len(lines) - len(kept)} input delays of rx_* removed from pnt_func.sdc")
+
+    # Shift constraints that time hold from clk to pclk
+    folder = link_views(views, out / "sdc_exception_dropped")
+    text = (views / "pnt_shift.sdc").read_text()
+    match = re.search(r"^set_false_path -hold\\\n\s*-from \[get_clocks \{clk\}\]\\\n\s*-to \[get_clocks \{pclk\}\]\n",
+                      text, re.M)
+    replace(folder, "pnt_shift.sdc", text[:match.start()] + text[match.end():])
+    cases.append("sdc_exception_dropped:sdc:shift")
+    print("damage: false hold path from clk to pclk removed from pnt_shift.sdc")
+
     (out / "cases.txt").write_text("\n".join(cases) + "\n")
     return 0
 

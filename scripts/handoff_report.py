@@ -22,7 +22,8 @@ VIEWS = [
     ("pnt_shift.sdc", "constraints, scan shift mode"),
     ("pnt_model_check.txt", "port timing of the models against the block"),
 ]
-CHECKS = ["gds", "scan", "model_slow", "block_slow", "model_fast", "block_fast", "ports"]
+CHECKS = ["gds", "scan", "model_slow", "block_slow", "model_fast", "block_fast", "ports",
+          "sdc_func_slow", "sdc_func_fast", "sdc_shift_slow", "sdc_shift_fast"]
 
 
 def digest(path):
@@ -96,7 +97,7 @@ def main():
     # Read-backs
     lines.append("Read-backs of the views")
     for check in CHECKS:
-        lines.append(f"  {check:11} {last_line(views / 'check' / f'{check}.log')}")
+        lines.append(f"  {check:14} {last_line(views / 'check' / f'{check}.log')}")
     lines.append("")
     lines.append((views / "pnt_model_check.txt").read_text().rstrip())
     lines.append("")

@@ -4,7 +4,8 @@ HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
 HANDOFF_SCRIPTS := $(addprefix $(PROJECT_ROOT)/scripts/,handoff_abstract.tcl handoff_ports.tcl handoff_read_block.tcl \
 	handoff_read_model.tcl handoff_read_gds.py handoff_wrapper.py handoff_compare_ports.py handoff_report.py \
 	handoff_damage.py handoff_read_sdc.tcl handoff_compare_sdc.py scan_chain_netlist.py scan_chain_trace.py scan_chain_check.py)
-HANDOFF_INPUTS = $(FLOW_BUILD)/final.stamp $(FLOW_MK_DIR)/handoff.tcl $(FLOW_MK_DIR)/handoff.mk $(HANDOFF_SCRIPTS) \
+HANDOFF_INPUTS = $(FLOW_BUILD)/final.stamp $(FLOW_MK_DIR)/handoff.tcl $(FLOW_MK_DIR)/handoff_sdc.tcl \
+	$(FLOW_MK_DIR)/handoff.mk $(HANDOFF_SCRIPTS) \
 	$(PROJECT_ROOT)/constraints/pnt_func.sdc $(PROJECT_ROOT)/constraints/pnt_shift.sdc
 
 # Libraries and LEFs that the read-backs take
@@ -82,18 +83,23 @@ HANDOFF_CHECK_STEPS = \
 	test $$status -eq 0
 
 # Views: one session a corner for the timing models, since a session with both
-# gives the fast model the slow delays, and one a mode for the constraints
+# gives the fast model the slow delays, and one a mode for the constraints, in
+# the static timer on the hand-off netlist and parasitics
 HANDOFF_RUN = $(ORFS) run HANDOFF_DIR=$(HANDOFF_DIR) RUN_SCRIPT=$(FLOW_MK_DIR)/handoff.tcl \
 	HANDOFF_ABSTRACT_SCRIPT=$(PROJECT_ROOT)/scripts/handoff_abstract.tcl
+HANDOFF_SDC_WRITE = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LIBERTY_SLOW="$(HANDOFF_LIBERTY_slow)" \
+	HANDOFF_LIBERTY_FAST="$(HANDOFF_LIBERTY_fast)"
 HANDOFF_STEPS = \
 	rm -rf $(HANDOFF_DIR)/pnt* $(HANDOFF_DIR)/work $(HANDOFF_DIR)/check && mkdir -p $(HANDOFF_DIR)/work && \
 	grep -v '^set_driving_cell' $(SDC) > $(HANDOFF_DIR)/work/pnt_views.sdc && \
 	$(HANDOFF_RUN) HANDOFF_TASK=views CORNERS=slow RUN_LOG_NAME_STEM=7_handoff_slow && \
 	$(HANDOFF_RUN) HANDOFF_TASK=views CORNERS=fast RUN_LOG_NAME_STEM=7_handoff_fast && \
-	$(foreach mode,func shift,$(HANDOFF_RUN) HANDOFF_TASK=sdc CORNERS="slow fast" HANDOFF_MODE=$(mode) \
-	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/pnt_$(mode).sdc RUN_LOG_NAME_STEM=7_handoff_$(mode) && ) \
 	cp $(FLOW_BUILD)/pnt_final.gds $(HANDOFF_DIR)/pnt.gds && \
 	$(HANDOFF_SPEF_STEPS) && \
+	$(foreach mode,func shift,{ $(HANDOFF_SDC_WRITE) HANDOFF_MODE=$(mode) \
+	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/pnt_$(mode).sdc $(HANDOFF_STA) $(FLOW_MK_DIR)/handoff_sdc.tcl \
+	  > $(HANDOFF_DIR)/work/sdc_$(mode).log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/work/sdc_$(mode).log; false; }; } && \
+	  tail -n 1 $(HANDOFF_DIR)/work/sdc_$(mode).log && ) \
 	python3 $(PROJECT_ROOT)/scripts/scan_chain_trace.py --netlist $(HANDOFF_DIR)/pnt.v --lef $(HANDOFF_NETLIST_LEFS) \
 	  --stil $(HANDOFF_DIR)/pnt_scan.stil --chains-csv $(HANDOFF_DIR)/pnt_scan_chains.csv \
 	  --cells-csv $(HANDOFF_DIR)/pnt_scan_cells.csv && \

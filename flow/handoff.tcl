@@ -8,23 +8,6 @@ set work $out/work
 set spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 
-# Constraints of one mode, for the top level
-# Both corners are loaded here, each with its parasitics, so that the register
-# chosen as the mean clock arrival suits both. No timing view is written here.
-if {$::env(HANDOFF_TASK) eq "sdc"} {
-  set mode $::env(HANDOFF_MODE)
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  read_sdc $::env(HANDOFF_SDC)
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  write_sdc -no_timestamp $out/pnt_$mode.sdc
-  puts "handoff: pnt_$mode.sdc written"
-  exit
-}
-
 # Time the block as its neighbours see it
 # The constraints leave out the port drivers, which the timing model would
 # otherwise count into every arc. The parasitics are read again after the

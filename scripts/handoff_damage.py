@@ -101,14 +101,14 @@ def main():
     cases.append("model_port_shifted:ports")
     print(f"damage: model slack of {name} {delay} moved by 20 ps")
 
-    # Functional constraints with the core clock 10% slower
+    # Shift constraints with the core clock 10% slower
     folder = link_views(views, out / "sdc_clock_period")
-    text = (views / "pnt_func.sdc").read_text()
+    text = (views / "pnt_shift.sdc").read_text()
     match = re.search(r"(create_clock -name clk -period )(\S+)", text)
     period = f"{float(match.group(2)) * 1.1:.4f}"
-    replace(folder, "pnt_func.sdc", text[:match.start(2)] + period + text[match.end(2):])
-    cases.append("sdc_clock_period:sdc:func")
-    print(f"damage: clk period in pnt_func.sdc changed from {match.group(2)} to {period}")
+    replace(folder, "pnt_shift.sdc", text[:match.start(2)] + period + text[match.end(2):])
+    cases.append("sdc_clock_period:sdc:shift")
+    print(f"damage: clk period in pnt_shift.sdc changed from {match.group(2)} to {period}")
 
     # Functional constraints without the input delays of the sample port
     folder = link_views(views, out / "sdc_input_delay_dropped")
@@ -120,14 +120,15 @@ def main():
     cases.append("sdc_input_delay_dropped:sdc:func")
     print(f"damage: {len(lines) - len(kept)} input delays of rx_* removed from pnt_func.sdc")
 
-    # Shift constraints that time hold from clk to pclk
+    # Functional constraints that time hold from clk to pclk
+    # Shift can't show it, since the timer finds no path from clk to pclk there.
     folder = link_views(views, out / "sdc_exception_dropped")
-    text = (views / "pnt_shift.sdc").read_text()
+    text = (views / "pnt_func.sdc").read_text()
     match = re.search(r"^set_false_path -hold\\\n\s*-from \[get_clocks \{clk\}\]\\\n\s*-to \[get_clocks \{pclk\}\]\n",
                       text, re.M)
-    replace(folder, "pnt_shift.sdc", text[:match.start()] + text[match.end():])
-    cases.append("sdc_exception_dropped:sdc:shift")
-    print("damage: false hold path from clk to pclk removed from pnt_shift.sdc")
+    replace(folder, "pnt_func.sdc", text[:match.start()] + text[match.end():])
+    cases.append("sdc_exception_dropped:sdc:func")
+    print("damage: false hold path from clk to pclk removed from pnt_func.sdc")
 
     (out / "cases.txt").write_text("\n".join(cases) + "\n")
     return 0

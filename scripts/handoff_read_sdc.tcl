@@ -42,7 +42,9 @@ foreach {check delay} {setup max hold min} {
     exit 1
   }
   puts $figures [format "worst %s %.3f" $check [get_property $path slack]]
-  puts "handoff sdc: worst $check slack [format %.2f [get_property $path slack]] ps"
+  set from [get_full_name [get_property $path startpoint]]
+  set to [get_full_name [get_property $path endpoint]]
+  puts "handoff sdc: worst $check slack [format %.2f [get_property $path slack]] ps, from $from to $to"
   foreach launch [all_clocks] {
     foreach capture [all_clocks] {
       set path [lindex [find_timing_paths -path_delay $delay -from $launch -to $capture -sort_by_slack] 0]
@@ -65,6 +67,6 @@ foreach port $ports {
     puts $figures "port $check [get_full_name $port] $slack"
   }
 }
-puts "handoff sdc: [llength $ports] data ports timed"
+puts "handoff sdc: slack of [llength $ports] data ports recorded"
 puts $figures end
 close $figures

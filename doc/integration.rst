@@ -41,11 +41,19 @@ One SPEF serves both corners because the platform's extraction rules hold a
 single process corner. The hand-off rule checks that before it copies the
 file, and fails once the rules hold more.
 
-The two SDC files are written by the router's timer from the block's own
-constraints (``constraints/pnt_func.sdc`` and ``constraints/pnt_shift.sdc``)
-with the final layout loaded, so each port delay names the register that the
-block takes as its mean clock arrival. Read them for flat timing of the
-block inside your top level, with ``read_spef -path`` for each instance.
+The two SDC files are written by the static timer (OpenSTA) from the block's
+own constraints, on the hand-off netlist and SPEF with both corners loaded, so
+each port delay names the register that the block takes as its mean clock
+arrival at both corners. The port drivers name their cell but no library, so
+each file reads at either corner. Read them for flat timing of the block
+inside your top level, with ``read_spef -path`` for each instance.
+
+The SDC files of release 1.0 were written by the router's timer and must not
+be used. Read in OpenSTA, they stop at FF because every port driver names the
+SS library, and in ``shift`` every port delay counts from a register behind a
+clock gate, which OpenSTA leaves without a rising clock edge in that mode, so
+no port of ``shift`` is timed. Build them again with ``make handoff`` at
+commit 25c9ed4 or later.
 
 Outline and pins
 ----------------
@@ -104,6 +112,60 @@ those derates the models give the same slack as the block's netlist and
 parasitics to within 1.74 ps at the sampled ports of
 both corners (``pnt_model_check.txt``). The model check fails when the two
 differ by more than 5 ps.
+
+Constraints read back
+---------------------
+
+``make handoff`` reads each SDC view back in OpenSTA with the hand-off netlist
+and SPEF, at SS and at FF, one session a mode and corner. In a second session
+it times the same netlist and SPEF with the block's own constraints, read as
+sign-off reads them, with one corner loaded and the clocks propagated. The two
+sessions must agree on the clocks, on the worst setup and hold slack overall
+and between each pair of clocks, and on the worst setup and hold slack through
+every data port (834 ports), to within 2 ps. A path that is timed on one side
+only fails the check, and so does a session that stops or writes no figures.
+
+The 2 ps allow for the register that the port delays count from. The view
+takes the register nearest the mean clock arrival at both corners, while the
+block's own constraints take the nearest at the corner being timed, and the
+two can arrive about a picosecond apart. The largest difference, 1.14 ps,
+is on the APB ports at FF, where ``pclk`` has 208 registers.
+
+These are the worst slacks in ps from ``make handoff`` at commit dc5d6b0, on
+the final layout of commit 7887b47:
+
+=======  ======  =====  ============  ===========  ==========
+mode     corner  check  hand-off SDC  own SDC      difference
+=======  ======  =====  ============  ===========  ==========
+func     SS      setup  +18.33        +18.33       0.00
+func     SS      hold   +29.18        +29.18       0.00
+func     FF      setup  +252.55       +253.36      -0.81
+func     FF      hold   +10.57        +10.57       0.00
+shift    SS      setup  +698.58       +698.58      0.00
+shift    SS      hold   +39.73        +39.73       0.00
+shift    FF      setup  +805.25       +805.25      0.00
+shift    FF      hold   +13.62        +13.62       0.00
+=======  ======  =====  ============  ===========  ==========
+
+The largest difference over all compared slacks is 0.22 ps for ``func`` at
+SS, 1.14 ps for ``func`` at FF, 0.00 ps for ``shift`` at SS and 0.40 ps for
+``shift`` at FF. Note that these are OpenSTA's figures on the flow's SPEF.
+Sign-off extracts its own parasitics, so its slack differs by a few ps (setup
++22.8 ps and hold +10.4 ps over both modes in the release run).
+
+``make handoff-damaged`` runs the read-back once on each of three damaged
+copies, where it must fail. At commit dc5d6b0 each one failed:
+
+=============================================  ======  ===============================
+damage                                         mode    read-back
+=============================================  ======  ===============================
+``clk`` period 10% longer                      shift   521 differences, the clock and
+                                                       every ``clk`` port 1,000 ps off
+input delays of ``rx_*`` dropped               func    100 differences, every
+                                                       ``rx_*`` untimed
+false hold path ``clk`` to ``pclk`` dropped    func    2 differences, worst hold
+                                                       -103.80 ps against +29.18 ps
+=============================================  ======  ===============================
 
 Port budgets
 ------------
@@ -244,13 +306,15 @@ The following were not checked for the hand-off:
   flow's fill step copies the routed layout unchanged.
 * The SRAM cells in the GDS are empty, so DRC and LVS of the full GDS rest on
   the abstracts.
-* The SDC views were written but not read back on their own. The timing
-  read-backs use the netlist, the parasitics and the models.
+* In ``shift``, OpenSTA passes no rising edge through a clock gate whose test
+  enable is held high, so the read-back of ``pnt_shift.sdc`` times only the
+  registers outside clock gates and the ports that reach them, on both sides
+  alike. Sign-off times the rest.
 * No test patterns were generated. Scan is checked by a shift simulation of
   every chain and by tracing the chains in the netlist.
 * The drop in the package and bumps is outside this block.
 
-The figures above come from ``make signoff`` and ``make handoff`` at commit
-bc3d809 (``pnt_handoff.txt``, ``pnt_model_check.txt`` and
-``pnt_power.txt``). The release run on commit f1a24d3 rebuilt the same
-layout and gave the same figures.
+The figures above, but for the constraints read back, come from ``make
+signoff`` and ``make handoff`` at commit bc3d809 (``pnt_handoff.txt``,
+``pnt_model_check.txt`` and ``pnt_power.txt``). The release run on commit
+f1a24d3 rebuilt the same layout and gave the same figures.

@@ -53,7 +53,7 @@ be used. Read in OpenSTA, they stop at FF because every port driver names the
 SS library, and in ``shift`` every port delay counts from a register behind a
 clock gate, which OpenSTA leaves without a rising clock edge in that mode, so
 no port of ``shift`` is timed. Build them again with ``make handoff`` at
-commit 25c9ed4 or later.
+commit 17fa107 or later.
 
 Outline and pins
 ----------------
@@ -131,7 +131,7 @@ block's own constraints take the nearest at the corner being timed, and the
 two can arrive about a picosecond apart. The largest difference, 1.14 ps,
 is on the APB ports at FF, where ``pclk`` has 208 registers.
 
-These are the worst slacks in ps from ``make handoff`` at commit dc5d6b0, on
+These are the worst slacks in ps from ``make handoff`` at commit c55309a, on
 the final layout of commit 7887b47:
 
 =======  ======  =====  ============  ===========  ==========
@@ -154,7 +154,7 @@ Sign-off extracts its own parasitics, so its slack differs by a few ps (setup
 +22.8 ps and hold +10.4 ps over both modes in the release run).
 
 ``make handoff-damaged`` runs the read-back once on each of three damaged
-copies, where it must fail. At commit dc5d6b0 each one failed:
+copies, where it must fail. At commit c55309a each one failed:
 
 =============================================  ======  ===============================
 damage                                         mode    read-back

@@ -40,7 +40,7 @@ clean checkout in ``build/handoff/``, from the final layout of the same run:
 
 The constraints that this commit builds must not be handed off. They were
 written by the router's timer, and OpenSTA stops on them at FF and times no
-port of ``shift``. Build them with ``make handoff`` at commit 25c9ed4 or
+port of ``shift``. Build them with ``make handoff`` at commit 17fa107 or
 later, which writes them in the static timer and reads each one back against
 the block's own constraints (Integration notes, section "Constraints read
 back").

@@ -2,7 +2,7 @@ Hand-off constraints read back
 ==============================
 
 The SDC views of the hand-off had been written but never read. The read-back
-added at commit 39bc827 times the hand-off netlist and SPEF in OpenSTA under
+added at commit dd4513a times the hand-off netlist and SPEF in OpenSTA under
 each SDC view and, in a second session, under the block's own constraints,
 for ``func`` and ``shift`` at SS and FF. It was first run with ``make
 handoff-check`` on the views that ``make handoff`` had built from the final
@@ -36,21 +36,21 @@ since they lie between registers.
 Fix
 ---
 
-Commit 25c9ed4 writes both SDC views in OpenSTA, on the hand-off netlist and
+Commit 17fa107 writes both SDC views in OpenSTA, on the hand-off netlist and
 SPEF with both corners loaded, which is the timer that reads them back. Its
 ``write_sdc`` names the driver cell without a library, and in ``shift`` the
 helper takes ungated registers (``u_sequencer.en_pass1`` and
 ``u_reset_ctrl.apb_retime_q[0]``). The ``func`` view is the same as before
 apart from the driver lines and the order of a few commands.
 
-On the same layout, ``make handoff`` at commit 25c9ed4 passed ``shift`` at
+On the same layout, ``make handoff`` at commit 17fa107 passed ``shift`` at
 both corners and left ``func`` at FF 1.14 ps apart on the APB ports, over the
 1 ps tolerance. That gap is between the register nearest the mean arrival at
 both corners and the one nearest at FF alone, so the tolerance became 2 ps at
-commit 7a819f9. ``make handoff`` at commit dc5d6b0 gave the same figures.
+commit a7943e3. ``make handoff`` at commit c55309a gave the same figures.
 
 ==============  ====================  ===================  ===================
-mode, corner    views of 7887b47      views of 25c9ed4     largest difference
+mode, corner    views of 7887b47      views of 17fa107     largest difference
 ==============  ====================  ===================  ===================
 func, SS        pass                  pass                 0.22 ps
 func, FF        view not read         pass at 2 ps         1.14 ps
@@ -62,7 +62,7 @@ Damaged copies
 --------------
 
 The first ``make handoff-damaged`` with the three SDC cases, at commit
-7a819f9, failed as a target because one damaged copy passed. The false hold
+a7943e3, failed as a target because one damaged copy passed. The false hold
 path from ``clk`` to ``pclk`` had been dropped from ``pnt_shift.sdc``, but in
 ``shift`` OpenSTA finds no path from ``clk`` to ``pclk`` to time, so nothing
 changed::
@@ -70,7 +70,7 @@ changed::
     sdc_exception_dropped: read-back sdc PASSED, a fault on the damaged copy: ...
       handoff sdc: PASS, shift slow, setup +698.58 against +698.58 ps, hold +39.73 against +39.73 ps, within 0.00 ps (tolerance 2)
 
-Commit dc5d6b0 drops that exception from ``pnt_func.sdc`` instead and moves
+Commit c55309a drops that exception from ``pnt_func.sdc`` instead and moves
 the longer ``clk`` period to ``pnt_shift.sdc``, so that each mode has a case.
 All three then failed::
 

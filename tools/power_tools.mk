@@ -16,3 +16,9 @@ POWER_SIM_BUILD ?= poppy verilate --cc --exe --build --timing --trace-saif --tra
 
 # Hierarchy of the testbench's design in the activity file that the harness writes
 POWER_SCOPE ?= TOP/pnt_tb/dut
+
+# Hierarchy of the partial-load stimulus's design in its activity files
+POWER_PARTIAL_SCOPE ?= TOP/pnt_partial_tb/dut
+
+# The partial-load stimulus is built under the testbench's class name, which the harness includes
+POWER_PARTIAL_PREFIX ?= --prefix Vpnt_tb

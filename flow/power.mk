@@ -118,3 +118,113 @@ power-groups: $(POWER_DIR)/workload/instances.rpt $(POWER_DIR)/idle_apb/instance
 	  echo "power groups: $$workload"; \
 	  $(PYTHON) scripts/power_groups.py --netlist $(POWER_DIR)/pnt.v --instances $(POWER_DIR)/$$workload/instances.rpt || exit 1; \
 	done
+
+# Partial load: full mode with no block (0%), and 64-QAM blocks at one half and
+# one quarter of the full rate, from the stimulus in tests/power/. Full load is
+# the testbench's workload. Each gap window lies between the last eq2 pair of one
+# block and the first pass-2 read of the next; the workload's ramp window ends
+# 770 ns (847 cycles) after its first block start, before its first pass-2 read
+# at cycle 864.
+PARTIAL_DIR := $(POWER_DIR)/partial
+PARTIAL_LOADS := full_empty partial_25 partial_50
+PARTIAL_RUNS := full_empty:full_empty_start_ns:full_empty_end_ns \
+	partial_50:partial_start_ns:partial_end_ns \
+	partial_25:partial_start_ns:partial_end_ns \
+	partial_50:partial_gap_start_ns:partial_gap_end_ns:partial_50_gap \
+	partial_25:partial_gap_start_ns:partial_gap_end_ns:partial_25_gap
+PARTIAL_BENCH_RUNS := workload:workload_start_ns:workload_start_ns+770:workload_ramp
+PARTIAL_SOURCES := tests/power/pnt_partial_tb.sv $(BENCH_SOURCES)
+
+PARTIAL_RTL_BENCH := $(PARTIAL_DIR)/rtl/obj/pnt_partial_tb
+$(PARTIAL_RTL_BENCH): $(DESIGN_SOURCES) $(PARTIAL_SOURCES) $(POWER_MODELS)
+	rm -rf $(PARTIAL_DIR)/rtl
+	mkdir -p $(PARTIAL_DIR)/rtl
+	$(POWER_RTL_BUILD) --top-module pnt_partial_tb -I. --Mdir $(PARTIAL_DIR)/rtl/obj -o pnt_partial_tb \
+	  $(DESIGN_SOURCES) $(POWER_MODELS) tests/power/pnt_partial_tb.sv > $(PARTIAL_DIR)/rtl/build.log 2>&1 || \
+	  { tail -n 20 $(PARTIAL_DIR)/rtl/build.log; exit 1; }
+
+PARTIAL_BENCH := $(PARTIAL_DIR)/obj/pnt_activity
+$(PARTIAL_BENCH): $(POWER_DIR)/pnt.v $(POWER_DIR)/cells.v $(PARTIAL_SOURCES) $(POWER_MODELS) \
+  rtl/pnt_pkg.sv tests/power/activity_main.cpp
+	rm -rf $(PARTIAL_DIR)/obj
+	mkdir -p $(PARTIAL_DIR)
+	$(POWER_SIM_BUILD) --top-module pnt_partial_tb $(POWER_PARTIAL_PREFIX) -I. --Mdir $(PARTIAL_DIR)/obj \
+	  -o pnt_activity rtl/pnt_pkg.sv $(POWER_DIR)/pnt.v $(POWER_DIR)/cells.v $(POWER_MODELS) \
+	  tests/power/pnt_partial_tb.sv tests/power/activity_main.cpp > $(PARTIAL_DIR)/build.log 2>&1 || \
+	  { tail -n 20 $(PARTIAL_DIR)/build.log; exit 1; }
+
+# Activity of the partial loads and of the empty pass-2 windows, the runs side by side
+$(PARTIAL_DIR)/activity.stamp: $(PARTIAL_RTL_BENCH) $(PARTIAL_BENCH) $(POWER_RTL_BENCH) $(POWER_BENCH) \
+  tests/power/run_activity.py
+	rm -f $@
+	$(PYTHON) tests/power/run_activity.py --rtl $(PARTIAL_RTL_BENCH) --sim $(PARTIAL_BENCH) \
+	  --out $(PARTIAL_DIR)/activity $(addprefix --run ,$(PARTIAL_RUNS))
+	$(PYTHON) tests/power/run_activity.py --rtl $(POWER_RTL_BENCH) --sim $(POWER_BENCH) \
+	  --out $(PARTIAL_DIR)/activity $(addprefix --run ,$(PARTIAL_BENCH_RUNS))
+	touch $@
+
+partial-activity: $(PARTIAL_DIR)/activity.stamp
+
+# Power of each partial load, in total and by instance
+$(PARTIAL_DIR)/%/instances.rpt: $(PARTIAL_DIR)/activity.stamp flow/power.tcl flow/power_groups.tcl $(POWER_DEF)
+	@mkdir -p $(dir $@)
+	$(POWER_ENV) POWER_SCOPE=$(POWER_PARTIAL_SCOPE) POWER_WORKLOAD=$* POWER_SAIF=$(PARTIAL_DIR)/activity/$*.saif \
+	  POWER_REPORT=$(dir $@)power.rpt POWER_INSTANCES=$@.new $(POWER_LAYOUT) flow/power_groups.tcl \
+	  > $(dir $@)groups.log 2>&1 || { tail -n 20 $(dir $@)groups.log; exit 1; }
+	mv $@.new $@
+
+# Pass-2 parts at every load, and their toggles where no block is in pass 2: the
+# gap windows, the workload's ramp, the pass-1 and idle windows and full mode with no block
+PARTIAL_GROUPS = $(PYTHON) scripts/power_groups.py --netlist $(POWER_DIR)/pnt.v
+
+.PHONY: partial-activity power-partial
+power-partial: $(foreach load,$(PARTIAL_LOADS),$(PARTIAL_DIR)/$(load)/instances.rpt) \
+  $(POWER_DIR)/workload/instances.rpt $(POWER_DIR)/pass1_qam16/instances.rpt $(POWER_DIR)/idle_apb/instances.rpt
+	for load in $(PARTIAL_LOADS); do \
+	  echo "power groups: $$load"; \
+	  $(PARTIAL_GROUPS) --instances $(PARTIAL_DIR)/$$load/instances.rpt || exit 1; \
+	  grep "^power: standard cells" $(PARTIAL_DIR)/$$load/power.rpt || exit 1; \
+	done
+	for window in partial_25_gap partial_50_gap full_empty; do \
+	  echo "pass-2 toggles: $$window"; \
+	  $(PARTIAL_GROUPS) --saif $(PARTIAL_DIR)/activity/$$window.saif --scope $(POWER_PARTIAL_SCOPE) --detail 12 \
+	    | sed -n '/^toggles/,$$p'; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+	echo "pass-2 toggles: workload_ramp"
+	$(PARTIAL_GROUPS) --saif $(PARTIAL_DIR)/activity/workload_ramp.saif --scope $(POWER_SCOPE) --detail 12 \
+	  | sed -n '/^toggles/,$$p'; test $${PIPESTATUS[0]} -eq 0
+	for window in pass1_qam16 idle_apb; do \
+	  echo "pass-2 toggles: $$window"; \
+	  $(PARTIAL_GROUPS) --saif $(POWER_DIR)/activity/$$window.saif --scope $(POWER_SCOPE) --detail 12 \
+	    | sed -n '/^toggles/,$$p'; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+# The partial-load check must fail on a bad expected output: one bit of a pass-2
+# pair of a block that the half load sends is flipped in a copy of the cases
+PARTIAL_BAD_DIR := build/power/partial_bad
+.PHONY: power-partial-check power-partial-bad
+power-partial-check: $(PARTIAL_RTL_BENCH)
+	for run in $(PARTIAL_LOADS); do \
+	  $(PARTIAL_RTL_BENCH) +test=$$run > $(PARTIAL_DIR)/rtl/$$run.log 2>&1; \
+	  status=$$?; grep -E "^BENCH|load 1/" $(PARTIAL_DIR)/rtl/$$run.log; \
+	  test $$status -eq 0 && test "$$(grep -v '^- ' $(PARTIAL_DIR)/rtl/$$run.log | tail -n 1)" = "BENCH PASS" \
+	    || { echo "power-partial-check: $$run FAIL"; exit 1; }; \
+	done
+
+power-partial-bad: $(PARTIAL_RTL_BENCH)
+	rm -rf $(PARTIAL_BAD_DIR)
+	mkdir -p $(PARTIAL_BAD_DIR)
+	cp -r tests/cases $(PARTIAL_BAD_DIR)/cases
+	$(PYTHON) -c "import sys; path = sys.argv[1]; lines = open(path).read().split('\n'); \
+	  line = 1 + 5 * 256 + 100; lines[line] = format(int(lines[line], 16) ^ 1, '012x'); \
+	  open(path, 'w').write('\n'.join(lines))" $(PARTIAL_BAD_DIR)/cases/qam64/eq2.hex
+	cmp -s tests/cases/qam64/eq2.hex $(PARTIAL_BAD_DIR)/cases/qam64/eq2.hex \
+	  && { echo "power-partial-bad: FAIL, the copy was not changed"; exit 1; } || true
+	$(PARTIAL_RTL_BENCH) +test=partial_50 +cases=$(PARTIAL_BAD_DIR)/cases > $(PARTIAL_BAD_DIR)/partial_50.log 2>&1; \
+	  status=$$?; \
+	  if test $$status -eq 0 && grep -q "^BENCH PASS" $(PARTIAL_BAD_DIR)/partial_50.log; then \
+	    echo "power-partial-bad: FAIL, the check passed on a flipped bit of eq2"; exit 1; \
+	  fi; \
+	  grep -m 1 "eq2 pair" $(PARTIAL_BAD_DIR)/partial_50.log \
+	    || { echo "power-partial-bad: FAIL, the run failed, but not on the flipped pair"; exit 1; }; \
+	  echo "power-partial-bad: the check failed on the flipped bit, as it must"

@@ -26,67 +26,87 @@ def main():
     parser.add_argument("--rtl", required=True, help="testbench built on the RTL")
     parser.add_argument("--sim", required=True, help="testbench built on the netlist with the activity harness")
     parser.add_argument("--out", required=True, help="folder of the logs and activity files")
-    parser.add_argument("--run", action="append", required=True, metavar="TEST:START:END",
-                        help="run name and the FIGURE names of its window")
+    parser.add_argument("--run", action="append", required=True, metavar="TEST:START:END[:NAME]",
+                        help="run name, the FIGURE names of its window (END may be FIGURE+NS), and the "
+                             "name of its activity file (default TEST)")
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    runs = [tuple(item.split(":")) for item in args.run]
+    runs = []
+    for item in args.run:
+        fields = item.split(":")
+        if len(fields) not in (3, 4):
+            parser.error(f"--run {item}: give TEST:START:END or TEST:START:END:NAME")
+        runs.append((fields + fields[:1])[:4])
+    names = [run[3] for run in runs]
+    if len(set(names)) != len(names):
+        parser.error("two runs write the same activity file; give each its own NAME")
     failed = []
 
     # Find each window on the RTL
     windows = {}
-    for test, start, end in runs:
-        result = subprocess.run([args.rtl, f"+test={test}"], capture_output=True, text=True)
-        (out / f"{test}_rtl.log").write_text(result.stdout + result.stderr)
+    rtl_runs = {}
+    for test, start, end, name in runs:
+        if test not in rtl_runs:
+            result = subprocess.run([args.rtl, f"+test={test}"], capture_output=True, text=True)
+            (out / f"{test}_rtl.log").write_text(result.stdout + result.stderr)
+            rtl_runs[test] = result
+        result = rtl_runs[test]
         found = figures(result.stdout)
+        end_figure, _, end_offset = end.partition("+")
         if not bench_passed(result.stdout, result.returncode):
-            print(f"activity: {test}: FAIL, the RTL run did not pass")
-            failed.append(test)
-        elif start not in found or end not in found:
-            print(f"activity: {test}: FAIL, the RTL run printed no FIGURE {start} and {end}")
-            failed.append(test)
-        elif found[end] <= found[start]:
-            print(f"activity: {test}: FAIL, window {found[start]} to {found[end]} ns is empty")
-            failed.append(test)
+            print(f"activity: {name}: FAIL, the RTL run did not pass")
+            failed.append(name)
+        elif start not in found or end_figure not in found:
+            print(f"activity: {name}: FAIL, the RTL run printed no FIGURE {start} and {end_figure}")
+            failed.append(name)
+        elif end_offset and not end_offset.isdigit():
+            print(f"activity: {name}: FAIL, the window's end {end} is not FIGURE+NS")
+            failed.append(name)
+        elif found[end_figure] + int(end_offset or 0) <= found[start]:
+            print(f"activity: {name}: FAIL, window {found[start]} to {found[end_figure] + int(end_offset or 0)} ns "
+                  f"is empty")
+            failed.append(name)
         else:
-            windows[test] = (found[start], found[end])
-            print(f"activity: {test}: window {found[start]} to {found[end]} ns from the RTL run")
+            windows[name] = (found[start], found[end_figure] + int(end_offset or 0))
+            print(f"activity: {name}: window {windows[name][0]} to {windows[name][1]} ns from the RTL run")
 
     # Run the netlist on every window side by side
     started = time.time()
     running = {}
-    for test, start, end in runs:
-        if test not in windows:
+    for test, start, end, name in runs:
+        if name not in windows:
             continue
-        saif = out / f"{test}.saif"
+        saif = out / f"{name}.saif"
         saif.unlink(missing_ok=True)
-        log = open(out / f"{test}.log", "w")
+        log = open(out / f"{name}.log", "w")
         command = [args.sim, f"+test={test}", f"+saif={saif}",
-                   f"+saif_from_ns={windows[test][0]}", f"+saif_to_ns={windows[test][1]}"]
-        running[test] = (subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log, start, end)
-        print(f"activity: {test}: netlist run started")
+                   f"+saif_from_ns={windows[name][0]}", f"+saif_to_ns={windows[name][1]}"]
+        running[name] = (subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log, start, end)
+        print(f"activity: {name}: netlist run started")
 
-    for test, (process, log, start, end) in running.items():
+    for name, (process, log, start, end) in running.items():
         code = process.wait()
         log.close()
-        text = (out / f"{test}.log").read_text()
+        text = (out / f"{name}.log").read_text()
         found = figures(text)
         seconds = time.time() - started
+        end_figure, _, end_offset = end.partition("+")
+        netlist_window = (found.get(start), None if end_figure not in found else found[end_figure] + int(end_offset or 0))
         if not bench_passed(text, code):
-            print(f"activity: {test}: FAIL, the netlist run did not pass (exit {code}, {seconds:.0f} s)")
-            failed.append(test)
-        elif (found.get(start), found.get(end)) != windows[test]:
-            print(f"activity: {test}: FAIL, the netlist run's window {found.get(start)} to {found.get(end)} ns "
+            print(f"activity: {name}: FAIL, the netlist run did not pass (exit {code}, {seconds:.0f} s)")
+            failed.append(name)
+        elif netlist_window != windows[name]:
+            print(f"activity: {name}: FAIL, the netlist run's window {netlist_window[0]} to {netlist_window[1]} ns "
                   f"differs from the RTL run's")
-            failed.append(test)
-        elif not (out / f"{test}.saif").is_file():
-            print(f"activity: {test}: FAIL, no activity file written")
-            failed.append(test)
+            failed.append(name)
+        elif not (out / f"{name}.saif").is_file():
+            print(f"activity: {name}: FAIL, no activity file written")
+            failed.append(name)
         else:
-            print(f"activity: {test}: netlist run passed in {seconds:.0f} s, {out / f'{test}.saif'} written")
+            print(f"activity: {name}: netlist run passed in {seconds:.0f} s, {out / f'{name}.saif'} written")
 
     if failed:
         print(f"activity: FAIL, {len(failed)} of {len(runs)} runs: {', '.join(failed)}")

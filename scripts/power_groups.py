@@ -218,6 +218,19 @@ def main():
             branch.add(load)
             owner[load] = PASS2_BRANCH
 
+    # Leaf clock gates, with their buffers, whose every sink is a flop of one part
+    for name, master in masters.items():
+        if name in owner or not master.startswith("ICG"):
+            continue
+        cells = set()
+        sinks = tree_sinks(pins[name].get("GCLK"), cells)
+        labels = {owner.get(sink) for sink in sinks}
+        if sinks and len(labels) == 1 and labels <= {label for label, _ in PASS2_PARTS}:
+            label = labels.pop()
+            for cell in cells | {name}:
+                groups[label].add(cell)
+                owner[cell] = label
+
     def outputs_of(name):
         return [net for pin, net in pins[name].items() if pin in OUTPUTS]
 

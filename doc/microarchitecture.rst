@@ -41,7 +41,8 @@ Clock tree
                                   ├── g_input  ── pnt_input
                                   ├── g_pilot  ── pnt_pilot
                                   ├── g_rd1    ── buffer read port 1 register
-                                  ├── g_rd2    ── buffer read port 2 register
+                                  ├── g_rd2    ── buffer read port 2 register,
+                                  │               pass-2 basis read registers
                                   ├── g_pass1  ── pnt_derot1
                                   ├── g_detect ── pnt_detector
                                   ├── g_proj   ── pnt_projection
@@ -68,7 +69,8 @@ unit                clock           owner of
 ``pnt_detector``    g_detect        ``dec_sym``/``dec_hard`` register, phase
                                     error
 ``pnt_projection``  g_proj          K accumulators, coefficients
-``pnt_basis``       gclk_blk        four basis macros and gates, read registers
+``pnt_basis``       gclk_blk,       four basis macros and gates, read registers
+                    g_rd2           (the pass-2 pair's on g_rd2)
 ``pnt_pass2``       g_pass2         pass-2 phase rebuild and derotation
 ``pnt_apb``         pclk, clk       APB slave, registers, handshake both sides
 ``pnt_log``         gclk_blk, pclk  two-clock FIFO around the log macro
@@ -169,6 +171,12 @@ Pass 2
 the pass-2 pair's words for the same symbols, in the same cycle as the
 buffer word. Outputs are the ports ``eq2_*``, from flops, a fixed number of
 cycles after the words.
+
+The pass-2 pair's read registers in ``pnt_basis`` take the ``g_rd2`` clock, as
+the buffers' port 2 register does, since that gate passes exactly the edges
+that capture their words. The port 2 select in ``pnt_buffers`` loads only
+while a read is issued or draining. Both sit otherwise on ``gclk_blk``, which
+runs through every empty pass-2 slot in ``full`` and all of ``pass1``.
 
 APB and core
 ~~~~~~~~~~~~

@@ -322,6 +322,7 @@ module pnt
 
   pnt_basis u_basis (
     .clk        (gclk_blk),
+    .rd2_clk    (gclk_rd2),
     .rst        (core_rst),
     .scan_en    (scan_en),
     .cmd_valid  (basis_cmd_valid),

@@ -2,6 +2,7 @@
 
 module pnt_basis (
   input  logic        clk,
+  input  logic        rd2_clk,
   input  logic        rst,
   input  logic        scan_en,
 
@@ -156,7 +157,6 @@ module pnt_basis (
 
   // Read registers load only for their own consumer
   logic       beat_d1;
-  logic       pass2_d1;
   logic       access_d1;
   logic       access_read_d1;
   logic [1:0] access_macro_d1;
@@ -164,14 +164,12 @@ module pnt_basis (
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_d1 <= 1'b0;
-      pass2_d1 <= 1'b0;
       access_d1 <= 1'b0;
       access_read_d1 <= 1'b0;
       access_macro_d1 <= 2'd0;
       rsp_valid <= 1'b0;
     end else begin
       beat_d1 <= beat_valid;
-      pass2_d1 <= p2_rd_en;
       access_d1 <= access_q;
       access_read_d1 <= access_q && !access_write_q;
       access_macro_d1 <= {access_pass2, access_odd};
@@ -189,11 +187,14 @@ module pnt_basis (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pass-2 pair's registers take the buffer read port 2 clock, which passes
+  // exactly the edges that capture its words. On the block clock their leaf
+  // gates and clock buffers switched in every empty pass-2 slot and all of pass1.
+  always_ff @(posedge rd2_clk) begin
     if (rst) begin
       p2_even <= '0;
       p2_odd <= '0;
-    end else if (pass2_d1) begin
+    end else begin
       p2_even <= macro_rdata[2];
       p2_odd <= macro_rdata[3];
     end

@@ -183,13 +183,26 @@ module pnt_buffers
   always_ff @(posedge clk) begin
     if (rst) begin
       rd1_select_q <= '0;
-      rd2_select_q <= '0;
       rd1_valid <= 1'b0;
-      rd2_valid <= 1'b0;
     end else begin
       rd1_select_q <= rd1_en;
-      rd2_select_q <= rd2_en;
       rd1_valid <= |rd1_select_q;
+    end
+  end
+
+  // Load the pass-2 select only around a read. It sits on the block clock, which
+  // runs through every empty pass-2 slot in full mode and all of pass1, so an
+  // enable is what stops its clock pins there.
+  logic rd2_load;
+
+  assign rd2_load = |rd2_en || |rd2_select_q || rd2_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd2_select_q <= '0;
+      rd2_valid <= 1'b0;
+    end else if (rd2_load) begin
+      rd2_select_q <= rd2_en;
       rd2_valid <= |rd2_select_q;
     end
   end

@@ -2,22 +2,24 @@ Verification
 ============
 
 The block is verified by the self-checking top-level testbench, by the
-sign-off command, and by three checks of the project's own that sign-off
-does not make. Those three are described here. Each prints its progress,
+sign-off command, and by checks of the project's own that sign-off does not
+make. Those checks are described here. Each prints its progress,
 exits non-zero on any miss, and fails when an input is missing. Their
 outputs go to ``build/checks/``.
 
-========================  =====================================================
-command                   what it judges
-========================  =====================================================
-``make scan-sim``         every scan chain of the placed layout shifts in order
-``make scan-sim-final``   the same on the final layout
-``make xprop``            no output of the RTL is unknown after either reset
-``make enables``          the memory enables and clock gates of every bench
-                          run, against the mode in force and the gating
-                          schedule
-``make checks``           ``scan-sim``, ``xprop`` and ``enables`` together
-========================  =====================================================
+==============================  =====================================================
+command                         what it judges
+==============================  =====================================================
+``make scan-sim``               every scan chain of the placed layout shifts in order
+``make scan-sim-final``         the same on the final layout
+``make xprop``                  no output of the RTL is unknown after either reset
+``make enables``                the memory enables and clock gates of every bench
+                                run, against the mode in force and the gating
+                                schedule
+``make checks``                 ``scan-sim``, ``xprop`` and ``enables`` together
+``make power-partial-check``    the partial-load power stimulus: every ``eq1`` and
+                                ``eq2`` pair of every block it sends
+==============================  =====================================================
 
 Scan shift
 ----------
@@ -294,3 +296,17 @@ Each check was seen to fail on a bad input:
   projection's hold count reset to 2: every one of the 12 runs failed for
   each copy (in the 11 runs that pass on the RTL, 125 to 40,058, 152 to
   8,888 and 3 to 237 violations), while the bench passed them all.
+
+Partial-load stimulus
+---------------------
+
+``tests/power/pnt_partial_tb.sv`` gives the activity of ``full`` mode with no
+block and with 64-QAM blocks at one half and one quarter of the full rate.
+It includes the testbench's block tracking, output checks and APB tasks
+unchanged, so every ``eq1`` and ``eq2`` pair is compared with the model's
+vectors of the 64-QAM set, every block must appear on both ports, and the
+log and counters are read back. ``make power-partial-check`` runs it on the
+RTL, and ``make power-partial`` on the routed netlist. ``make
+power-partial-bad`` flips one bit of pair 100 of block 5 in a copy of the
+expected ``eq2`` file and passes only when the half-load run then fails on
+that pair.

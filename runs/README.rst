@@ -91,6 +91,7 @@ ea01dd7    three groups [3]_   +19.8        0      +2.3      0         0      --
 ea01dd7    two groups [3]_     +22.8        0      +10.4     0         0      --      --          power_idle
 ea01dd7    sign-off, open      +22.8        0      +10.4     0         0      48,116  6,805       signoff_release
 9e51665    two groups [5]_     +22.5        0      +8.8      1         0      47,231  6,750       power_partial
+9e51665    sign-off, open      +22.5        0      +8.8      1         0      47,231  6,750       power_partial
 =========  ==================  ===========  =====  ========  ========  =====  ======  ==========  ===================
 
 .. [1] Ideal clocks and estimated wires.

@@ -77,6 +77,12 @@ never change.
 Before
 ------
 
+An RTL toggle study came first: the activity harness built on the RTL of
+7887b47 with the same stimulus, over the 25% and 50% gaps and the 0%
+window. No signal of the pass-2 datapath switched there apart from the
+clock inputs of ``g_rd2`` and ``g_pass2``. The RTL has no leaf gates or
+clock buffers, so what follows shows only at gate level.
+
 The figures below are ``make power-partial`` at commit 36e397d on the layout
 and activity of ``make signoff`` at commit 7887b47. No cell output of the
 datapath switches in the gaps of the partial loads, so nothing leaks through
@@ -138,7 +144,15 @@ sign-off mutants                        23 of 30 caught, survivors 4, 7, 13, 15,
 sign-off slack and electrical, on the   pass: setup +22.5 ps (``func``, SS), hold
 layout of the new netlist               +8.8 ps (FF), against +22.8 and +10.4 ps
                                         at 7887b47; 19 of 19 electrical items
+``make signoff`` at ff6975b (the RTL    SIGNOFF OPEN, 28 passed, open: mutants
+of 9e51665), 16.7 minutes on the        (23 of 30), as at 7887b47; gate-level
+layout above                            runs, equivalence, DRC, LVS and drop
+                                        pass, and so do the project's own checks
 ======================================  =========================================
+
+The sign-off line of the whole run::
+
+    SIGNOFF OPEN pnt (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
 
 After
 -----
@@ -237,18 +251,13 @@ What still switches
 Not done
 --------
 
-* Sign-off was not rerun as a whole on commit 9e51665, only the groups in the
-  table of checks, so its gate-level bench, equivalence of the routed
-  netlist, DRC, LVS and its own drop check were not run. Of the project's
-  checks in ``make signoff``, ``make scan-sim-final`` (8 chains, 6,136
-  flops, every bit in order), ``make xprop`` (48,605 output checks, no
-  unknown control output) and ``make ir`` passed. The testbench ran on the
-  routed netlist only in the power runs, and all six passed.
+* ``make signoff`` ran on the layout built at 9e51665 and kept by its
+  content hash, not on a clean checkout.
 * ``make ir`` at 1.25 times full-load power gives 2.19% (VDD) and 2.29%
   (VSS) on the new layout, against 1.72% and 1.85% at 7887b47, with the same
   power and bump sources. The worst point moved to a new cluster of cells
-  at (22.4, 122.0) um. The specification's limit is 3%. The cause was not
-  looked into.
+  at (22.4, 122.0) um. The specification's limit is 3%, and sign-off's own
+  check gives 1.50% against 2.4%. The cause was not looked into.
 * The before and after layouts differ in placement and routing, so the
   whole-block figures mix the change with layout noise. The pass-2 floor
   and the toggle counts do not depend on that.

@@ -17,11 +17,11 @@ RTL        K    cells   flops  area um2  gated  SLVT  WNS ps
 6612d6d    6    40,438  6,145  12,734    90.63  0.0   -22
 1297763    6    40,438  6,145  12,734    90.63  0.0   -22
 ea01dd7    6    39,491  6,145  12,820    90.63  0.0   -27
-9e51665    6    39,148  6,144  12,787    90.62  0.0   -99 [4]_
+bbb21f1    6    39,148  6,144  12,787    90.62  0.0   -99 [4]_
 =========  ===  ======  =====  ========  =====  ====  =========
 
 .. [4] The netlist of 7887b47 (RTL of ea01dd7), synthesized in the same
-   session, gives -77 ps. The worst path of 9e51665 is a product of the
+   session, gives -77 ps. The worst path of bbb21f1 is a product of the
    pass-1 derotator, which this change does not touch, and the layout
    closes it (``power_partial``).
 
@@ -90,8 +90,8 @@ ea01dd7    three groups [3]_   +21.8        0      +1.2      0         0      --
 ea01dd7    three groups [3]_   +19.8        0      +2.3      0         0      --      --          power_idle
 ea01dd7    two groups [3]_     +22.8        0      +10.4     0         0      --      --          power_idle
 ea01dd7    sign-off, open      +22.8        0      +10.4     0         0      48,116  6,805       signoff_release
-9e51665    two groups [5]_     +22.5        0      +8.8      1         0      47,231  6,750       power_partial
-9e51665    sign-off, open      +22.5        0      +8.8      1         0      47,231  6,750       power_partial
+bbb21f1    two groups [5]_     +22.5        0      +8.8      1         0      47,231  6,750       power_partial
+bbb21f1    sign-off, open      +22.5        0      +8.8      1         0      47,231  6,750       power_partial
 =========  ==================  ===========  =====  ========  ========  =====  ======  ==========  ===================
 
 .. [1] Ideal clocks and estimated wires.
@@ -101,5 +101,5 @@ ea01dd7    sign-off, open      +22.8        0      +10.4     0         0      48
    hold figure is the worst of both modes; the first two runs fell short in
    the APB clock's input paths and the APB chain's shift links, which the
    flow of bc3d809 repairs with margin.
-.. [5] ``signoff run --only slack,electrical`` on the flow of commit 9e51665;
+.. [5] ``signoff run --only slack,electrical`` on the flow of commit bbb21f1;
    overflow from the global router's last pass, DRC from the router's report.

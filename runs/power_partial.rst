@@ -83,7 +83,7 @@ window. No signal of the pass-2 datapath switched there apart from the
 clock inputs of ``g_rd2`` and ``g_pass2``. The RTL has no leaf gates or
 clock buffers, so what follows shows only at gate level.
 
-The figures below are ``make power-partial`` at commit 36e397d on the layout
+The figures below are ``make power-partial`` at commit f0df303 on the layout
 and activity of ``make signoff`` at commit 7887b47. No cell output of the
 datapath switches in the gaps of the partial loads, so nothing leaks through
 the read mux, whose select stays zero. What switches is clock:
@@ -115,7 +115,7 @@ In ``full`` with no block these cost 0.072 mW (basis read registers) and
 Change
 ------
 
-Commit 9e51665 changes the RTL after the freeze:
+Commit bbb21f1 changes the RTL after the freeze:
 
 * ``pnt_basis``: ``p2_even`` and ``p2_odd`` take the ``g_rd2`` clock, as the
   buffers' ``rd2_data`` does. That gate passes exactly the edges at which
@@ -126,7 +126,7 @@ Commit 9e51665 changes the RTL after the freeze:
   flops behind one leaf gate, whose clock pin is then the only pin that
   switches with the block clock.
 
-Checks on commit 9e51665:
+Checks on commit bbb21f1:
 
 ======================================  =========================================
 check                                   result
@@ -144,8 +144,8 @@ sign-off mutants                        23 of 30 caught, survivors 4, 7, 13, 15,
 sign-off slack and electrical, on the   pass: setup +22.5 ps (``func``, SS), hold
 layout of the new netlist               +8.8 ps (FF), against +22.8 and +10.4 ps
                                         at 7887b47; 19 of 19 electrical items
-``make signoff`` at ff6975b (the RTL    SIGNOFF OPEN, 28 passed, open: mutants
-of 9e51665), 16.7 minutes on the        (23 of 30), as at 7887b47; gate-level
+``make signoff`` at 3c312db (the RTL    SIGNOFF OPEN, 28 passed, open: mutants
+of bbb21f1), 16.7 minutes on the        (23 of 30), as at 7887b47; gate-level
 layout above                            runs, equivalence, DRC, LVS and drop
                                         pass, and so do the project's own checks
 ======================================  =========================================
@@ -159,7 +159,7 @@ After
 
 The layout was rebuilt from the new netlist with ``make -f flow/flow.mk
 final`` and measured with ``make power power-partial``, all at commit
-9e51665.
+bbb21f1.
 
 Power of the pass-2 datapath in mW, by part and load:
 
@@ -211,17 +211,17 @@ Toggles in the windows with no block in pass 2, all parts together:
 window          cycles  commit    outputs  flop clk    inputs  scan in  gate clk
 ==============  ======  =======  ========  ========  ========  =======  ========
 25% gap         749     7887b47    25,483    11,992    31,603    1,409    29,980
-25% gap         749     9e51665         0         0     6,120    1,428     4,497
+25% gap         749     bbb21f1         0         0     6,120    1,428     4,497
 50% gap         237     7887b47     8,058     3,792     9,127      465     9,480
-50% gap         237     9e51665         0         0     1,069      664     1,422
+50% gap         237     bbb21f1         0         0     1,069      664     1,422
 0%, no block    7,077   7887b47   240,618   113,232   240,618        0   283,080
-0%, no block    7,077   9e51665         0         0         0        0    42,462
+0%, no block    7,077   bbb21f1         0         0         0        0    42,462
 workload ramp   847     7887b47    28,850    13,552    42,157    2,201    33,880
-workload ramp   847     9e51665        50         0    13,226    2,189     5,082
+workload ramp   847     bbb21f1        50         0    13,226    2,189     5,082
 pass1           1,773   7887b47    60,406    28,384   104,625    6,184    70,960
-pass1           1,773   9e51665        88         0    42,486    5,347    10,644
+pass1           1,773   bbb21f1        88         0    42,486    5,347    10,644
 idle            7,085   7887b47    16,184     7,616    16,184        0    19,040
-idle            7,085   9e51665         0         0         0        0     2,856
+idle            7,085   bbb21f1         0         0         0        0     2,856
 ==============  ======  =======  ========  ========  ========  =======  ========
 
 What still switches
@@ -251,7 +251,7 @@ What still switches
 Not done
 --------
 
-* ``make signoff`` ran on the layout built at 9e51665 and kept by its
+* ``make signoff`` ran on the layout built at bbb21f1 and kept by its
   content hash, not on a clean checkout.
 * ``make ir`` at 1.25 times full-load power gives 2.19% (VDD) and 2.29%
   (VSS) on the new layout, against 1.72% and 1.85% at 7887b47, with the same

@@ -69,6 +69,7 @@ signoff-early: ci-place
 ci:
 	status=0; \
 	$(MAKE) model-test check-vectors || status=1; \
+	$(MAKE) power-partial-check power-partial-bad || status=1; \
 	$(MAKE) gate-mutants gate-mutants-bad mutant-prove-units mutant-prove-units-bad || status=1; \
 	$(MAKE) mutant-prove-apb-env mutant-prove-apb-env-bad || status=1; \
 	$(MAKE) signoff-function || status=1; \

@@ -35,7 +35,8 @@ file                       content
                            ``idle``
 =========================  =================================================
 
-The views of the release are those that ``make handoff`` builds on the commit that ``README.rst`` names as release 1.0.
+The views of the release are those that ``make handoff`` builds on the commit
+that ``README.rst`` names as release 1.0.1.
 
 One SPEF serves both corners because the platform's extraction rules hold a
 single process corner. The hand-off rule checks that before it copies the
@@ -52,8 +53,7 @@ The SDC files of release 1.0 were written by the router's timer and must not
 be used. Read in OpenSTA, they stop at FF because every port driver names the
 SS library, and in ``shift`` every port delay counts from a register behind a
 clock gate, which OpenSTA leaves without a rising clock edge in that mode, so
-no port of ``shift`` is timed. Build them again with ``make handoff`` at
-commit 17fa107 or later.
+no port of ``shift`` is timed. Take the constraints of release 1.0.1.
 
 Outline and pins
 ----------------
@@ -93,23 +93,23 @@ which the table gives as the mean arrival at the registers.
 =========  ===========================  ===========================
 clock      SS                           FF
 =========  ===========================  ===========================
-``clk``    341.0 ps     183.6 ps
-``pclk``   165.0 ps    89.4 ps
+``clk``    312.1 ps                     171.7 ps
+``pclk``   184.0 ps                     99.0 ps
 =========  ===========================  ===========================
 
 Balance your tree so that the registers that talk to the block are clocked
 with that offset against the block's pin. The block's own transmit stages
 are clocked off that mean on purpose: the first stage leads it by about
 25 ps and the second trails it by about 20 ps at SS, so that the ``tx_in``
-and ``tx_out`` budgets, which still count from the mean, need no delay
-cells inside the block. Each model is written in a session
+and ``tx_out`` budgets, which still count from the mean, need almost no
+delay cells inside the block (2 on ``tx_in``, none on ``tx_out``). Each model is written in a session
 of its own, so the fast model carries only fast delays.
 
 The models' delay arcs are nominal, while their setup and hold checks
 already hold the block's 5% on-chip variation. Time each instance with the
 same 5% early and late derates on cells and nets that sign-off uses. With
 those derates the models give the same slack as the block's netlist and
-parasitics to within 1.74 ps at the sampled ports of
+parasitics to within 0.75 ps at the sampled ports of
 both corners (``pnt_model_check.txt``). The model check fails when the two
 differ by more than 5 ps.
 
@@ -128,30 +128,31 @@ only fails the check, and so does a session that stops or writes no figures.
 The 2 ps allow for the register that the port delays count from. The view
 takes the register nearest the mean clock arrival at both corners, while the
 block's own constraints take the nearest at the corner being timed, and the
-two can arrive about a picosecond apart. The largest difference, 1.14 ps,
-is on the APB ports at FF, where ``pclk`` has 208 registers.
+two can arrive a picosecond or two apart. The largest difference, 1.79 ps,
+is for ``func`` at SS.
 
-These are the worst slacks in ps from ``make handoff`` at commit c55309a, on
-the final layout of commit 7887b47:
+These are the worst slacks in ps from ``make handoff`` on the final layout of
+commit 04cecb9, in its ``make signoff`` run:
 
 =======  ======  =====  ============  ===========  ==========
 mode     corner  check  hand-off SDC  own SDC      difference
 =======  ======  =====  ============  ===========  ==========
-func     SS      setup  +18.33        +18.33       0.00
-func     SS      hold   +29.18        +29.18       0.00
-func     FF      setup  +252.55       +253.36      -0.81
-func     FF      hold   +10.57        +10.57       0.00
-shift    SS      setup  +698.58       +698.58      0.00
-shift    SS      hold   +39.73        +39.73       0.00
-shift    FF      setup  +805.25       +805.25      0.00
-shift    FF      hold   +13.62        +13.62       0.00
+func     SS      setup  +18.56        +18.56       0.00
+func     SS      hold   +21.81        +21.81       0.00
+func     FF      setup  +250.60       +250.95      -0.35
+func     FF      hold   +11.06        +11.06       0.00
+shift    SS      setup  +672.76       +672.76      0.00
+shift    SS      hold   +28.84        +28.84       0.00
+shift    FF      setup  +790.04       +790.04      0.00
+shift    FF      hold   +4.51         +4.51        0.00
 =======  ======  =====  ============  ===========  ==========
 
-The largest difference over all compared slacks is 0.22 ps for ``func`` at
-SS, 1.14 ps for ``func`` at FF, 0.00 ps for ``shift`` at SS and 0.40 ps for
-``shift`` at FF. Note that these are OpenSTA's figures on the flow's SPEF.
-Sign-off extracts its own parasitics, so its slack differs by a few ps (setup
-+22.8 ps and hold +10.4 ps over both modes in the release run).
+The largest difference over all compared slacks is 1.79 ps for ``func`` at
+SS, 0.59 ps for ``func`` at FF and 0.00 ps for ``shift`` at both corners.
+Note that these are OpenSTA's figures on the flow's SPEF. Sign-off extracts
+its own parasitics, so its slack differs by a few ps (setup +23.2 ps and
+hold +10.6 ps over both modes in the same run, where the flow's SPEF reads
+the APB chain's shift links at +4.5 ps).
 
 ``make handoff-damaged`` runs the read-back once on each of three damaged
 copies, where it must fail. At commit c55309a each one failed:
@@ -236,16 +237,16 @@ on the M9 straps under each site, with the M8 straps below them.
 
 The static drop limit of 3% per rail at 1.25 times full-load power is shared
 between the block and the levels above it. At that load the block takes
-1.72% on VDD and 1.85% on VSS, fed at its own
+2.21% on VDD and 2.30% on VSS, fed at its own
 bump footprints, so the package and bumps may take the rest. Their share is
 not analysed here.
 
 ================  ==========================  ===========================
 workload          standard cells (TT)         SRAMs, estimated
 ================  ==========================  ===========================
-``full``          23.288 mW                   46.434 mW
-``pass1``         10.432 mW (44.8%)           33.846 mW
-``idle``          3.324 mW (14.3%)            27.918 mW
+``full``          22.955 mW                   46.430 mW
+``pass1``         10.287 mW (44.8%)           33.850 mW
+``idle``          3.206 mW (14.0%)            27.918 mW
 ================  ==========================  ===========================
 
 Standard-cell power comes from gate-level activity of each testbench window
@@ -290,9 +291,9 @@ Not signed off or not checked
 
 The block is not signed off. The sign-off command passes every group but
 ``mutants``, which stands in ``signoff/pending`` with its figure: the
-testbench catches 22 to 23 of 30 mutants against the bar of 26, because the
-survivors change no output that the ports show (``runs/mutants.rst``). Five
-of the eight are shown by the project's own checks to change no output, a
+testbench catches 23 of 30 mutants against the bar of 26, because the
+survivors change no output that the ports show (``runs/mutants.rst``). Four
+of the seven are shown by the project's own checks to change no output, a
 kind that the sign-off command's own rules replace, but its analysis ran out
 of time on them, so the row's reason is the tool's; the project's checks
 stand in for them. One of these proofs (mutant 4) assumes that ``clk`` has
@@ -314,7 +315,6 @@ The following were not checked for the hand-off:
   every chain and by tracing the chains in the netlist.
 * The drop in the package and bumps is outside this block.
 
-The figures above, but for the constraints read back, come from ``make
-signoff`` and ``make handoff`` at commit bc3d809 (``pnt_handoff.txt``,
-``pnt_model_check.txt`` and ``pnt_power.txt``). The release run on commit
-f1a24d3 rebuilt the same layout and gave the same figures.
+The figures above come from ``make signoff`` and ``make handoff`` on a clean
+checkout of commit 04cecb9 (``pnt_handoff.txt``, ``pnt_model_check.txt`` and
+``pnt_power.txt``), the run that release 1.0.1 names.

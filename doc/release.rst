@@ -1,10 +1,28 @@
-Release 1.0
-===========
+Release 1.0.1
+=============
 
-Release 1.0 of Erdenet-PNT is the commit that the tag ``v1.0`` marks, and the
-README names its hash. The README gives the sign-off verdict of ``make
-signoff`` on that commit and every target of the specification against its
-measured figure.
+Release 1.0.1 of Erdenet-PNT is the commit that the tag ``v1.0.1`` marks,
+and the README names its hash. The README gives the sign-off verdict of
+``make signoff`` on a clean checkout and every target of the specification
+against its measured figure. The block keeps the outline, pins, macros and
+floorplan of release 1.0, so it replaces that release in place.
+
+Changes since 1.0
+-----------------
+
+* RTL: the pass-2 basis read registers take the ``g_rd2`` clock, and the
+  buffers' port-2 select loads only around a read. The pass-2 datapath's
+  floor in ``full`` with no block falls from 0.094 to 0.015 mW
+  (``runs/power_partial.rst``). The ports and their timing are unchanged.
+* Layout: the transmit ports' hold cells fell from 263 on ``tx_in`` and 108
+  on ``tx_out`` to 2 and none, and idle power from 14.3% to 14.0% of full
+  load (``runs/power_idle.rst``).
+* Hand-off: the SDC views are written in the static timer and read back
+  against the block's own constraints at both corners
+  (``runs/handoff_sdc.rst``). Take the constraints from this release, not
+  from 1.0.
+* ``make power-partial`` gives the pass-2 datapath's power at 0, 25, 50 and
+  100% of the full block rate, on a stimulus checked against the model.
 
 Contents
 --------
@@ -38,12 +56,11 @@ clean checkout in ``build/handoff/``, from the final layout of the same run:
 
 ``doc/integration.rst`` tells the top level's owner how to use them.
 
-The constraints that this commit builds must not be handed off. They were
+The constraints that release 1.0 builds must not be handed off. They were
 written by the router's timer, and OpenSTA stops on them at FF and times no
-port of ``shift``. Build them with ``make handoff`` at commit 17fa107 or
-later, which writes them in the static timer and reads each one back against
-the block's own constraints (Integration notes, section "Constraints read
-back").
+port of ``shift``. This release writes them in the static timer and reads
+each one back against the block's own constraints (Integration notes,
+section "Constraints read back").
 
 Tools
 -----

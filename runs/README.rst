@@ -92,6 +92,9 @@ ea01dd7    two groups [3]_     +22.8        0      +10.4     0         0      --
 ea01dd7    sign-off, open      +22.8        0      +10.4     0         0      48,116  6,805       signoff_release
 bbb21f1    two groups [5]_     +22.5        0      +8.8      1         0      47,231  6,750       power_partial
 bbb21f1    sign-off, open      +22.5        0      +8.8      1         0      47,231  6,750       power_partial
+ea01dd7    slack [6]_          +22.7        0      +7.3      --        --     --      --          power_idle
+ea01dd7    slack [6]_          +22.9        0      +10.8     --        --     --      --          power_idle
+bbb21f1    sign-off, open      +23.2        0      +10.6     1         0      47,230  6,752       signoff_release
 =========  ==================  ===========  =====  ========  ========  =====  ======  ==========  ===================
 
 .. [1] Ideal clocks and estimated wires.
@@ -103,3 +106,6 @@ bbb21f1    sign-off, open      +22.5        0      +8.8      1         0      47
    flow of bc3d809 repairs with margin.
 .. [5] ``signoff run --only slack,electrical`` on the flow of commit bbb21f1;
    overflow from the global router's last pass, DRC from the router's report.
+.. [6] ``signoff run --only slack`` on two trials of the transmit ports' hold
+   (``runs/power_idle.rst``): the first held only the ``tx_in`` nets from the
+   global-route repair, the second is the flow of commit 4e9fef3.

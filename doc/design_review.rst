@@ -344,24 +344,49 @@ Findings of the implementation
        cause, the checks that stand in and the latest try, with the counts
        of the release run that it names.
      - ``runs/mutants.rst``; ``runs/signoff_release.rst``.
+   * - IM14
+     - No run measured the pass-2 datapath at partial load, where activity
+       can leak through shared multiplexers into idle logic that clock
+       gating alone does not stop. Measured, no data cell switched between
+       blocks, but the block clock reached the pass-2 basis read registers'
+       leaf gates and the buffers' port-2 select flops in every empty slot
+       and all of ``pass1``.
+     - medium
+     - Power groups for the pass-2 parts, a partial-load stimulus checked
+       against the model, and an RTL change (bbb21f1): the registers take
+       the ``g_rd2`` clock and the select loads only around a read. The
+       datapath's floor in ``full`` with no block falls from 0.094 to
+       0.015 mW.
+     - ``make power-partial``, ``make power-partial-check`` and ``make
+       power-partial-bad`` (the last two in ``make ci``);
+       ``runs/power_partial.rst``.
+   * - IM15
+     - The hand-off SDC views were written but never read back. Read in
+       OpenSTA, those of release 1.0 stop at FF and time no port of
+       ``shift``.
+     - medium
+     - The views are written in the static timer on the hand-off netlist
+       and SPEF, and each mode's view is timed at both corners against the
+       block's own constraints, within 2 ps.
+     - ``make handoff`` and ``make handoff-damaged``;
+       ``runs/handoff_sdc.rst``.
 
 Status at landing
 -----------------
 
 Every test and run named above exists and ran in ``make signoff`` from a
-clean checkout of commit bc3d809, and again on the release commit f1a24d3
-with the same figures (``runs/signoff_release.rst``). All of them pass, with
-these exceptions:
+clean checkout of commit 04cecb9, the run that release 1.0.1 names
+(``runs/signoff_release.rst``). All of them pass, with these exceptions:
 
-* IM9 and the ``mutants`` group stay open in ``signoff/pending`` (22 of 30
-  caught against 26), with a ``tool:`` reason: sign-off's analysis ran out
-  of time on five survivors that the project's own checks show to change no
+* IM9 and the ``mutants`` group stay open in ``signoff/pending`` (23 of 30
+  caught against 26), with a ``tool:`` reason: sign-off's analysis runs out
+  of time on four survivors that the project's own checks show to change no
   output. The checks named for IM9 came after the release and ran on their
   own at the commits that ``runs/mutants.rst`` names (``make gate-mutants``
   and ``make mutant-prove-units`` also in continuous integration at
   caeca1c), not in ``make signoff``. DR1 and DR6 rest partly on mutants: the mutant that
   stops holding ``g_detect`` open in reset survives the sign-off bench, and
   ``make enables`` catches it with the gate schedule check.
-* The hand-off target of the first run stopped at its scan-chain trace,
-  whose fault is mended in commit f26fd9b; in the release run it passed
-  every read-back.
+* ``make handoff-damaged`` (IM15) and ``make power-partial`` (IM14) are
+  not part of ``make signoff``. They ran at the commits that their records
+  name.

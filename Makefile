@@ -6,6 +6,7 @@ PYTHON ?= python3
 .PHONY: all synth counts equivalence
 all: synth counts
 
+include flow/grade.mk
 include tools/tools.mk
 
 # Synthesis
@@ -47,9 +48,9 @@ check-bumps: floorplan
 	cmp build/flow/power_sources.toml signoff/pnt_bumps.toml
 
 # Netlist of the globally placed design, for equivalence with the RTL
-PLACED_NETLIST := build/flow/pnt_global_place.v
-$(PLACED_NETLIST): build/flow/global_place.stamp
-	NETLIST_ODB=build/flow/results/asap7/pnt/base/3_3_place_gp.odb NETLIST_OUT=$@ \
+PLACED_NETLIST := $(GRADE_DIR)/flow/pnt_global_place.v
+$(PLACED_NETLIST): $(GRADE_DIR)/flow/global_place.stamp
+	NETLIST_ODB=$(GRADE_DIR)/flow/results/asap7/pnt/base/3_3_place_gp.odb NETLIST_OUT=$@ \
 	  $(OPENROAD_EXE) -exit tools/write_netlist.tcl
 
 .PHONY: equivalence-placed
@@ -57,13 +58,20 @@ equivalence-placed: $(PLACED_NETLIST)
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST)
 
 # Sign-off groups for continuous integration, each in its own folder
-SIGNOFF := signoff run signoff/pnt.toml
+SIGNOFF := signoff run signoff/$(GRADE).toml
 .PHONY: signoff-function signoff-early ci signoff
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 signoff-early: ci-place
-	$(SIGNOFF) --early build/flow/pnt_global_place.def --out build/ci/early
+	$(SIGNOFF) --early $(GRADE_DIR)/flow/pnt_global_place.def --out $(GRADE_DIR)/ci/early
+
+# Speed grade pnt_1200 at 833 ps: the same targets with GRADE=pnt_1200, in build/pnt_1200/
+GRADE_1200_TARGETS := $(addsuffix -1200,synth counts equivalence global-place place cts route final \
+	ci-place check-floorplan equivalence-placed signoff-early)
+.PHONY: $(GRADE_1200_TARGETS)
+$(GRADE_1200_TARGETS): %-1200:
+	$(MAKE) $* GRADE=pnt_1200
 
 # Continuous integration: every step runs, and any failure fails the whole
 ci:
@@ -77,12 +85,15 @@ ci:
 	$(MAKE) ci-place check-bumps || status=1; \
 	$(MAKE) equivalence-placed || status=1; \
 	$(MAKE) signoff-early || status=1; \
+	$(MAKE) synth-1200 counts-1200 || status=1; \
+	$(MAKE) signoff-early-1200 || status=1; \
+	$(MAKE) equivalence-placed-1200 || status=1; \
 	exit $$status
 
 # Whole sign-off from a clean checkout: the layout to GDS and the hand-off
 # views, the sign-off command, then the project's own checks of what it does
 # not measure. Every step runs, and any failure fails the whole.
-FINAL_NETLIST := build/flow/results/asap7/pnt/base/6_final.v
+FINAL_NETLIST := $(GRADE_DIR)/flow/results/asap7/pnt/base/6_final.v
 signoff:
 	status=0; \
 	$(MAKE) synth counts || status=1; \

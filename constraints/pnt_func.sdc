@@ -1,7 +1,10 @@
 # Functional mode
 
+# Speed grade
+source constraints/pnt_grades.tcl
+
 # Core clock
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period $grade(core_period) [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -41,21 +44,21 @@ set core_edge [at_mean_arrival clk]
 set apb_edge [at_mean_arrival pclk]
 
 # Sample input, west
-set_input_delay {*}$core_edge -max 360 [get_ports rx_*]
+set_input_delay {*}$core_edge -max $grade(rx_input) [get_ports rx_*]
 set_input_delay {*}$core_edge -min 0 [get_ports rx_*]
 
 # Equalizer outputs, east
-set_output_delay {*}$core_edge -max 410 [get_ports eq*]
+set_output_delay {*}$core_edge -max $grade(eq_output) [get_ports eq*]
 set_output_delay {*}$core_edge -min 0 [get_ports eq*]
 
 # Decision return, east
-set_input_delay {*}$core_edge -max 455 [get_ports dec_*]
+set_input_delay {*}$core_edge -max $grade(dec_input) [get_ports dec_*]
 set_input_delay {*}$core_edge -min 0 [get_ports dec_*]
 
 # Transmit bus, north in and south out
-set_input_delay {*}$core_edge -max 455 [get_ports tx_in*]
+set_input_delay {*}$core_edge -max $grade(tx_input) [get_ports tx_in*]
 set_input_delay {*}$core_edge -min 0 [get_ports tx_in*]
-set_output_delay {*}$core_edge -max 455 [get_ports tx_out*]
+set_output_delay {*}$core_edge -max $grade(tx_output) [get_ports tx_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports tx_out*]
 
 # APB, northwest
@@ -71,9 +74,9 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 # the block, the most that any functional port is given.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_edge -max 455 $core_scan_in
+set_input_delay {*}$core_edge -max $grade(scan_budget) $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max 455 $core_scan_out
+set_output_delay {*}$core_edge -max $grade(scan_budget) $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
 set_input_delay {*}$apb_edge -max 4500 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[7]}]
@@ -91,14 +94,14 @@ set_false_path -hold -from [all_registers -clock pclk] -to [get_pins -hierarchic
 # Asynchronous resets
 # Both resets assert asynchronously and are released through their synchronizers,
 # so each path from the pins is bounded to one core period and has no hold check.
-set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency $grade(core_period) -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Clock domain crossings
 # The handshake and the log's Gray pointers cross through two-flop synchronizers, and
 # the data beside them is held stable, so every path between clk and pclk takes a
 # one-period bound both ways in place of a setup check, and no hold check.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $grade(core_period) -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $grade(core_period) -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,5 +1,8 @@
 # Scan shift mode
 
+# Speed grade
+source constraints/pnt_grades.tcl
+
 # Core clock, at the shift rate
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -70,13 +73,13 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 # Asynchronous resets
 # Both resets reach the synchronizers' asynchronous pins in this mode too, so each
 # path from the pins is bounded to one core period and has no hold check.
-set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency $grade(core_period) -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Clock domain crossings
 # The functional crossings stay bounded as in functional mode, because the same
 # synchronizers and held data sit between clk and pclk.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $grade(core_period) -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $grade(core_period) -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

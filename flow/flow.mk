@@ -3,10 +3,11 @@
 FLOW_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_MK_DIR)/..)
 include $(PROJECT_ROOT)/tools/flow_tools.mk
+include $(FLOW_MK_DIR)/grade.mk
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
-NETLIST ?= $(PROJECT_ROOT)/build/synth/pnt.v
+FLOW_BUILD ?= $(PROJECT_ROOT)/$(GRADE_DIR)/flow
+NETLIST ?= $(PROJECT_ROOT)/$(GRADE_DIR)/synth/pnt.v
 SDC ?= $(PROJECT_ROOT)/constraints/pnt_func.sdc
 FLOW_THREADS ?= 4
 
@@ -24,7 +25,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 # Inputs of each stage; a stage runs again only when their content changes
-FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(FLOW_MK_DIR)/config.mk $(FLOW_MK_DIR)/floorplan.py \
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(GRADE_TABLE) $(FLOW_MK_DIR)/config.mk $(FLOW_MK_DIR)/floorplan.py \
 	$(FLOW_MK_DIR)/floorplan.tcl $(FLOW_MK_DIR)/tapcell.tcl $(FLOW_MK_DIR)/pdn.tcl \
 	$(FLOW_MK_DIR)/scan_swap.tcl $(FLOW_MK_DIR)/hooks/post_floorplan.tcl $(FLOW_MK_DIR)/wire_rc.tcl \
 	$(FLOW_MK_DIR)/hooks/post_pdn.tcl $(FLOW_MK_DIR)/flow.mk $(PROJECT_ROOT)/tools/flow_tools.mk
@@ -34,7 +35,7 @@ PLACE_INPUTS := $(FLOW_BUILD)/global_place.stamp $(FLOW_MK_DIR)/hooks/post_detai
 	$(FLOW_MK_DIR)/picture.tcl
 CTS_INPUTS := $(FLOW_BUILD)/place.stamp $(FLOW_MK_DIR)/hooks/post_cts.tcl $(FLOW_MK_DIR)/clock_report.tcl \
 	$(PROJECT_ROOT)/constraints/pnt_shift.sdc \
-	$(FLOW_MK_DIR)/macro_clocks.tcl $(FLOW_MK_DIR)/tx_clock.tcl
+	$(FLOW_MK_DIR)/macro_clocks.tcl $(FLOW_MK_DIR)/tx_clock.tcl $(GRADE_TABLE)
 ROUTE_INPUTS := $(FLOW_BUILD)/cts.stamp $(FLOW_MK_DIR)/hooks/pre_global_route.tcl $(FLOW_MK_DIR)/tx_ports.tcl
 ECO_INPUTS := $(FLOW_BUILD)/route.stamp $(FLOW_MK_DIR)/eco.tcl $(FLOW_MK_DIR)/tx_ports.tcl
 FINAL_INPUTS := $(FLOW_BUILD)/eco.stamp $(FLOW_MK_DIR)/hooks/pre_final_report.tcl \

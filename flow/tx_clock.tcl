@@ -8,13 +8,14 @@
 # workload. Give each stage a branch of its own: a root buffer beside a tap of
 # the tree drives the wire to a branch buffer amid the stage, which drives a
 # few leaf buffers. The first stage is to lead the mean by about 35 ps at the
-# slow corner and the second to trail it by about 20 ps, each inside the
-# 45 ps (5% of the period) that sign-off allows port registers. The tap and
-# the two buffer sizes are chosen nearest to that while no other register
-# moves by more than 4 ps, and the tree's buffers that clocked only the stage
-# are removed. Uses the procs of macro_clocks.tcl.
+# slow corner and the second to trail it by about 20 ps (the grade table's
+# figures), each inside the 5% of the period that sign-off allows port
+# registers. The tap and the two buffer sizes are chosen nearest to that while
+# no other register moves by more than 4 ps, and the tree's buffers that
+# clocked only the stage are removed. Uses the procs of macro_clocks.tcl.
+source [file join $::env(PNT_FLOW_DIR) .. constraints pnt_grades.tcl]
 set ::stage_other_shift 4.0
-set ::stage_offset_limit 42.0
+set ::stage_offset_limit [expr {double($grade(tx_offset_limit))}]
 set ::stage_leaf_count 8
 set ::stage_leaf_cell BUFx12f_ASAP7_75t_R
 set ::stage_root_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
@@ -199,5 +200,5 @@ proc stage_branch {label pattern prefix offset} {
   }
 }
 
-stage_branch first {u_tx_pipe.stage1_*} tx_clock1 -35.0
-stage_branch second {u_tx_pipe.stage2_*} tx_clock2 20.0
+stage_branch first {u_tx_pipe.stage1_*} tx_clock1 [expr {-double($grade(tx_first_lead))}]
+stage_branch second {u_tx_pipe.stage2_*} tx_clock2 [expr {double($grade(tx_second_lag))}]

@@ -7,6 +7,10 @@ if {$out_dir eq ""} {
 file mkdir $out_dir
 set_thread_count 4
 
+# Speed grade, which the constraints read again from PNT_GRADE
+source constraints/pnt_grades.tcl
+puts "synthesis: grade $grade_name, clk period $grade(core_period) ps"
+
 # Read the slow corner, LVT first so that flops and clock gates come from it.
 # The macros come last, since the first library sets the units.
 set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM

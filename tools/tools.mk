@@ -4,10 +4,10 @@ GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 
 RTL_FILES := rtl/pnt_pkg.sv $(filter-out rtl/pnt_pkg.sv,$(sort $(wildcard rtl/pnt_*.sv))) rtl/pnt.sv
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(GRADE_DIR)/synth
 
 # Synthesis
-$(SYNTH_DIR)/pnt.v: tools/synth.tcl constraints/pnt_func.sdc $(RTL_FILES)
+$(SYNTH_DIR)/pnt.v: tools/synth.tcl constraints/pnt_func.sdc constraints/pnt_grades.tcl $(RTL_FILES)
 	@mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 	cp constraints/pnt_func.sdc $(SYNTH_DIR)/pnt.sdc
@@ -16,7 +16,7 @@ $(SYNTH_DIR)/pnt.v: tools/synth.tcl constraints/pnt_func.sdc $(RTL_FILES)
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the
 # real build folder with its inputs one level down.
 EQ_NETLIST ?= $(SYNTH_DIR)/pnt.v
-EQ_DIR = $(realpath build)/eqcheck
+EQ_DIR = $(realpath build)$(patsubst build%,%,$(GRADE_DIR))/eqcheck
 EQ_LIBS = $(shell cat $(SYNTH_DIR)/libraries.txt)
 comma := ,
 space := $(subst ,, )

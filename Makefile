@@ -68,7 +68,7 @@ signoff-early: ci-place
 
 # Speed grade pnt_1200 at 833 ps: the same targets with GRADE=pnt_1200, in build/pnt_1200/
 GRADE_1200_TARGETS := $(addsuffix -1200,synth counts equivalence global-place place cts route final \
-	ci-place check-floorplan equivalence-placed signoff-early)
+	ci-place check-floorplan placed-timing final-timing vt-trial equivalence-placed signoff-early)
 .PHONY: $(GRADE_1200_TARGETS)
 $(GRADE_1200_TARGETS): %-1200:
 	$(MAKE) $* GRADE=pnt_1200

@@ -13,6 +13,7 @@ FLOW_THREADS ?= 4
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RESULTS := $(FLOW_BUILD)/results/asap7/pnt/base
+REPORTS := $(FLOW_BUILD)/reports/asap7/pnt/base
 SLOW_LIBERTY := $(filter-out %FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_*.lib*))
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
@@ -91,7 +92,7 @@ FINAL_STEPS = \
 	QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD_GUI) -no_init -exit $(FLOW_MK_DIR)/picture.tcl && \
 	magick $(FLOW_BUILD)/layout_full.png -resize x600 -colors 64 $(FLOW_BUILD)/layout.png
 
-.PHONY: floorplan global-place place cts route eco final ci-place check-floorplan ir-estimate clean-flow
+.PHONY: floorplan global-place place cts route eco final ci-place check-floorplan placed-timing final-timing vt-trial ir-estimate clean-flow
 
 floorplan:
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),FLOORPLAN_STEPS)
@@ -122,6 +123,24 @@ ci-place: global-place
 check-floorplan:
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/pnt_placed.def \
 	  --config $(FLOW_MK_DIR)/config.mk --figures $(FLOW_BUILD)/floorplan_gen.tcl --lef $(MACRO_LEFS)
+
+# Setup by unit, with the slack histogram, on the placed and on the final design
+placed-timing: place
+	TIMING_STAGE=place $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/unit_timing.tcl RUN_LOG_NAME_STEM=place_timing
+
+final-timing: final
+	TIMING_STAGE=final $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/unit_timing.tcl RUN_LOG_NAME_STEM=final_timing
+
+# SLVT on the combinational cells of the placed paths under VT_MARGIN ps, and the leakage that it adds
+VT_MARGIN ?= 10
+VT_ROUNDS ?= 4
+vt-trial: place
+	VT_MARGIN=$(VT_MARGIN) VT_ROUNDS=$(VT_ROUNDS) $(ORFS) ASAP7_USE_VT="LVT RVT SLVT" \
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/vt_trial.tcl RUN_LOG_NAME_STEM=vt_trial
+	for corner in TT SS; do \
+	  python3 $(PROJECT_ROOT)/scripts/vt_leakage.py --swaps $(REPORTS)/vt_trial_swaps.txt \
+	    --liberty-dir $(PLATFORM_DIR)/lib/NLDM --corner $$corner || exit 1; \
+	done
 
 # Drop estimate on the placed design with estimated power
 ir-estimate: place

@@ -4,7 +4,9 @@
 # share of the period from grade to grade, and the scan ports take half of the
 # period, the largest functional budget. The transmit stages' clocks lead and
 # trail the mean register arrival by the offsets below, which must stay inside
-# sign-off's window for port registers (5% of the period).
+# sign-off's window for port registers (5% of the period). After detailed
+# placement, the combinational cells of every path with less setup slack than
+# slvt_margin go to SLVT; 0 leaves every cell at its synthesized threshold.
 set grade_table {
   pnt {
     core_period 909
@@ -17,6 +19,7 @@ set grade_table {
     tx_first_lead 35
     tx_second_lag 20
     tx_offset_limit 42
+    slvt_margin 0
   }
   pnt_1200 {
     core_period 833
@@ -29,6 +32,7 @@ set grade_table {
     tx_first_lead 32
     tx_second_lag 18
     tx_offset_limit 38
+    slvt_margin 10
   }
 }
 

@@ -19,11 +19,27 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakereg
 
 # The platform sets its own list, so the flop without a scan twin is added here
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+# A grade with an SLVT margin reads the SLVT views at every stage. They are barred from
+# new cells, so that the swap after detailed placement gives SLVT by instance, but the
+# repair after the tree still swaps the threshold of cells on failing paths, flops too,
+# and reaches SLVT that way (366 swapped cells became 1,050 in the first run). Count
+# SLVT on the final netlist.
+SLVT_MARGIN := $(call grade_field,slvt_margin)
+ifeq ($(SLVT_MARGIN),)
+$(error no slvt_margin for grade $(GRADE) in $(GRADE_TABLE))
+endif
+ifneq ($(SLVT_MARGIN),0)
+DONT_USE += *_ASAP7_75t_SL
+CELL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+GRADE_VT := ASAP7_USE_VT="LVT RVT SLVT"
+endif
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) \
 	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) NUM_CORES=$(FLOW_THREADS) \
-	DONT_USE_CELLS="$(DONT_USE)"
+	DONT_USE_CELLS="$(DONT_USE)" $(GRADE_VT)
 
 # Inputs of each stage; a stage runs again only when their content changes
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(GRADE_TABLE) $(FLOW_MK_DIR)/config.mk $(FLOW_MK_DIR)/floorplan.py \
@@ -33,7 +49,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(GRADE_TABLE) $(FLOW_MK_DIR)/config.mk $(
 GLOBAL_PLACE_INPUTS := $(FLOW_BUILD)/floorplan.stamp $(FLOW_MK_DIR)/scan_stitch.tcl $(FLOW_MK_DIR)/port_buffers.tcl \
 	$(FLOW_MK_DIR)/tx_path.tcl $(FLOW_MK_DIR)/hooks/post_global_place.tcl
 PLACE_INPUTS := $(FLOW_BUILD)/global_place.stamp $(FLOW_MK_DIR)/hooks/post_detail_place.tcl \
-	$(FLOW_MK_DIR)/picture.tcl
+	$(FLOW_MK_DIR)/vt_swap.tcl $(FLOW_MK_DIR)/picture.tcl
 CTS_INPUTS := $(FLOW_BUILD)/place.stamp $(FLOW_MK_DIR)/hooks/post_cts.tcl $(FLOW_MK_DIR)/clock_report.tcl \
 	$(PROJECT_ROOT)/constraints/pnt_shift.sdc \
 	$(FLOW_MK_DIR)/macro_clocks.tcl $(FLOW_MK_DIR)/tx_clock.tcl $(GRADE_TABLE)
@@ -69,8 +85,7 @@ GLOBAL_PLACE_STEPS = \
 # The picture is drawn large, since cells of about a pixel are left out, and then reduced
 PLACE_STEPS = \
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
-	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEFS)" \
+	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
 	DEF_FILE=$(FLOW_BUILD)/pnt_placed.def IMAGE_FILE=$(FLOW_BUILD)/placement_full.png IMAGE_WIDTH=800 \
 	QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD_GUI) -no_init -exit $(FLOW_MK_DIR)/picture.tcl && \
 	magick $(FLOW_BUILD)/placement_full.png -resize x800 -colors 64 $(FLOW_BUILD)/placement.png
@@ -86,8 +101,7 @@ FINAL_STEPS = \
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	cp $(RESULTS)/6_final.def $(FLOW_BUILD)/pnt_final.def && \
 	cp $(RESULTS)/6_final.gds $(FLOW_BUILD)/pnt_final.gds && \
-	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEFS)" \
+	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
 	DEF_FILE=$(FLOW_BUILD)/pnt_final.def IMAGE_FILE=$(FLOW_BUILD)/layout_full.png IMAGE_WIDTH=800 IMAGE_WIRES=1 \
 	QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD_GUI) -no_init -exit $(FLOW_MK_DIR)/picture.tcl && \
 	magick $(FLOW_BUILD)/layout_full.png -resize x600 -colors 64 $(FLOW_BUILD)/layout.png

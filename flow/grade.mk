@@ -10,3 +10,6 @@ $(error speed grade '$(GRADE)' is not in $(GRADE_TABLE))
 endif
 export PNT_GRADE := $(GRADE)
 GRADE_DIR := build$(if $(filter-out pnt,$(GRADE)),/$(GRADE))
+
+# Field of the grade's row, read by the same Tcl as the constraints
+grade_field = $(shell echo 'source $(GRADE_TABLE); puts $$grade($(1))' | PNT_GRADE=$(GRADE) tclsh)

@@ -58,7 +58,8 @@ def cell_leakage(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--swaps", required=True, help="lines of: instance old_cell new_cell")
+    parser.add_argument("--swaps", help="lines of: instance old_cell new_cell")
+    parser.add_argument("--netlist", help="a netlist whose standard cells are all added up")
     parser.add_argument("--liberty-dir", required=True)
     parser.add_argument("--corner", default="TT")
     args = parser.parse_args()
@@ -71,6 +72,26 @@ def main():
     for path in files:
         print(f"vt leakage: reading {path.name}")
         leakage.update(cell_leakage(path))
+
+    if args.netlist:
+        total = 0.0
+        count = 0
+        by_vt = defaultdict(float)
+        cells = set(leakage)
+        for found in re.finditer(r"^\s*(\w+_ASAP7_75t_\w+)\s", Path(args.netlist).read_text(), re.M):
+            cell = found.group(1)
+            if cell not in cells:
+                sys.exit(f"vt leakage: no leakage for {cell}")
+            total += leakage[cell]
+            by_vt[cell.rsplit("_", 1)[1]] += leakage[cell]
+            count += 1
+        if count == 0:
+            sys.exit(f"vt leakage: no standard cell in {args.netlist}")
+        shares = ", ".join(f"{vt} {value * 1e3:.4f}" for vt, value in sorted(by_vt.items()))
+        print(f"vt leakage: {count} cells of {args.netlist} at {args.corner}, {total * 1e3:.4f} mW ({shares})")
+        return
+    if not args.swaps:
+        sys.exit("vt leakage: give --swaps or --netlist")
 
     added = 0.0
     before = 0.0

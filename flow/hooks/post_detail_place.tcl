@@ -1,5 +1,12 @@
 # After detailed placement
 
+# Swap the cells of the paths under the grade's margin to SLVT
+source [file join $::env(PNT_FLOW_DIR) .. constraints pnt_grades.tcl]
+if {$grade(slvt_margin) > 0} {
+  source $::env(PNT_FLOW_DIR)/vt_swap.tcl
+  swap_to_slvt $grade(slvt_margin) 4
+}
+
 # Report the placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

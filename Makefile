@@ -55,7 +55,7 @@ $(PLACED_NETLIST): $(GRADE_DIR)/flow/global_place.stamp
 
 .PHONY: equivalence-placed
 equivalence-placed: $(PLACED_NETLIST)
-	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_EXTRA_LIBS="$(SLVT_LIBERTY)"
 
 # Sign-off groups for continuous integration, each in its own folder
 SIGNOFF := signoff run signoff/$(GRADE).toml

@@ -21,11 +21,12 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakereg
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
-# A grade with an SLVT margin reads the SLVT views at every stage. They are barred from
-# new cells, so that the swap after detailed placement gives SLVT by instance, but the
-# repair after the tree still swaps the threshold of cells on failing paths, flops too,
-# and reaches SLVT that way (366 swapped cells became 1,050 in the first run). Count
-# SLVT on the final netlist.
+# A grade with an SLVT margin reads the SLVT views at every stage, and bars them from new
+# cells. Timing-driven global placement and the repair after the tree still swap the
+# threshold of cells on failing paths, flops too, and so reach SLVT besides the swap after
+# detailed placement: 1,205 SLVT cells after global placement and 1,050 on the final
+# netlist of pnt_1200. Count SLVT on the final netlist, and give the equivalence check
+# the SLVT views.
 SLVT_MARGIN := $(call grade_field,slvt_margin)
 ifeq ($(SLVT_MARGIN),)
 $(error no slvt_margin for grade $(GRADE) in $(GRADE_TABLE))
@@ -34,6 +35,7 @@ ifneq ($(SLVT_MARGIN),0)
 DONT_USE += *_ASAP7_75t_SL
 CELL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 GRADE_VT := ASAP7_USE_VT="LVT RVT SLVT"
+SLVT_LIBERTY := $(filter-out %FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*))
 endif
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -17,7 +17,9 @@ $(SYNTH_DIR)/pnt.v: tools/synth.tcl constraints/pnt_func.sdc constraints/pnt_gra
 # real build folder with its inputs one level down.
 EQ_NETLIST ?= $(SYNTH_DIR)/pnt.v
 EQ_DIR = $(realpath build)$(patsubst build%,%,$(GRADE_DIR))/eqcheck
-EQ_LIBS = $(shell cat $(SYNTH_DIR)/libraries.txt)
+EQ_SYNTH_LIBS = $(shell cat $(SYNTH_DIR)/libraries.txt)
+EQ_MACRO_LIBS = $(filter %fakeram_256x64.lib %fakeregfile_64x64.lib,$(EQ_SYNTH_LIBS))
+EQ_LIBS = $(filter-out $(EQ_MACRO_LIBS),$(EQ_SYNTH_LIBS)) $(EQ_EXTRA_LIBS) $(EQ_MACRO_LIBS)
 comma := ,
 space := $(subst ,, )
 

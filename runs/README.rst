@@ -18,12 +18,16 @@ RTL        K    cells   flops  area um2  gated  SLVT  WNS ps
 1297763    6    40,438  6,145  12,734    90.63  0.0   -22
 ea01dd7    6    39,491  6,145  12,820    90.63  0.0   -27
 bbb21f1    6    39,148  6,144  12,787    90.62  0.0   -99 [4]_
+ea01dd7    6    40,820  6,145  12,775    90.63  0.0   -27 [g]_
 =========  ===  ======  =====  ========  =====  ====  =========
 
 .. [4] The netlist of 7887b47 (RTL of ea01dd7), synthesized in the same
    session, gives -77 ps. The worst path of bbb21f1 is a product of the
    pass-1 derotator, which this change does not touch, and the layout
    closes it (``power_partial``).
+
+.. [g] The speed grade ``pnt_1200`` at 833 ps (``make synth-1200``, commit
+   dbbb84a), in the run record *Speed grade pnt_1200*.
 
 Commit ea01dd7 holds the two RTL changes after the freeze, the inverted
 second transmit stage (825cf98) and the sequencer's wait for a pilot angle.
@@ -95,6 +99,9 @@ bbb21f1    sign-off, open      +22.5        0      +8.8      1         0      47
 ea01dd7    slack [6]_          +22.7        0      +7.3      --        --     --      --          power_idle
 ea01dd7    slack [6]_          +22.9        0      +10.8     --        --     --      --          power_idle
 bbb21f1    sign-off, open      +23.2        0      +10.6     1         0      47,230  6,752       signoff_release
+pnt_1200   placement           -94.5 [1]_   -5110  --        --        --     --      6,496       grade_1200
+pnt_1200   three groups [7]_   +17.2        0      +8.3      --        --     49,159  6,903       grade_1200
+pnt_1200   three groups [7]_   +20.3        0      +7.8      1 [8]_    0      49,291  6,915       grade_1200
 =========  ==================  ===========  =====  ========  ========  =====  ======  ==========  ===================
 
 .. [1] Ideal clocks and estimated wires.
@@ -109,3 +116,9 @@ bbb21f1    sign-off, open      +23.2        0      +10.6     1         0      47
 .. [6] ``signoff run --only slack`` on two trials of the transmit ports' hold
    (``runs/power_idle.rst``): the first held only the ``tx_in`` nets from the
    global-route repair, the second is the flow of commit 4e9fef3.
+.. [7] ``signoff run signoff/pnt_1200.toml --only slack,electrical,clocks`` on
+   the 833 ps grade, without an SLVT margin (flow of commit 2bddd41) and with
+   the grade's 10 ps margin (commit de77313). The placement row is the plan's,
+   at commit f80e894.
+.. [8] One gcell edge over its adjusted capacity by one track, with free
+   tracks, after the repair's incremental global route.

@@ -5,7 +5,7 @@ include tools/power_tools.mk
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 POWER_PLATFORM := $(FLOW_HOME)/platforms/asap7
-POWER_RESULTS := build/flow/results/asap7/pnt/base
+POWER_RESULTS := $(GRADE_DIR)/flow/results/asap7/pnt/base
 
 # Layout: the final one, or the placed one with POWER_STAGE=placed. The layout
 # stage runs first, and keeps its results where its inputs are unchanged.
@@ -19,14 +19,17 @@ POWER_LAYOUT_TARGET ?= final
 POWER_ODB := $(POWER_RESULTS)/6_final.odb
 POWER_SPEF := $(POWER_RESULTS)/6_final.spef
 endif
-POWER_DEF := build/flow/pnt_$(POWER_STAGE).def
-POWER_DIR := build/power/$(POWER_STAGE)
+POWER_DEF := $(GRADE_DIR)/flow/pnt_$(POWER_STAGE).def
+POWER_DIR := $(GRADE_DIR)/power/$(POWER_STAGE)
 
 # Runs of the testbench, each with the FIGURE names of its window
 POWER_RUNS := workload:workload_start_ns:workload_end_ns \
 	pass1_qam16:pass1_start_ns:pass1_end_ns \
 	idle_apb:idle_start_ns:idle_end_ns
 POWER_TESTS := $(foreach run,$(POWER_RUNS),$(firstword $(subst :, ,$(run))))
+
+# Every run at the grade's clock period
+POWER_PERIOD_NS := $(shell $(PYTHON) -c "print($(call grade_field,core_period) / 1000)")
 
 DESIGN_SOURCES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_SOURCES := tb/pnt_tb.sv $(wildcard tb/pnt_tb_*.sv)
@@ -49,13 +52,14 @@ $(POWER_DIR)/cells.v: $(POWER_DIR)/pnt.v tests/power/cell_models.py
 	$(PYTHON) tests/power/cell_models.py --netlist $< --liberty $(POWER_LIBERTY) --given $(POWER_MODELS) --out $@
 
 # Testbench on the RTL for the windows, and on the netlist for the activity
-POWER_RTL_BENCH := build/power/rtl/obj/pnt_tb
+POWER_RTL_DIR := $(GRADE_DIR)/power/rtl
+POWER_RTL_BENCH := $(POWER_RTL_DIR)/obj/pnt_tb
 $(POWER_RTL_BENCH): $(DESIGN_SOURCES) $(BENCH_SOURCES) $(POWER_MODELS)
-	rm -rf build/power/rtl
-	mkdir -p build/power/rtl
-	$(POWER_RTL_BUILD) --top-module pnt_tb -I. --Mdir build/power/rtl/obj -o pnt_tb \
-	  $(DESIGN_SOURCES) $(POWER_MODELS) tb/pnt_tb.sv > build/power/rtl/build.log 2>&1 || \
-	  { tail -n 20 build/power/rtl/build.log; exit 1; }
+	rm -rf $(POWER_RTL_DIR)
+	mkdir -p $(POWER_RTL_DIR)
+	$(POWER_RTL_BUILD) --top-module pnt_tb -I. --Mdir $(POWER_RTL_DIR)/obj -o pnt_tb \
+	  $(DESIGN_SOURCES) $(POWER_MODELS) tb/pnt_tb.sv > $(POWER_RTL_DIR)/build.log 2>&1 || \
+	  { tail -n 20 $(POWER_RTL_DIR)/build.log; exit 1; }
 
 POWER_BENCH := $(POWER_DIR)/obj/pnt_activity
 $(POWER_BENCH): $(POWER_DIR)/pnt.v $(POWER_DIR)/cells.v $(BENCH_SOURCES) $(POWER_MODELS) \
@@ -69,7 +73,7 @@ $(POWER_BENCH): $(POWER_DIR)/pnt.v $(POWER_DIR)/cells.v $(BENCH_SOURCES) $(POWER
 $(POWER_DIR)/activity.stamp: $(POWER_RTL_BENCH) $(POWER_BENCH) tests/power/run_activity.py
 	rm -f $@
 	$(PYTHON) tests/power/run_activity.py --rtl $(POWER_RTL_BENCH) --sim $(POWER_BENCH) \
-	  --out $(POWER_DIR)/activity $(addprefix --run ,$(POWER_RUNS))
+	  --out $(POWER_DIR)/activity $(addprefix --run ,$(POWER_RUNS)) --plusarg +period_ns=$(POWER_PERIOD_NS)
 	touch $@
 
 power-activity: $(POWER_DIR)/activity.stamp
@@ -89,7 +93,7 @@ power: $(foreach test,$(POWER_TESTS),$(POWER_DIR)/$(test)/power.rpt)
 	  --pass1 $(POWER_DIR)/pass1_qam16/power.rpt --idle $(POWER_DIR)/idle_apb/power.rpt
 
 # Static drop of each workload, and of full load at the specification's margin on its power
-IR_SOURCES ?= build/flow/power_sources.toml
+IR_SOURCES ?= $(GRADE_DIR)/flow/power_sources.toml
 IR_FULL_LOAD_FACTOR := 1.25
 
 $(POWER_DIR)/%/ir.log: $(POWER_DIR)/activity.stamp flow/power.tcl flow/ir.tcl $(POWER_DEF) $(IR_SOURCES)

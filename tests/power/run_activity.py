@@ -29,6 +29,8 @@ def main():
     parser.add_argument("--run", action="append", required=True, metavar="TEST:START:END[:NAME]",
                         help="run name, the FIGURE names of its window (END may be FIGURE+NS), and the "
                              "name of its activity file (default TEST)")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="plusarg for every run, such as +period_ns=0.833")
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
 
@@ -50,7 +52,7 @@ def main():
     rtl_runs = {}
     for test, start, end, name in runs:
         if test not in rtl_runs:
-            result = subprocess.run([args.rtl, f"+test={test}"], capture_output=True, text=True)
+            result = subprocess.run([args.rtl, f"+test={test}", *args.plusarg], capture_output=True, text=True)
             (out / f"{test}_rtl.log").write_text(result.stdout + result.stderr)
             rtl_runs[test] = result
         result = rtl_runs[test]
@@ -82,7 +84,7 @@ def main():
         saif = out / f"{name}.saif"
         saif.unlink(missing_ok=True)
         log = open(out / f"{name}.log", "w")
-        command = [args.sim, f"+test={test}", f"+saif={saif}",
+        command = [args.sim, f"+test={test}", *args.plusarg, f"+saif={saif}",
                    f"+saif_from_ns={windows[name][0]}", f"+saif_to_ns={windows[name][1]}"]
         running[name] = (subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log, start, end)
         print(f"activity: {name}: netlist run started")

@@ -21,12 +21,10 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakereg
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
-# A grade with an SLVT margin reads the SLVT views at every stage, and bars them from new
-# cells. Timing-driven global placement and the repair after the tree still swap the
-# threshold of cells on failing paths, flops too, and so reach SLVT besides the swap after
-# detailed placement: 1,205 SLVT cells after global placement and 1,050 on the final
-# netlist of pnt_1200. Count SLVT on the final netlist, and give the equivalence check
-# the SLVT views.
+# A grade with an SLVT margin reads the SLVT views at every stage and bars them from new
+# cells. Global placement and the repair after the tree still swap thresholds on failing
+# paths and reach SLVT that way (1,050 SLVT cells on the final netlist of pnt_1200), so
+# SLVT is counted on the final netlist and the equivalence check gets the SLVT views.
 SLVT_MARGIN := $(call grade_field,slvt_margin)
 ifeq ($(SLVT_MARGIN),)
 $(error no slvt_margin for grade $(GRADE) in $(GRADE_TABLE))

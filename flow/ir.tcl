@@ -10,8 +10,12 @@ set_layer_rc -layer M9 -resistance 0.01
 set supply 0.70
 set out_dir $::env(IR_DIR)
 
-# Macros draw their Liberty power plus the estimate that their models leave out
-set estimates {fakeram_256x64 2.5e-3 fakeregfile_64x64 1.5e-3}
+# Macros draw their Liberty power plus the estimate that their models leave out, in W,
+# from the grade's limits
+set estimates $::env(IR_MACRO_ESTIMATES)
+if {[dict size $estimates] == 0} {
+  error "ir: no macro power estimates given"
+}
 set corner [lindex [sta::corners] 0]
 set block [ord::get_db_block]
 set macro_power {}

@@ -95,16 +95,18 @@ power: $(foreach test,$(POWER_TESTS),$(POWER_DIR)/$(test)/power.rpt)
 # Static drop of each workload, and of full load at the specification's margin on its power
 IR_SOURCES ?= $(GRADE_DIR)/flow/power_sources.toml
 IR_FULL_LOAD_FACTOR := 1.25
+IR_LIMITS := signoff/$(GRADE).limits.toml
+IR_MACRO_ESTIMATES := $(shell $(PYTHON) -c "import tomllib; 	power = tomllib.load(open('$(IR_LIMITS)', 'rb'))['power']['macro_mw']; 	print(' '.join(f'{name} {value / 1000:g}' for name, value in sorted(power.items())))")
 
-$(POWER_DIR)/%/ir.log: $(POWER_DIR)/activity.stamp flow/power.tcl flow/ir.tcl $(POWER_DEF) $(IR_SOURCES)
+$(POWER_DIR)/%/ir.log: $(POWER_DIR)/activity.stamp flow/power.tcl flow/ir.tcl $(POWER_DEF) $(IR_SOURCES) $(IR_LIMITS)
 	@mkdir -p $(dir $@)
 	$(POWER_ENV) POWER_WORKLOAD=$* POWER_SAIF=$(POWER_DIR)/activity/$*.saif POWER_REPORT=$(dir $@)ir_power.rpt \
-	  IR_DIR=$(dir $@) IR_SOURCES=$(IR_SOURCES) IR_SCALES="1.0 $(if $(filter workload,$*),$(IR_FULL_LOAD_FACTOR))" \
+	  IR_DIR=$(dir $@) IR_SOURCES=$(IR_SOURCES) IR_MACRO_ESTIMATES="$(IR_MACRO_ESTIMATES)" IR_SCALES="1.0 $(if $(filter workload,$*),$(IR_FULL_LOAD_FACTOR))" \
 	  $(POWER_LAYOUT) flow/ir.tcl > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
 	mv $@.new $@
 
 ir: $(foreach test,$(POWER_TESTS),$(POWER_DIR)/$(test)/ir.log)
-	$(PYTHON) scripts/ir_check.py --limits signoff/pnt.limits.toml --factor $(IR_FULL_LOAD_FACTOR) \
+	$(PYTHON) scripts/ir_check.py --limits $(IR_LIMITS) --factor $(IR_FULL_LOAD_FACTOR) \
 	  --full $(POWER_DIR)/workload/ir.log \
 	  --pass1 $(POWER_DIR)/pass1_qam16/ir.log --idle $(POWER_DIR)/idle_apb/ir.log
 

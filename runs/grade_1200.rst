@@ -58,7 +58,10 @@ command                           result
 The sign-off configuration is ``signoff/pnt_1200.toml``. It includes the
 specification's limits for the grade and gives ``clk`` 0.833 ns in its
 design description, so the testbench runs with ``+period_ns=0.833``. Its two
-modes pass ``PNT_GRADE = "pnt_1200"`` to the constraints. Continuous
+modes pass ``PNT_GRADE = "pnt_1200"`` to the constraints. Note that the
+grade's design description and sign-off configuration repeat the RTL file
+list, the macros, the crossings and the scan entries of the 1.1 GHz block's,
+so a change to one of these must be made in both. Continuous
 integration runs the grade's synthesis, its flow to global placement with the
 floorplan check and the early sign-off, and the equivalence of its placed
 netlist.
@@ -79,8 +82,8 @@ functional and shift constraints as read   ``write_sdc`` from the released
                                            netlist (``scripts/write_grade_sdc.tcl``)
 floorplan and globally placed DEF          ``cmp`` with the released ones
 floorplan constraints of the flow          ``cmp``
-final DEF and the flow's final and tree    ``cmp`` (flow of commit 2bddd41)
-constraints
+final DEF, final and tree constraints      ``cmp`` (flows of commits 2bddd41,
+                                           de77313 and 2371f4b)
 =========================================  ================================
 
 The same comparison with ``PNT_GRADE=pnt_1200`` changes only the clock
@@ -215,8 +218,9 @@ against 23.288 mW at full load (14.3%). Scaled to 1.2 GHz, with only the
 switching and internal power growing with the clock, that is 3.626 against
 25.405 mW, and the 0.017 mW of the trial raises the share from 14.27% to
 14.33%. The share would reach the specification's 15% only with about
-0.22 mW of added leakage at TT, about 13 times the trial. The grade's own
-power was not run, so these figures are estimates from the release.
+0.22 mW of added leakage at TT, about 13 times the trial. These figures are
+estimates from the release, and the grade's own power run below replaces
+them.
 
 Final layout and sign-off
 -------------------------
@@ -246,8 +250,7 @@ slack,electrical,clocks``, each into a folder of its own:
 figure                              no SLVT margin    SLVT margin 10 ps
                                     (2bddd41)         (de77313)
 ==================================  ================  ================
-sign-off verdict of the three       pass              pass
-groups
+three sign-off groups               pass              pass
 setup, worst of all modes (SS)      +17.2 ps          +20.3 ps
 hold, worst of all modes (FF)       +8.3 ps           +7.8 ps
 setup in shift mode (SS)            +48.0 ps          +86.2 ps
@@ -302,6 +305,67 @@ pass-1 latency of 305 cycles, as at 1.1 GHz. Together these add about
 its flow 2.3 minutes, equivalence 29 s). The whole of ``make ci`` was not
 timed with them.
 
+Power of the grade
+------------------
+
+``make power GRADE=pnt_1200`` on the final layout with the 10 ps margin ran
+the three workloads at ``+period_ns=0.833`` on the netlist and took their
+standard-cell power at TT with the flow's extraction (flow of commit
+de77313, power scripts of the commit that records this)::
+
+    power ratio: PASS pass1 at 43.8% of full load, the specification's limit is 60%
+    power ratio: PASS idle at 14.5% of full load, the specification's limit is 15%
+
+===========  =========  ==========  =========  ==========  =========
+workload     internal   switching   leakage    total, mW   of full
+===========  =========  ==========  =========  ==========  =========
+full         14.046     11.300      0.040      25.386      100.0%
+pass 1       5.888      5.182       0.051      11.121      43.8%
+idle         1.854      1.763       0.056      3.674       14.5%
+===========  =========  ==========  =========  ==========  =========
+
+Against the release (idle 3.324 mW, 14.3%) idle rose by 0.350 mW and full
+load by 2.098 mW, close to the 9% that the clock alone gives. Idle keeps
+0.134 mW below its 15%. SLVT leakage is not what limits it, since all of
+the block's leakage in idle is 0.056 mW, but any later change that adds
+switching to the transmit pipeline or the ungated trunk eats that margin
+first. SRAM power is not in these figures, and the SRAM views have typical
+timing only, so the macro figures are estimates.
+
+Static drop of the grade
+------------------------
+
+``make ir GRADE=pnt_1200`` fed the same power grid at the same bump
+footprints with the three workloads' power and the grade's macro estimates
+from its limits (2.73 mW a buffer or basis macro, 1.64 mW for the log), on
+the same layout::
+
+    ir check: PASS VDD drops 1.19% at 1.00 times full-load power, the specification's limit is 2.40%
+    ir check: PASS VSS drops 2.07% at 1.00 times full-load power, the specification's limit is 2.40%
+    ir check: PASS VDD drops 1.49% at 1.25 times full-load power, the specification's limit is 3.00%
+    ir check: PASS VSS drops 2.59% at 1.25 times full-load power, the specification's limit is 3.00%
+
+The same runs on the 1.1 GHz block, at commit 2371f4b, repeat the
+release's figures (idle 14.3%, pass 1 44.8%, drop 1.72% VDD and 1.85% VSS at
+1.25 times full load):
+
+=======================  ==========  ==========  ==========  ==========
+drop at full load        VDD, 1.0    VSS, 1.0    VDD, 1.25   VSS, 1.25
+=======================  ==========  ==========  ==========  ==========
+``pnt`` (69.72 mW)       1.38%       1.48%       1.72%       1.85%
+``pnt_1200`` (75.96 mW)  1.19%       2.07%       1.49%       2.59%
+=======================  ==========  ==========  ==========  ==========
+
+The grade draws 9% more, yet its worst VSS drop grows by 40% while VDD
+falls. The worst VSS point is the root buffer of the second transmit stage's
+clock branch (``tx_clock2_root`` at 22.1, 120.4 um, 14.5 mV at full load).
+At 833 ps the transmit clock step chose a ``BUFx8`` on a higher tap of the
+tree for it, where the 1.1 GHz block has a ``BUFx4``, and that buffer drives
+the branch wire down to the south band every cycle in every workload. VSS
+keeps 0.33 points at full load, the smallest margin of the grade. If it
+shrinks, bound the root's size or its distance from a VSS bump in the
+transmit clock step before touching the grid.
+
 What was not run
 ----------------
 
@@ -311,7 +375,6 @@ What was not run
   gate-level simulation, coverage and the mutant draw were not run for
   ``pnt_1200``. The mutant group will fail as it does for ``pnt`` and has no
   pending row under ``pnt_1200`` yet.
-* The grade's power runs. The idle share above is an estimate from the
-  release's power scaled to 1.2 GHz, plus the leakage counted from Liberty.
-* The static drop at the grade's macro power of 2.73 and 1.64 mW.
+* The memory-enable, four-state reset and scan shift checks on the grade's
+  netlist.
 * The hand-off views of the grade.

@@ -311,7 +311,7 @@ Power of the grade
 ``make power GRADE=pnt_1200`` on the final layout with the 10 ps margin ran
 the three workloads at ``+period_ns=0.833`` on the netlist and took their
 standard-cell power at TT with the flow's extraction (flow of commit
-de77313, power scripts of the commit that records this)::
+de77313, power scripts of commit d666006)::
 
     power ratio: PASS pass1 at 43.8% of full load, the specification's limit is 60%
     power ratio: PASS idle at 14.5% of full load, the specification's limit is 15%
@@ -338,7 +338,7 @@ Static drop of the grade
 ``make ir GRADE=pnt_1200`` fed the same power grid at the same bump
 footprints with the three workloads' power and the grade's macro estimates
 from its limits (2.73 mW a buffer or basis macro, 1.64 mW for the log), on
-the same layout::
+the same layout with the scripts of commit 2371f4b::
 
     ir check: PASS VDD drops 1.19% at 1.00 times full-load power, the specification's limit is 2.40%
     ir check: PASS VSS drops 2.07% at 1.00 times full-load power, the specification's limit is 2.40%

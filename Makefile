@@ -90,11 +90,12 @@ ci:
 	$(MAKE) equivalence-placed-1200 || status=1; \
 	exit $$status
 
-# Whole sign-off from a clean checkout: the layout to GDS and the hand-off
-# views, the sign-off command, then the project's own checks of what it does
-# not measure. Every step runs, and any failure fails the whole.
+# Whole sign-off from a clean checkout, one grade after the other: the layout to
+# GDS and the hand-off views, the sign-off command, then the project's own checks
+# of what it does not measure. Every step runs, and any failure fails the whole.
 FINAL_NETLIST := $(GRADE_DIR)/flow/results/asap7/pnt/base/6_final.v
-signoff:
+.PHONY: signoff-grade
+signoff-grade:
 	status=0; \
 	$(MAKE) synth counts || status=1; \
 	$(MAKE) handoff || status=1; \
@@ -104,4 +105,10 @@ signoff:
 	$(MAKE) power || status=1; \
 	$(MAKE) ir || status=1; \
 	$(MAKE) handoff-figures || status=1; \
+	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-grade GRADE=pnt || status=1; \
+	$(MAKE) signoff-grade GRADE=pnt_1200 || status=1; \
 	exit $$status

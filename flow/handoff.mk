@@ -1,20 +1,20 @@
 # Hand-off views
 
-HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_DIR ?= $(PROJECT_ROOT)/$(GRADE_DIR)/handoff
 HANDOFF_SCRIPTS := $(addprefix $(PROJECT_ROOT)/scripts/,handoff_abstract.tcl handoff_ports.tcl handoff_read_block.tcl \
 	handoff_read_model.tcl handoff_read_gds.py handoff_wrapper.py handoff_compare_ports.py handoff_report.py \
 	handoff_damage.py handoff_read_sdc.tcl handoff_compare_sdc.py scan_chain_netlist.py scan_chain_trace.py scan_chain_check.py)
 HANDOFF_INPUTS = $(FLOW_BUILD)/final.stamp $(FLOW_MK_DIR)/handoff.tcl $(FLOW_MK_DIR)/handoff_sdc.tcl \
 	$(FLOW_MK_DIR)/handoff.mk $(HANDOFF_SCRIPTS) \
-	$(PROJECT_ROOT)/constraints/pnt_func.sdc $(PROJECT_ROOT)/constraints/pnt_shift.sdc
+	$(PROJECT_ROOT)/constraints/pnt_func.sdc $(PROJECT_ROOT)/constraints/pnt_shift.sdc $(GRADE_TABLE)
 
 # Libraries and LEFs that the read-backs take
 MACRO_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-HANDOFF_LIBERTY_slow := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2[12]*.lib*) $(MACRO_LIBERTY)
-HANDOFF_LIBERTY_fast := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_FF_nldm_2[12]*.lib*) $(MACRO_LIBERTY)
-HANDOFF_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-HANDOFF_NETLIST_LEFS := $(wordlist 2,3,$(HANDOFF_CELL_LEFS)) $(MACRO_LEFS)
+HANDOFF_VT := $(if $(SLVT_LIBERTY),[LRS]*,[LR])VT
+HANDOFF_LIBERTY_slow := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(HANDOFF_VT)_SS_nldm_2[12]*.lib*) $(MACRO_LIBERTY)
+HANDOFF_LIBERTY_fast := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(HANDOFF_VT)_FF_nldm_2[12]*.lib*) $(MACRO_LIBERTY)
+HANDOFF_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
+HANDOFF_NETLIST_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
 HANDOFF_OPENROAD ?= openroad -no_splash -no_init -threads 4 -exit
 HANDOFF_STA ?= sta -no_splash -threads 4 -exit
 KLAYOUT ?= klayout
@@ -155,9 +155,9 @@ handoff-damaged:
 	$(HANDOFF_REPORT_STEPS)
 
 # Power and drop figures of the three workloads, from the power and drop runs
-HANDOFF_POWER_DIR ?= $(PROJECT_ROOT)/build/power/final
+HANDOFF_POWER_DIR ?= $(PROJECT_ROOT)/$(GRADE_DIR)/power/final
 handoff-figures:
 	mkdir -p $(HANDOFF_DIR)
 	python3 $(PROJECT_ROOT)/scripts/handoff_figures.py --power-dir $(HANDOFF_POWER_DIR) \
-	  --limits $(PROJECT_ROOT)/signoff/pnt.limits.toml --layout $(FLOW_BUILD)/pnt_final.def \
+	  --limits $(PROJECT_ROOT)/signoff/$(GRADE).limits.toml --layout $(FLOW_BUILD)/pnt_final.def \
 	  --out $(HANDOFF_DIR)/pnt_power.txt

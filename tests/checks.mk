@@ -1,7 +1,8 @@
 # Project checks
 
 PYTHON ?= python3
-CHECKS_DIR := build/checks
+GRADE_DIR ?= build
+CHECKS_DIR := $(GRADE_DIR)/checks
 
 # Simulator that compiles and runs in one command, four-state by default.
 # The command stands with the other tool bindings in tools/
@@ -23,8 +24,8 @@ checks: scan-sim xprop enables gate-mutants gate-mutants-bad
 FLOW_HOME ?= /opt/orfs/flow
 SCAN_PLATFORM := $(FLOW_HOME)/platforms/asap7
 SCAN_STAGE ?= placed
-SCAN_DEF ?= build/flow/pnt_$(SCAN_STAGE).def
-SCAN_CHAIN_LIST ?= build/flow/scan_chains.txt
+SCAN_DEF ?= $(GRADE_DIR)/flow/pnt_$(SCAN_STAGE).def
+SCAN_CHAIN_LIST ?= $(GRADE_DIR)/flow/scan_chains.txt
 SCAN_DIR = $(CHECKS_DIR)/scan/$(SCAN_STAGE)
 SCAN_LEFS := $(SCAN_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(wildcard $(SCAN_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \

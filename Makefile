@@ -111,4 +111,24 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-grade GRADE=pnt || status=1; \
 	$(MAKE) signoff-grade GRADE=pnt_1200 || status=1; \
+	$(MAKE) abstracts-equal abstracts-equal-bad || status=1; \
 	exit $$status
+
+# The grades replace each other in place only if their abstracts are the same
+ABSTRACTS := build/handoff/pnt.lef build/pnt_1200/handoff/pnt.lef
+.PHONY: abstracts-equal abstracts-equal-bad
+abstracts-equal:
+	@for lef in $(ABSTRACTS); do test -f $$lef || { echo "abstracts: FAIL, no $$lef"; exit 1; }; done
+	cmp $(ABSTRACTS) && echo "abstracts: PASS, the abstracts and pins of pnt and pnt_1200 are the same" \
+	  || { echo "abstracts: FAIL, the abstracts of pnt and pnt_1200 differ"; exit 1; }
+
+# Move one pin of a copy by a manufacturing grid step, which the comparison must see
+abstracts-equal-bad:
+	mkdir -p build/abstracts_bad
+	awk '/^ *PIN tx_in\[0\]/ {pin = 1} pin && /^ *RECT / && !moved {$$2 = $$2 + 0.001; moved = 1} {print}' \
+	  build/pnt_1200/handoff/pnt.lef > build/abstracts_bad/pnt.lef
+	! cmp -s build/handoff/pnt.lef build/abstracts_bad/pnt.lef || { echo "abstracts: FAIL, the copy was not changed"; exit 1; }
+	! $(MAKE) --no-print-directory abstracts-equal ABSTRACTS="build/handoff/pnt.lef build/abstracts_bad/pnt.lef" \
+	  > build/abstracts_bad/check.log 2>&1 || { echo "abstracts: FAIL, a moved pin passed"; exit 1; }
+	grep "abstracts: FAIL" build/abstracts_bad/check.log
+	echo "abstracts: the comparison failed on a moved pin, as it must"

@@ -25,10 +25,10 @@ HANDOFF_PORT_TOLERANCE := 5
 # The hand-off SDC and the block's own may differ by this much in any slack, in ps.
 # The hand-off SDC takes the register nearest the mean clock arrival at both corners,
 # the own one the nearest at the corner timed, so every port delay can move by the gap
-# between those two registers' arrivals. With 208 registers on pclk that gap comes to
-# about a picosecond at FF. A changed delay, period or exception moves slack by tens of
-# ps or leaves paths untimed.
-HANDOFF_SDC_TOLERANCE := 2
+# between those two registers' arrivals. That gap reached 1.79 ps on pnt and 2.00 ps on
+# pnt_1200, both in func at SS. A changed delay, period or exception moves slack by tens
+# of ps or leaves paths untimed.
+HANDOFF_SDC_TOLERANCE := 3
 
 # Read-backs of the views in folder $(1), each into its own log; $(2) names the corner or mode
 handoff_model = HANDOFF_VIEWS=$(1) HANDOFF_CORNER=$(2) HANDOFF_LEF="$(HANDOFF_CELL_LEFS)" \

@@ -21,3 +21,25 @@ pnt,setup_slack_ns,0.022758
 pnt,synth_cells,39480
 pnt,timed_endpoints,28500
 pnt,wire_length_um,360714
+pnt_1200,bench_block_cycles,256
+pnt_1200,bench_cycles,7017
+pnt_1200,bench_idle_end_ns,94768
+pnt_1200,bench_idle_start_ns,88328
+pnt_1200,bench_pass1_end_ns,2030
+pnt_1200,bench_pass1_latency_cycles,305
+pnt_1200,bench_pass1_start_ns,553
+pnt_1200,bench_workload_end_ns,47202
+pnt_1200,bench_workload_start_ns,41358
+pnt_1200,cell_area_um2,6928.66
+pnt_1200,core_area_um2,25718.5
+pnt_1200,die_area_um2,26459.2
+pnt_1200,excepted_endpoints,1082
+pnt_1200,exceptions,17
+pnt_1200,hold_slack_ns,0.010508
+pnt_1200,max_delays_ns,0.833
+pnt_1200,period_ns,0.833
+pnt_1200,power_mw,75.9015
+pnt_1200,setup_slack_ns,0.01942
+pnt_1200,synth_cells,41032
+pnt_1200,timed_endpoints,28462
+pnt_1200,wire_length_um,363580

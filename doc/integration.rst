@@ -36,7 +36,7 @@ file                       content
 =========================  =================================================
 
 The views of the release are those that ``make handoff`` builds on the commit
-that ``README.rst`` names as release 1.0.1.
+that ``README.rst`` names as release 1.1, for each grade.
 
 One SPEF serves both corners because the platform's extraction rules hold a
 single process corner. The hand-off rule checks that before it copies the
@@ -53,7 +53,8 @@ The SDC files of release 1.0 were written by the router's timer and must not
 be used. Read in OpenSTA, they stop at FF because every port driver names the
 SS library, and in ``shift`` every port delay counts from a register behind a
 clock gate, which OpenSTA leaves without a rising clock edge in that mode, so
-no port of ``shift`` is timed. Take the constraints of release 1.0.1.
+no port of ``shift`` is timed. Take the constraints of release 1.0.1 or
+later.
 
 Outline and pins
 ----------------
@@ -122,14 +123,15 @@ it times the same netlist and SPEF with the block's own constraints, read as
 sign-off reads them, with one corner loaded and the clocks propagated. The two
 sessions must agree on the clocks, on the worst setup and hold slack overall
 and between each pair of clocks, and on the worst setup and hold slack through
-every data port (834 ports), to within 2 ps. A path that is timed on one side
+every data port (834 ports), to within 3 ps. A path that is timed on one side
 only fails the check, and so does a session that stops or writes no figures.
 
-The 2 ps allow for the register that the port delays count from. The view
+The 3 ps allow for the register that the port delays count from. The view
 takes the register nearest the mean clock arrival at both corners, while the
 block's own constraints take the nearest at the corner being timed, and the
 two can arrive a picosecond or two apart. The largest difference, 1.79 ps,
-is for ``func`` at SS.
+is for ``func`` at SS on ``pnt`` and 2.00 ps on ``pnt_1200``. Release 1.0.1
+allowed 2 ps.
 
 These are the worst slacks in ps from ``make handoff`` on the final layout of
 commit 04cecb9, in its ``make signoff`` run:
@@ -286,11 +288,61 @@ derates in every corner because the views are typical only, and their
 power is the estimate above. The simulation models are the project's own,
 since the kit's models do not match the macros' ports and behaviour.
 
+Speed grade pnt_1200
+--------------------
+
+``pnt_1200`` is the same block for a 1.2 GHz core clock (2.4 GBd). It has the
+same RTL, outline, pins, macros, floorplan and power grid, so it replaces
+``pnt`` in place. Its abstract ``pnt.lef`` is the same file as that of
+``pnt``, which ``make abstracts-equal`` checks in every ``make signoff``. Its
+views land in ``build/pnt_1200/handoff/`` and are read back as those of
+``pnt`` are. Everything above holds for the grade except the figures below.
+
+``clk`` runs at 833 ps, and ``pclk`` and the shift mode are unchanged. The
+core budgets keep their share of the period:
+
+==========================  ============  ==========  ==========
+ports                       direction     ``pnt``     ``pnt_1200``
+==========================  ============  ==========  ==========
+``rx_*``                    input         360 ps      330 ps
+``eq1_*``, ``eq2_*``        output        410 ps      376 ps
+``dec_*``                   input         455 ps      417 ps
+``tx_in``, ``tx_out``       in, out       455 ps      417 ps
+``clk`` chains' scan ports  in, out       455 ps      417 ps
+``apb_*``                   in, out       4.5 ns      4.5 ns
+==========================  ============  ==========  ==========
+
+The mean clock arrival at the registers, from the block's clock pin, is:
+
+=========  ===================  ===================
+clock      SS                   FF
+=========  ===================  ===================
+``clk``    325.7 ps             176.8 ps
+``pclk``   188.5 ps             102.3 ps
+=========  ===================  ===================
+
+Balance your tree to these figures when you use the grade. The transmit
+stages lead and trail that mean by 32 and 18 ps at SS.
+
+================  ==========================  ===========================
+workload          standard cells (TT)         SRAMs, estimated
+================  ==========================  ===========================
+``full``          25.687 mW                   50.570 mW
+``pass1``         11.322 mW (44.1%)           36.829 mW
+``idle``          3.568 mW (13.9%)            30.358 mW
+================  ==========================  ===========================
+
+The SRAM estimates are those of ``pnt`` scaled by 1.2 / 1.1 (2.73 mW for
+each 256 x 64 macro and 1.64 mW for the log), with the Liberty clock energy
+at 833 ps. At 1.25 times full-load power the grade takes 1.70% on VDD and
+1.96% on VSS of the specification's 3% per rail, fed at its bump
+footprints. ``build/pnt_1200/handoff/pnt_power.txt`` gives every workload.
+
 Not signed off or not checked
 -----------------------------
 
-The block is not signed off. The sign-off command passes every group but
-``mutants``, which stands in ``signoff/pending`` with its figure: the
+Neither grade is signed off. For each, the sign-off command passes every
+group but ``mutants``, which stands in ``signoff/pending`` with its figure: the
 testbench catches 23 of 30 mutants against the bar of 26, because the
 survivors change no output that the ports show (``runs/mutants.rst``). Four
 of the seven are shown by the project's own checks to change no output, a
@@ -315,6 +367,8 @@ The following were not checked for the hand-off:
   every chain and by tracing the chains in the netlist.
 * The drop in the package and bumps is outside this block.
 
-The figures above come from ``make signoff`` and ``make handoff`` on a clean
-checkout of commit 04cecb9 (``pnt_handoff.txt``, ``pnt_model_check.txt`` and
-``pnt_power.txt``), the run that release 1.0.1 names.
+The figures of ``pnt`` above come from ``make signoff`` and ``make handoff``
+on a clean checkout of commit 04cecb9 (``pnt_handoff.txt``,
+``pnt_model_check.txt`` and ``pnt_power.txt``), the run that release 1.0.1
+names. Those of ``pnt_1200`` come from the run that release 1.1 names, on
+commit afddc35, which rebuilt the layout of ``pnt`` with the same figures.

@@ -1,14 +1,32 @@
-Release 1.0.1
-=============
+Release 1.1
+===========
 
-Release 1.0.1 of Erdenet-PNT is the commit that the tag ``v1.0.1`` marks,
-and the README names its hash. The README gives the sign-off verdict of
-``make signoff`` on a clean checkout and every target of the specification
-against its measured figure. The block keeps the outline, pins, macros and
-floorplan of release 1.0, so it replaces that release in place.
+Release 1.1 of Erdenet-PNT is the commit that the tag ``v1.1`` marks, and
+the README names its hash. It holds two speed grades of the block: ``pnt`` at
+1.1 GHz, as in release 1.0.1, and ``pnt_1200`` at 1.2 GHz. Both have the
+same RTL, outline, pins, macros and floorplan, and the same abstract, so the
+modem's top level can take either in place of the other. The README gives the
+sign-off verdict of each grade from one ``make signoff`` on a clean checkout
+and every target of the specification against its measured figures.
 
-Changes since 1.0
------------------
+Changes since 1.0.1
+-------------------
+
+* The speed grade ``pnt_1200`` (833 ps), with its own sign-off configuration
+  ``signoff/pnt_1200.toml`` on the specification's limits for the grade. One
+  grade table, ``constraints/pnt_grades.tcl``, gives every figure that
+  differs between the grades, and one set of scripts builds both. ``GRADE``
+  selects the row and the build folder.
+* SLVT is given by instance to the cells of the placed paths under the
+  grade's margin (10 ps for ``pnt_1200``, none for ``pnt``). The 1.1 GHz
+  block's netlist, layout and figures are those of release 1.0.1.
+* ``make signoff`` builds and signs off both grades and checks that their
+  abstracts are the same, and continuous integration runs the grade's flow
+  through global placement with its early sign-off.
+* The SDC read-back allows 3 ps, where it allowed 2.
+
+Changes in 1.0.1
+----------------
 
 * RTL: the pass-2 basis read registers take the ``g_rd2`` clock, and the
   buffers' port-2 select loads only around a read. The pass-2 datapath's
@@ -34,14 +52,17 @@ RTL, K = 6                     ``rtl/``, top level ``pnt``
 reference model and vectors    ``model/``, ``tests/cases/``
 testbench and own checks       ``tb/``, ``tests/``
 constraints by mode            ``constraints/pnt_func.sdc``,
-                               ``constraints/pnt_shift.sdc``
+                               ``constraints/pnt_shift.sdc``, with the grade
+                               table ``constraints/pnt_grades.tcl``
 synthesis and layout flow      ``tools/``, ``flow/``, ``Makefile``
 sign-off set-up                ``signoff/``
 documents                      ``doc/``, run records in ``runs/``
 =============================  ================================================
 
 The hand-off views are not committed. ``make handoff`` builds them from a
-clean checkout in ``build/handoff/``, from the final layout of the same run:
+clean checkout in ``build/handoff/`` for ``pnt`` and in
+``build/pnt_1200/handoff/`` for ``pnt_1200`` (``make handoff
+GRADE=pnt_1200``), from the final layout of the same run:
 
 * ``pnt.gds`` with filler and decap cells, and ``pnt.lef`` with the signal
   pins on their edges, M1 to M7 obstructed and the supply pins on M9 at the
@@ -75,7 +96,8 @@ Figures that rest on estimates
 ------------------------------
 
 * SRAM power. The macro views carry no power, so each buffer or basis macro
-  is counted at 2.5 mW and the log at 1.5 mW when active. These estimates
+  is counted at 2.5 mW and the log at 1.5 mW when active, and at 2.73 and
+  1.64 mW in ``pnt_1200``. These estimates
   enter the drop of each workload. The standard-cell power ratios leave them
   out.
 * SRAM timing. The macro views are typical only. Sign-off derates them by

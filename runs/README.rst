@@ -19,6 +19,7 @@ RTL        K    cells   flops  area um2  gated  SLVT  WNS ps
 ea01dd7    6    39,491  6,145  12,820    90.63  0.0   -27
 bbb21f1    6    39,148  6,144  12,787    90.62  0.0   -99 [4]_
 ea01dd7    6    40,820  6,145  12,775    90.63  0.0   -27 [g]_
+bbb21f1    6    41,043  6,144  12,939    90.62  0.0   -- [h]_
 =========  ===  ======  =====  ========  =====  ====  =========
 
 .. [4] The netlist of 7887b47 (RTL of ea01dd7), synthesized in the same
@@ -28,6 +29,9 @@ ea01dd7    6    40,820  6,145  12,775    90.63  0.0   -27 [g]_
 
 .. [g] The speed grade ``pnt_1200`` at 833 ps (``make synth-1200``, commit
    dbbb84a), in the run record *Speed grade pnt_1200*.
+
+.. [h] The same grade on the RTL of release 1.0.1 (``make synth counts
+   GRADE=pnt_1200``, commit 7b6735c). The estimate's slack was not read.
 
 Commit ea01dd7 holds the two RTL changes after the freeze, the inverted
 second transmit stage (825cf98) and the sequencer's wait for a pilot angle.
@@ -102,6 +106,8 @@ bbb21f1    sign-off, open      +23.2        0      +10.6     1         0      47
 pnt_1200   placement           -94.5 [1]_   -5110  --        --        --     --      6,496       grade_1200
 pnt_1200   three groups [7]_   +17.2        0      +8.3      --        --     49,159  6,903       grade_1200
 pnt_1200   three groups [7]_   +20.3        0      +7.8      1 [8]_    0      49,291  6,915       grade_1200
+pnt_1200   sign-off, 1 fail    +19.4        0      +10.5     1         0      49,547  6,929       grade_1200
+pnt_1200   sign-off, open      +19.4        0      +10.5     1         0      49,547  6,929       signoff_release
 =========  ==================  ===========  =====  ========  ========  =====  ======  ==========  ===================
 
 .. [1] Ideal clocks and estimated wires.

@@ -366,15 +366,61 @@ keeps 0.33 points at full load, the smallest margin of the grade. If it
 shrinks, bound the root's size or its distance from a VSS bump in the
 transmit clock step before touching the grid.
 
+On release 1.0.1
+----------------
+
+The runs above were made on the flow and RTL of release 1.0. The grade was
+then built again from release 1.0.1, whose pass-2 RTL change and transmit
+port flow it shares, with the scripts of commit 7b6735c: ``make synth counts
+handoff GRADE=pnt_1200``, ``signoff run signoff/pnt_1200.toml --record``,
+and the counts, checks, power and drop of the grade. The SLVT swap after
+detailed placement took four rounds::
+
+    slvt: before, worst slack -83.6 ps, TNS -2234.3 ps
+    slvt: round 3, 5 paths under 10 ps, 22 cells swapped, 610 in all (1.39% of 43944 cells), worst slack 10.8 ps, TNS 0.0 ps
+
+The repair after the tree took most of them back, and the final netlist
+holds 140 SLVT cells (0.3%). The sign-off command passed every group but
+``mutants``, which gave every mutant of the whole draw the same verdict as
+``pnt`` (23 of 30) and had no pending row in that run; the row is in
+``signoff/pending`` since commit afddc35.
+
+======================================  ================  ================
+figure                                  ``pnt`` 1.0.1     ``pnt_1200``
+======================================  ================  ================
+setup, func, SS                         +23.2 ps          +19.4 ps
+setup, shift, SS                        +49.9 ps          +31.0 ps
+hold, func and shift, FF                +10.6 ps          +10.5 ps
+SLVT share, final netlist               0%                0.3% (140)
+synthesized cells                       39,137            41,032
+placed cells                            47,230            49,547
+utilization, final                      55.0%             55.6%
+clock latency, SS                       326 ps            340 ps
+clock skew                              58.4 ps           52.8 ps
+mean clock arrival, clk, SS and FF      312.1, 171.7 ps   325.7, 176.8 ps
+standard cells, full load (TT)          22.955 mW         25.687 mW
+pass 1 against full load                44.8%             44.1%
+idle against full load                  14.0%             13.9%
+static drop at 1.25 x full load         2.21%, 2.30%      1.70%, 1.96%
+static drop (sign-off)                  1.51%             1.33%
+first pass-1 symbol, cycles             305               305
+cycles per block                        256               256
+======================================  ================  ================
+
+Every project check passed on the grade: the counts on both netlists,
+scan shift of the placed and final layouts, the four-state reset, the
+memory enables in 12 of 12 runs, the power ratios and the drop. The
+hand-off views passed all eleven read-backs, the largest SDC difference
+being 2.00 ps in ``func`` at SS, and the grade's abstract ``pnt.lef`` is
+the same file as that of ``pnt``. The static drop, which had put the second
+transmit stage's clock root at the top on release 1.0, now peaks at
+1.96% on VSS.
+
 What was not run
 ----------------
 
-* The grade's whole sign-off. Only slack, electrical and clocks were run on
-  its final layout, design and bench on its sources, and the early sign-off
-  on its global placement. Placement, routing, power grid, drop, DRC, LVS,
-  gate-level simulation, coverage and the mutant draw were not run for
-  ``pnt_1200``. The mutant group will fail as it does for ``pnt`` and has no
-  pending row under ``pnt_1200`` yet.
-* The memory-enable, four-state reset and scan shift checks on the grade's
-  netlist.
-* The hand-off views of the grade.
+* The whole sign-off of release 1.1 is in ``runs/signoff_release.rst``.
+  Before it, the grade's mutant group failed for want of a pending row,
+  which is now listed.
+* The SDC read-back's damaged copies (``make handoff-damaged``) and the
+  partial-load power were run on ``pnt`` only.

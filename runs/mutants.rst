@@ -577,6 +577,7 @@ f0a07b2   23/30   5.2
 3cb4afa   23/30   5.5
 6c93751   23/30   5.6
 59e5538   23/30   5.5
+afddc35   23/30   9.1
 7a318b0   23/30   6.3
 2e1eb9f   23/30   5.0
 ========  ======  ==============

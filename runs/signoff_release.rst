@@ -180,3 +180,55 @@ at (22.0, 123.4) um, on the short rows between the clock root's fence and
 the buffer macros, where the rebuilt clock tree now places leaf buffers.
 The cause was not studied further, and the figure stays within the
 specification's 3%.
+
+Release 1.1
+-----------
+
+``make signoff`` was run from a clean checkout of commit afddc35, which holds
+both speed grades (``runs/grade_1200.rst``). It built and signed off ``pnt``
+and then ``pnt_1200``, each with its hand-off views, counts, checks, power
+and drop, and compared their abstracts. The target passed in 50.6 minutes.
+
+The layout of ``pnt`` came out the same as in the release 1.0.1 run (final
+DEF sha256 3703cbaabb4293f4), with the same sign-off verdict and figures:
+``SIGNOFF OPEN pnt (not signed off): 28 passed; open: mutants``. The grade
+came out the same as in its first run at commit 7b6735c (final DEF
+c5ab1a4acc658a07), whose figures ``runs/signoff.csv`` records::
+
+    PASS  lock         3 of 3      PASS  parasitics   3 of 3
+    PASS  placement    4 of 4      PASS  electrical  19 of 19
+    PASS  size         2 of 2      PASS  slack       42 of 42
+    PASS  structure    6 of 6      PASS  corners     11 of 11
+    PASS  grid         7 of 7      PASS  lvs          7 of 7
+    PASS  design      14 of 14     PASS  routing      6 of 6
+    PASS  bench       16 of 16     PASS  rtl          7 of 7
+    PASS  macros      11 of 11     PASS  gatesim     24 of 24
+    PASS  crossings    6 of 6      PASS  drc          3 of 3
+    PASS  coverage     3 of 3      PASS  exceptions   3 of 3
+    PASS  equiv        6 of 6      PASS  clocks      16 of 16
+    PASS  power        4 of 4      PASS  constrained 19 of 19
+    PASS  ir           2 of 2      PASS  sdc         21 of 21
+    PASS  goals        4 of 4      PASS  record      24 of 24
+    OPEN  mutants      1 of 2
+            fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
+    SIGNOFF OPEN pnt_1200 (not signed off): 28 passed; open: mutants
+
+======================================  ==================  ==================
+check                                   ``pnt``             ``pnt_1200``
+======================================  ==================  ==================
+counts on both netlists                 90.62% gated,       90.62% gated,
+                                        SLVT 0%             SLVT 0.3%
+scan shift, placed and final layouts    8 chains in order   8 chains in order
+four-state reset                        48,605 checks       48,605 checks
+memory enables and gate schedule        12 of 12 runs       12 of 12 runs
+power ratios                            pass 1 44.8%,       pass 1 44.1%,
+                                        idle 14.0%          idle 13.9%
+static drop, 1.25 x full load           2.21%, 2.30%        1.70%, 1.96%
+hand-off read-backs                     11 of 11            11 of 11
+largest SDC read-back difference        1.79 ps             2.00 ps
+abstracts the same                      pass                pass
+======================================  ==================  ==================
+
+``make abstracts-equal-bad`` saw the abstract comparison fail on a copy with
+one pin moved by 1 nm. Continuous integration passed on the same commit in
+9.1 minutes.

@@ -416,6 +416,12 @@ the same file as that of ``pnt``. The static drop, which had put the second
 transmit stage's clock root at the top on release 1.0, now peaks at
 1.96% on VSS.
 
+The final layout of the grade in the release run (``flow/picture.tcl``,
+commit afddc35):
+
+.. image:: ../doc/images/layout_1200.png
+   :width: 160px
+
 What was not run
 ----------------
 

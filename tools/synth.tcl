@@ -37,9 +37,13 @@ close $channel
 # LVT only, as the clock tree will be.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFF*_ASAP7_75t_R DHL*_ASAP7_75t_R DLL*_ASAP7_75t_R ICG*_ASAP7_75t_R ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
-# Read the RTL, package first
-set units [lsearch -all -inline -not [lsort [glob rtl/pnt_*.sv]] rtl/pnt_pkg.sv]
-read_rtl -top pnt rtl/pnt_pkg.sv {*}$units rtl/pnt.sv
+# Read the RTL, package first, from PNT_RTL_DIR for a patched copy
+set rtl_dir rtl
+if {[info exists ::env(PNT_RTL_DIR)]} {
+  set rtl_dir $::env(PNT_RTL_DIR)
+}
+set units [lsearch -all -inline -not [lsort [glob $rtl_dir/pnt_*.sv]] $rtl_dir/pnt_pkg.sv]
+read_rtl -top pnt $rtl_dir/pnt_pkg.sv {*}$units $rtl_dir/pnt.sv
 
 # Keep every register of the RTL and its polarity, so that the checks pair them by name
 set_register_policy keep

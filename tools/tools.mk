@@ -4,6 +4,12 @@ GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 
 RTL_FILES := rtl/pnt_pkg.sv $(filter-out rtl/pnt_pkg.sv,$(sort $(wildcard rtl/pnt_*.sv))) rtl/pnt.sv
+
+# An ECO level reads the patched copy of the same files
+ifneq ($(ECO),)
+RTL_FILES := $(addprefix $(SOURCE_ROOT)/,$(RTL_FILES))
+export PNT_RTL_DIR := $(SOURCE_ROOT)/rtl
+endif
 SYNTH_DIR := $(GRADE_DIR)/synth
 
 # Synthesis
@@ -16,6 +22,7 @@ $(SYNTH_DIR)/pnt.v: tools/synth.tcl constraints/pnt_func.sdc constraints/pnt_gra
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the
 # real build folder with its inputs one level down.
 EQ_NETLIST ?= $(SYNTH_DIR)/pnt.v
+EQ_BUDGET_S ?= 3000
 EQ_DIR = $(realpath build)$(patsubst build%,%,$(GRADE_DIR))/eqcheck
 EQ_SYNTH_LIBS = $(shell cat $(SYNTH_DIR)/libraries.txt)
 EQ_MACRO_LIBS = $(filter %fakeram_256x64.lib %fakeregfile_64x64.lib,$(EQ_SYNTH_LIBS))
@@ -31,5 +38,6 @@ equivalence: $(SYNTH_DIR)/pnt.v $(EQ_NETLIST)
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
 	$(PYTHON) tools/strip_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --port scan_out
 	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
-	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
+	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml

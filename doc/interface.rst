@@ -103,15 +103,15 @@ Registers
 =======  ====================  ======  ====  ====================================
 offset   name                  access  side  content
 =======  ====================  ======  ====  ====================================
-0x000    ``ID``                RO      pclk  31:8 ``0x504E54``, 7:4 K, 3:0 version 1
+0x000    ``ID``                RO      pclk  31:8 ``0x504E54``, 7:4 K, 3:0 version 2
 0x004    ``CTRL``              RW      pclk  1:0 ``MODE``: 0 idle, 1 pass1, 2 full
 0x008    ``LOG_CTRL``          RW      pclk  7:0 ``INTERVAL``: 0 off, n logs one
                                              block in n
 0x00C    ``STATUS``            RO      core  1:0 mode in force, 2 a block in flight
-0x010    ``DROP_COUNT``        RO      core  15:0 blocks dropped
-0x014    ``ABANDON_COUNT``     RO      core  15:0 blocks abandoned
-0x018    ``TAG_COUNT``         RO      core  15:0 streams with no waiting block
-0x01C    ``LOG_DROP_COUNT``    RO      core  15:0 log entries lost when full
+0x010    ``DROP_COUNT``        WC      core  15:0 blocks dropped
+0x014    ``ABANDON_COUNT``     WC      core  15:0 blocks abandoned
+0x018    ``TAG_COUNT``         WC      core  15:0 streams with no waiting block
+0x01C    ``LOG_DROP_COUNT``    WC      core  15:0 log entries lost when full
 0x020    ``BASIS_ADDR``        RW      pclk  8:0 word (bit 8 selects the odd macro),
                                              9 pair read by ``BASIS_RDATA_LO``
                                              (0 projection, 1 pass 2)
@@ -126,7 +126,23 @@ offset   name                  access  side  content
 =======  ====================  ======  ====  ====================================
 
 Reset values are 0 except ``ID``. Unused bits read as 0 and ignore writes.
-The counters saturate at 0xFFFF and are cleared by ``rst_n`` only.
+Access WC means that a read returns the register and a write of any data
+clears it.
+
+Event counters
+  ``DROP_COUNT``, ``ABANDON_COUNT``, ``TAG_COUNT`` and ``LOG_DROP_COUNT``
+  count up and saturate at 0xFFFF. A write of any data to one of them is a
+  core access that clears that counter and ends without PSLVERR; the
+  other three keep counting. The clear takes effect in the ``clk`` cycle
+  in which the core takes the command, and an event of the same counter in
+  that cycle is kept, so the counter then holds that event's step and not
+  0. The step is the number of blocks or entries that the cycle counts: 1
+  for one dropped or abandoned block or one tag error, and 2 for a log
+  write refused when the log is full, since a log write carries two
+  entries with K = 6.
+  ``rst_n`` clears all four. Version 1 of the block (``ID[3:0]`` = 1,
+  release 1.1) has read-only counters: a write to them ends with PSLVERR
+  and changes nothing.
 
 ``CTRL`` and ``LOG_CTRL``
   A write updates the register and then sends both registers to the core.
@@ -178,6 +194,29 @@ mode write with no block arriving          applies to the next ``rx_sob``; the
                                            block of a higher mode is in flight
 log write when the log is full             entries dropped, ``LOG_DROP_COUNT``
                                            counts them
+counter clear and an event of the same     the event is kept: the counter
+counter in the same ``clk`` cycle          holds the event's step
+counter event between the start of a      counted before the clear (and
+clear and ``apb_pready``                   cleared) or after it (and kept);
+                                           the order is free, since the
+                                           ports do not show the cycle in
+                                           which the core takes the clear
+counter clear and an event of another      the other counter counts as usual
+counter in the same ``clk`` cycle
+counter clear at 0xFFFF                    the counter goes to 0 (or to the
+                                           step of an event in that cycle)
+counter read and counter clear             the handshake takes one core access
+                                           at a time, so they never meet in the
+                                           core; a read returns the value
+                                           before a clear that APB issued after
+                                           it, and 0 or the events counted
+                                           since after one issued before it
+counter clear during ``rst_n``             PSLVERR; the counter is 0 from the
+                                           reset
+``rst_n`` asserted during a counter        PSLVERR, or no PSLVERR if the core
+clear, before it completes                 had already answered; the order is
+                                           free, and the counter is 0 from
+                                           the reset
 log write and a ``LOG_HI`` read of the     both proceed; the order is free,
 same slot region                           and no entry is lost or read twice
 log read during either reset               PSLVERR
@@ -185,6 +224,21 @@ core access during ``rst_n``               PSLVERR
 any access during ``presetn``              ``apb_pready`` stays low until the
                                            APB side leaves reset, then the
                                            access completes
+``presetn`` asserted during a counter      the counter is cleared if the core
+clear, with the core out of reset          took the command before the reset
+                                           reached the core side. If the
+                                           master holds the transfer through
+                                           the reset, the access starts again
+                                           when the APB side leaves reset and
+                                           clears the counter then, so events
+                                           counted during the reset are lost.
+                                           The order is free
+both resets asserted during a counter      the release order decides: the
+clear held by the master                   held access completes as a clear
+                                           if the core side leaves reset with
+                                           the APB side, and ends with
+                                           PSLVERR if the APB side leaves
+                                           reset first
 access in the first cycles after           may end with PSLVERR until the APB
 ``rst_n`` rises                            side sees the core out of reset
                                            (at most 8 ``pclk`` cycles); the

@@ -57,8 +57,18 @@ $(PLACED_NETLIST): $(GRADE_DIR)/flow/global_place.stamp
 equivalence-placed: $(PLACED_NETLIST)
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_EXTRA_LIBS="$(SLVT_LIBERTY)"
 
+# Netlist of the final layout, for equivalence with the RTL (with ECO set, the patched RTL)
+FINAL_ODB_NETLIST := $(GRADE_DIR)/flow/pnt_final.v
+$(FINAL_ODB_NETLIST): $(GRADE_DIR)/flow/final.stamp
+	NETLIST_ODB=$(GRADE_DIR)/flow/results/asap7/pnt/base/6_final.odb NETLIST_OUT=$@ \
+	  $(OPENROAD_EXE) -exit tools/write_netlist.tcl
+
+.PHONY: equivalence-final
+equivalence-final: $(FINAL_ODB_NETLIST)
+	$(MAKE) equivalence EQ_NETLIST=$(FINAL_ODB_NETLIST) EQ_EXTRA_LIBS="$(SLVT_LIBERTY)"
+
 # Sign-off groups for continuous integration, each in its own folder
-SIGNOFF := signoff run signoff/$(GRADE).toml
+SIGNOFF := signoff run signoff/$(LEVEL).toml
 .PHONY: signoff-function signoff-early ci signoff
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/function

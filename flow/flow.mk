@@ -126,8 +126,12 @@ route: cts
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),ECO_STEPS)
 
+ifeq ($(ECO),)
 final: eco
 	$(call stage,final,$(FINAL_INPUTS),FINAL_STEPS)
+else
+include $(PROJECT_ROOT)/eco/eco.mk
+endif
 
 # Continuous integration stops after global placement and checks the floorplan there
 ci-place: global-place

@@ -31,8 +31,9 @@ POWER_TESTS := $(foreach run,$(POWER_RUNS),$(firstword $(subst :, ,$(run))))
 # Every run at the grade's clock period
 POWER_PERIOD_NS := $(shell $(PYTHON) -c "print($(call grade_field,core_period) / 1000)")
 
-DESIGN_SOURCES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH_SOURCES := tb/pnt_tb.sv $(wildcard tb/pnt_tb_*.sv)
+DESIGN_SOURCES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['files']))")
+BENCH_TOP := $(if $(ECO),$(SOURCE_ROOT)/)tb/pnt_tb.sv
+BENCH_SOURCES := $(BENCH_TOP) $(wildcard tb/pnt_tb_*.sv) $(if $(ECO),$(patsubst tb/%,$(SOURCE_ROOT)/tb/%,$(wildcard tb/pnt_tb_*.sv)))
 POWER_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv
 POWER_LIBERTY := $(sort $(foreach liberty,$(wildcard $(POWER_PLATFORM)/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*), \
 	$(if $(findstring _SRAM_,$(liberty))$(findstring FAKE,$(liberty)),,$(liberty))))
@@ -57,16 +58,16 @@ POWER_RTL_BENCH := $(POWER_RTL_DIR)/obj/pnt_tb
 $(POWER_RTL_BENCH): $(DESIGN_SOURCES) $(BENCH_SOURCES) $(POWER_MODELS)
 	rm -rf $(POWER_RTL_DIR)
 	mkdir -p $(POWER_RTL_DIR)
-	$(POWER_RTL_BUILD) --top-module pnt_tb -I. --Mdir $(POWER_RTL_DIR)/obj -o pnt_tb \
-	  $(DESIGN_SOURCES) $(POWER_MODELS) tb/pnt_tb.sv > $(POWER_RTL_DIR)/build.log 2>&1 || \
+	$(POWER_RTL_BUILD) --top-module pnt_tb $(BENCH_INCLUDE) --Mdir $(POWER_RTL_DIR)/obj -o pnt_tb \
+	  $(DESIGN_SOURCES) $(POWER_MODELS) $(BENCH_TOP) > $(POWER_RTL_DIR)/build.log 2>&1 || \
 	  { tail -n 20 $(POWER_RTL_DIR)/build.log; exit 1; }
 
 POWER_BENCH := $(POWER_DIR)/obj/pnt_activity
 $(POWER_BENCH): $(POWER_DIR)/pnt.v $(POWER_DIR)/cells.v $(BENCH_SOURCES) $(POWER_MODELS) \
   rtl/pnt_pkg.sv tests/power/activity_main.cpp
 	rm -rf $(POWER_DIR)/obj
-	$(POWER_SIM_BUILD) --top-module pnt_tb -I. --Mdir $(POWER_DIR)/obj -o pnt_activity \
-	  rtl/pnt_pkg.sv $(POWER_DIR)/pnt.v $(POWER_DIR)/cells.v $(POWER_MODELS) tb/pnt_tb.sv \
+	$(POWER_SIM_BUILD) --top-module pnt_tb $(BENCH_INCLUDE) --Mdir $(POWER_DIR)/obj -o pnt_activity \
+	  rtl/pnt_pkg.sv $(POWER_DIR)/pnt.v $(POWER_DIR)/cells.v $(POWER_MODELS) $(BENCH_TOP) \
 	  tests/power/activity_main.cpp > $(POWER_DIR)/build.log 2>&1 || { tail -n 20 $(POWER_DIR)/build.log; exit 1; }
 
 # Activity of each window, the three runs side by side
@@ -145,7 +146,7 @@ PARTIAL_RTL_BENCH := $(PARTIAL_DIR)/rtl/obj/pnt_partial_tb
 $(PARTIAL_RTL_BENCH): $(DESIGN_SOURCES) $(PARTIAL_SOURCES) $(POWER_MODELS)
 	rm -rf $(PARTIAL_DIR)/rtl
 	mkdir -p $(PARTIAL_DIR)/rtl
-	$(POWER_RTL_BUILD) --top-module pnt_partial_tb -I. --Mdir $(PARTIAL_DIR)/rtl/obj -o pnt_partial_tb \
+	$(POWER_RTL_BUILD) --top-module pnt_partial_tb $(BENCH_INCLUDE) --Mdir $(PARTIAL_DIR)/rtl/obj -o pnt_partial_tb \
 	  $(DESIGN_SOURCES) $(POWER_MODELS) tests/power/pnt_partial_tb.sv > $(PARTIAL_DIR)/rtl/build.log 2>&1 || \
 	  { tail -n 20 $(PARTIAL_DIR)/rtl/build.log; exit 1; }
 
@@ -154,7 +155,7 @@ $(PARTIAL_BENCH): $(POWER_DIR)/pnt.v $(POWER_DIR)/cells.v $(PARTIAL_SOURCES) $(P
   rtl/pnt_pkg.sv tests/power/activity_main.cpp
 	rm -rf $(PARTIAL_DIR)/obj
 	mkdir -p $(PARTIAL_DIR)
-	$(POWER_SIM_BUILD) --top-module pnt_partial_tb $(POWER_PARTIAL_PREFIX) -I. --Mdir $(PARTIAL_DIR)/obj \
+	$(POWER_SIM_BUILD) --top-module pnt_partial_tb $(POWER_PARTIAL_PREFIX) $(BENCH_INCLUDE) --Mdir $(PARTIAL_DIR)/obj \
 	  -o pnt_activity rtl/pnt_pkg.sv $(POWER_DIR)/pnt.v $(POWER_DIR)/cells.v $(POWER_MODELS) \
 	  tests/power/pnt_partial_tb.sv tests/power/activity_main.cpp > $(PARTIAL_DIR)/build.log 2>&1 || \
 	  { tail -n 20 $(PARTIAL_DIR)/build.log; exit 1; }

@@ -10,7 +10,9 @@ ifndef SIM_RUN
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/sim_tools.mk
 endif
 
-DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CHECK_DESIGN ?= design.json
+BENCH_INCLUDE ?= -I.
+DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['files']))")
 MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv
 RTL_MODELS := $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.sv
 
@@ -85,8 +87,8 @@ ENABLE_CHECKER ?= tests/enables/pnt_enable_check.sv tests/enables/pnt_enable_bin
 ENABLE_RUNS ?=
 
 enables:
-	$(PYTHON) tests/enables/run_enables.py --design design.json --out $(ENABLE_DIR) \
-	  --simulate "$(SIM_RUN) $(SIM_TOP) pnt_tb -I ." --models $(RTL_MODELS) --checker $(ENABLE_CHECKER) \
+	$(PYTHON) tests/enables/run_enables.py --design $(CHECK_DESIGN) --out $(ENABLE_DIR) \
+	  --simulate "$(SIM_RUN) $(SIM_TOP) pnt_tb $(BENCH_INCLUDE)" --models $(RTL_MODELS) --checker $(ENABLE_CHECKER) \
 	  $(if $(strip $(ENABLE_RUNS)),--runs $(ENABLE_RUNS))
 
 # ---------------------------------------------------------------------------

@@ -113,6 +113,7 @@ signoff-grade:
 	$(MAKE) counts COUNT_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) checks scan-sim-final || status=1; \
 	$(MAKE) power || status=1; \
+	$(MAKE) sram-power sram-power-bad || status=1; \
 	$(MAKE) ir || status=1; \
 	$(MAKE) handoff-figures || status=1; \
 	exit $$status

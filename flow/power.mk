@@ -111,6 +111,36 @@ ir: $(foreach test,$(POWER_TESTS),$(POWER_DIR)/$(test)/ir.log)
 	  --full $(POWER_DIR)/workload/ir.log \
 	  --pass1 $(POWER_DIR)/pass1_qam16/ir.log --idle $(POWER_DIR)/idle_apb/ir.log
 
+# SRAM power of each workload: every macro at its limits' power while enabled, for
+# its share of enabled cycles, plus its clock pin's energy per toggle and its
+# leakage from its view. The drop above keeps every macro enabled.
+SRAM_LIBERTY := $(POWER_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(POWER_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+SRAM_POWER = $(PYTHON) scripts/sram_power.py --netlist $(POWER_DIR)/pnt.v --scope $(POWER_SCOPE) \
+	--liberty $(SRAM_LIBERTY) --limits $(IR_LIMITS)
+
+.PHONY: sram-power sram-power-bad
+sram-power: $(POWER_DIR)/activity.stamp
+	$(SRAM_POWER) --activity $(POWER_DIR)/activity --out $(POWER_DIR)/sram_power.rpt
+
+# The estimate must fail on an activity file without one macro's enable: the
+# full-load file is copied with the chip enable of buffer 0 taken out
+SRAM_BAD_DIR := $(GRADE_DIR)/power/sram_bad
+sram-power-bad: $(POWER_DIR)/activity.stamp
+	rm -rf $(SRAM_BAD_DIR)
+	mkdir -p $(SRAM_BAD_DIR)/activity
+	for run in pass1_qam16 idle_apb; do ln -s $(abspath $(POWER_DIR))/activity/$$run.saif $(SRAM_BAD_DIR)/activity/; done
+	awk '/^ *\(INSTANCE u_buffers\.u_buf0\.u_ram$$/ {inside = 1} inside && /^ *\(ce_in / {inside = 0; next} {print}' \
+	  $(POWER_DIR)/activity/workload.saif > $(SRAM_BAD_DIR)/activity/workload.saif
+	cmp -s $(POWER_DIR)/activity/workload.saif $(SRAM_BAD_DIR)/activity/workload.saif \
+	  && { echo "sram-power-bad: FAIL, the copy was not changed"; exit 1; } || true
+	if $(SRAM_POWER) --activity $(SRAM_BAD_DIR)/activity --out $(SRAM_BAD_DIR)/sram_power.rpt \
+	  > $(SRAM_BAD_DIR)/check.log 2>&1; then \
+	  echo "sram-power-bad: FAIL, the estimate passed without the enable of buffer 0"; exit 1; \
+	fi
+	grep "sram power: FAIL, .* has no ce_in of u_buffers.u_buf0.u_ram" $(SRAM_BAD_DIR)/check.log \
+	  || { tail -n 5 $(SRAM_BAD_DIR)/check.log; echo "sram-power-bad: FAIL, the estimate failed, but not on the enable"; exit 1; }
+	echo "sram-power-bad: the estimate failed on the missing enable, as it must"
+
 # Power of the transmit pipeline's parts against the rest, at full load and in idle
 $(POWER_DIR)/%/instances.rpt: $(POWER_DIR)/activity.stamp flow/power.tcl flow/power_groups.tcl $(POWER_DEF)
 	@mkdir -p $(dir $@)

@@ -159,5 +159,6 @@ HANDOFF_POWER_DIR ?= $(PROJECT_ROOT)/$(GRADE_DIR)/power/final
 handoff-figures:
 	mkdir -p $(HANDOFF_DIR)
 	python3 $(PROJECT_ROOT)/scripts/handoff_figures.py --power-dir $(HANDOFF_POWER_DIR) \
+	  --sram $(HANDOFF_POWER_DIR)/sram_power.rpt \
 	  --limits $(PROJECT_ROOT)/signoff/$(GRADE).limits.toml --layout $(FLOW_BUILD)/pnt_final.def \
 	  --out $(HANDOFF_DIR)/pnt_power.txt

@@ -15,6 +15,7 @@ from power_ratio import read_report  # noqa: E402
 
 ESTIMATE = re.compile(r"^ir: (\d+) macros at ([\d.]+) mW with the estimates, standard cells ([\d.]+) mW$", re.M)
 LIBERTY_MACROS = re.compile(r"^power: macros from Liberty ([\d.]+) mW$", re.M)
+SRAM = re.compile(r"^sram power: (\S+) enabled ([\d.]+) clock ([\d.]+) leakage ([\d.]+) total ([\d.]+) mW$", re.M)
 
 
 def digest(path):
@@ -25,6 +26,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--power-dir", required=True, help="folder of the power and drop runs, one folder a run")
     parser.add_argument("--limits", required=True, help="the locked limits, whose ir_drop_pct holds at full load")
+    parser.add_argument("--sram", required=True, help="SRAM power of each workload from the macros' enabled cycles")
     parser.add_argument("--layout", help="the layout that the runs read, named by its hash")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -59,6 +61,18 @@ def main():
             drops[(name, float(scale), net)] = (float(power), float(millivolts), float(percent))
         print(f"hand-off figures: {name} from {report} and {log}")
 
+    # SRAM power of each workload from the macros' enabled cycles
+    try:
+        sram_text = Path(args.sram).read_text()
+    except OSError as error:
+        print(f"hand-off figures: FAIL, {error}")
+        return 1
+    sram = {name: float(total) for name, _, _, _, total in SRAM.findall(sram_text)}
+    if set(sram) != set(RUNS):
+        print(f"hand-off figures: FAIL, {args.sram} gives the SRAM power of {sorted(sram)}, not of {sorted(RUNS)}")
+        return 1
+    print(f"hand-off figures: SRAM power from {args.sram}")
+
     # The full-load factor is the scale other than 1 in the full-load drop run
     scales = sorted({scale for (name, scale, _) in drops if name == "full" and scale != 1.0})
     if len(scales) != 1:
@@ -72,7 +86,9 @@ def main():
         print(f"hand-off figures: FAIL, no drop for {missing[0]}")
         return 1
     with open(args.limits, "rb") as handle:
-        locked = tomllib.load(handle)["limits"]["ir_drop_pct"]
+        limits = tomllib.load(handle)
+    locked = limits["limits"]["ir_drop_pct"]
+    macro_mw = limits["power"]["macro_mw"]
     budget = locked * factor
 
     # Name the run
@@ -92,18 +108,21 @@ def main():
     lines.append("")
     lines.append("Power in mW")
     lines.append(f"{'workload':10} {'run':12} {'internal':>9} {'switching':>9} {'leakage':>9} {'cells':>9} "
-                 f"{'of full':>8} {'SRAM Liberty':>13} {'SRAM estimate':>14}")
+                 f"{'of full':>8} {'SRAM estimate':>14} {'SRAM Liberty':>13} {'SRAM for drop':>14}")
     for name, run in RUNS.items():
         internal, switching, leakage, total = figures[name]["cells"]
         lines.append(f"{name:10} {run:12} {internal:9.3f} {switching:9.3f} {leakage:9.3f} {total:9.3f} "
-                     f"{100 * total / full_cells:7.1f}% {figures[name]['macros_liberty']:13.3f} "
+                     f"{100 * total / full_cells:7.1f}% {sram[name]:14.3f} {figures[name]['macros_liberty']:13.3f} "
                      f"{figures[name]['macros']:14.3f}")
     lines.append("")
-    lines.append(f"SRAM estimate: the Liberty clock energy of the {figures['full']['macro_count']} macros plus the "
-                 "specification's 2.5 mW a 256x64 macro and 1.5 mW for the log. It is an estimate, since the macro "
-                 "models carry no power.")
+    lines.append(f"SRAM estimate: each macro at {macro_mw['fakeram_256x64']:g} mW (256x64) or "
+                 f"{macro_mw['fakeregfile_64x64']:g} mW (log) for its share of enabled cycles in the window, plus its "
+                 "clock pin's Liberty energy per toggle and its Liberty leakage "
+                 f"({Path(args.sram).name}). SRAM for drop: the Liberty power of the "
+                 f"{figures['full']['macro_count']} macros plus the same figures in every cycle, which the drop "
+                 "analysis assumes in every workload. Both are estimates, since the macro models carry no power.")
     lines.append("")
-    lines.append("Static drop per rail, fed at the bump footprints, with the SRAM estimate")
+    lines.append("Static drop per rail, fed at the bump footprints, with the SRAMs always enabled")
     lines.append(f"{'workload':10} {'scale':>5} {'rail':>4} {'power mW':>9} {'drop mV':>8} {'drop %':>7} "
                  f"{'of budget':>10}")
     for name, scale, net in wanted:

@@ -243,19 +243,35 @@ between the block and the levels above it. At that load the block takes
 bump footprints, so the package and bumps may take the rest. Their share is
 not analysed here.
 
-================  ==========================  ===========================
-workload          standard cells (TT)         SRAMs, estimated
-================  ==========================  ===========================
-``full``          22.955 mW                   46.430 mW
-``pass1``         10.287 mW (44.8%)           33.850 mW
-``idle``          3.206 mW (14.0%)            27.918 mW
-================  ==========================  ===========================
+================  ====================  ===================  ====================
+workload          standard cells (TT)   SRAMs, estimated     SRAMs, drop analysis
+================  ====================  ===================  ====================
+``full``          22.955 mW             34.911 mW            46.430 mW
+``pass1``         10.287 mW (44.8%)     12.252 mW            33.850 mW
+``idle``          3.206 mW (14.0%)      1.418 mW             27.918 mW
+================  ====================  ===================  ====================
 
 Standard-cell power comes from gate-level activity of each testbench window
-on the extracted layout. The SRAM figures are estimates: the Liberty clock
-energy of each macro plus 2.5 mW for each 256 x 64 macro and 1.5 mW for the
-log, since the macro models carry no power. ``pnt_power.txt`` gives the
-drop of every workload and the commit it was collected at.
+on the extracted layout. Both SRAM columns are estimates, because the macro
+views are abstract memories whose Liberty gives no power for a read or a
+write.
+
+Budget the SRAMs at your top level with the estimated column. It charges
+each macro 2.5 mW (256 x 64) or 1.5 mW (log) for every cycle of the window
+in which its chip enable is asserted, plus its clock pin's Liberty energy
+(1.345 pJ a toggle at TT, 0.7 V) for every toggle of its gated clock, plus
+its Liberty leakage (128.9 uW). A read of the log on ``pclk`` counts as one
+enabled cycle. The Liberty energy of the address, data and enable pins is
+left out (0.35 mW at full load). In ``idle`` no macro is enabled, so the
+1.418 mW is the leakage of the eleven macros. ``make sram-power`` lists each
+macro's enabled cycles, share and power in every workload.
+
+The drop column is what the static drop analysis assumes. It keeps the
+specification's full-load assumption, in which every macro draws 2.5 or
+1.5 mW in every cycle on top of its Liberty power, in all three workloads,
+so the drop errs on the safe side. Do not add it to a power budget.
+``pnt_power.txt`` gives both columns, the drop of every workload and the
+commit that they were collected at.
 
 Test
 ----
@@ -285,7 +301,7 @@ platform's abstract memories. They have a LEF and a typical-only Liberty,
 and no layout, so their cells are empty in ``pnt.gds``. Replace them with
 real memory views before tape-out. Their timing takes 10% early and late
 derates in every corner because the views are typical only, and their
-power is the estimate above. The simulation models are the project's own,
+power is one of the estimates above. The simulation models are the project's own,
 since the kit's models do not match the macros' ports and behaviour.
 
 Speed grade pnt_1200
@@ -324,19 +340,21 @@ clock      SS                   FF
 Balance your tree to these figures when you use the grade. The transmit
 stages lead and trail that mean by 32 and 18 ps at SS.
 
-================  ==========================  ===========================
-workload          standard cells (TT)         SRAMs, estimated
-================  ==========================  ===========================
-``full``          25.687 mW                   50.570 mW
-``pass1``         11.322 mW (44.1%)           36.829 mW
-``idle``          3.568 mW (13.9%)            30.358 mW
-================  ==========================  ===========================
+================  ====================  ===================  ====================
+workload          standard cells (TT)   SRAMs, estimated     SRAMs, drop analysis
+================  ====================  ===================  ====================
+``full``          25.687 mW             37.984 mW            50.570 mW
+``pass1``         11.322 mW (44.1%)     13.244 mW            36.829 mW
+``idle``          3.568 mW (13.9%)      1.418 mW             30.358 mW
+================  ====================  ===================  ====================
 
-The SRAM estimates are those of ``pnt`` scaled by 1.2 / 1.1 (2.73 mW for
-each 256 x 64 macro and 1.64 mW for the log), with the Liberty clock energy
-at 833 ps. At 1.25 times full-load power the grade takes 1.70% on VDD and
-1.96% on VSS of the specification's 3% per rail, fed at its bump
-footprints. ``build/pnt_1200/handoff/pnt_power.txt`` gives every workload.
+The SRAM columns follow the rules of ``pnt`` with the power of an enabled
+cycle scaled by 1.2 / 1.1 (2.73 mW for each 256 x 64 macro and 1.64 mW for
+the log), and with the clock energy and the enabled cycles counted in
+windows of 833 ps cycles. At 1.25 times full-load power the grade takes
+1.70% on VDD and 1.96% on VSS of the specification's 3% per rail, fed at
+its bump footprints. ``build/pnt_1200/handoff/pnt_power.txt`` gives every
+workload.
 
 Not signed off or not checked
 -----------------------------
@@ -372,3 +390,7 @@ on a clean checkout of commit 04cecb9 (``pnt_handoff.txt``,
 ``pnt_model_check.txt`` and ``pnt_power.txt``), the run that release 1.0.1
 names. Those of ``pnt_1200`` come from the run that release 1.1 names, on
 commit afddc35, which rebuilt the layout of ``pnt`` with the same figures.
+The estimated SRAM columns of both grades come from ``make sram-power`` on
+the layouts of commit 013c249, rebuilt with ``make synth final``, whose
+standard-cell power and drop repeat the figures above
+(``runs/sram_power.rst``).

@@ -141,6 +141,18 @@ sram-power-bad: $(POWER_DIR)/activity.stamp
 	  || { tail -n 5 $(SRAM_BAD_DIR)/check.log; echo "sram-power-bad: FAIL, the estimate failed, but not on the enable"; exit 1; }
 	echo "sram-power-bad: the estimate failed on the missing enable, as it must"
 
+# Worst point of each rail at the specification's margin on full-load power: its square,
+# rail segment, via stacks and the cells that draw on it, and the worst rail ends
+IR_POINT_SCALE := $(shell $(PYTHON) -c "print(f'{$(IR_FULL_LOAD_FACTOR):.2f}')")
+IR_POINT = $(PYTHON) scripts/ir_point.py --power $(POWER_DIR)/workload/instances.rpt --scale $(IR_FULL_LOAD_FACTOR)
+
+.PHONY: ir-point
+ir-point: $(POWER_DIR)/workload/ir.log $(POWER_DIR)/workload/instances.rpt
+	for net in VDD VSS; do \
+	  $(IR_POINT) --def $(POWER_DEF) --net $$net \
+	    --voltage $(POWER_DIR)/workload/voltage_$${net}_x$(IR_POINT_SCALE).csv || exit 1; \
+	done
+
 # Power of the transmit pipeline's parts against the rest, at full load and in idle
 $(POWER_DIR)/%/instances.rpt: $(POWER_DIR)/activity.stamp flow/power.tcl flow/power_groups.tcl $(POWER_DEF)
 	@mkdir -p $(dir $@)

@@ -153,6 +153,40 @@ ir-point: $(POWER_DIR)/workload/ir.log $(POWER_DIR)/workload/instances.rpt
 	    --voltage $(POWER_DIR)/workload/voltage_$${net}_x$(IR_POINT_SCALE).csv || exit 1; \
 	done
 
+# Drop trial: strap pairs on M5 at the rail ends that overhang their last via stack beside
+# a macro, added to a copy of the final layout with cells and signal
+# wires unchanged. The script checks the straps' areas with the router's rules before and
+# after, since the new metal may cross signal wires. EDGE_AREA (x0 y0 x1 y1 in um) limits
+# the trial to the rail ends inside it, and EDGE_TRIAL names its folder.
+EDGE_TRIAL ?= all
+EDGE_AREA ?=
+EDGE_DIR := $(POWER_DIR)/edge_straps_$(EDGE_TRIAL)
+EDGE_DEF := $(EDGE_DIR)/pnt_edge_straps.def
+
+$(EDGE_DEF): $(POWER_DEF) flow/ir_edge_trial.tcl flow/edge_straps.tcl
+	@mkdir -p $(EDGE_DIR)
+	PLATFORM_DIR=$(POWER_PLATFORM) EDGE_DEF_IN=$(POWER_DEF) EDGE_DEF_OUT=$@.new EDGE_DRC_DIR=$(EDGE_DIR) \
+	  EDGE_AREA="$(EDGE_AREA)" $(POWER_LAYOUT) flow/ir_edge_trial.tcl > $(EDGE_DIR)/trial.log 2>&1 || \
+	  { tail -n 20 $(EDGE_DIR)/trial.log; exit 1; }
+	mv $@.new $@
+
+$(EDGE_DIR)/ir.log: $(POWER_DIR)/activity.stamp flow/power.tcl flow/ir.tcl $(EDGE_DEF) $(IR_SOURCES) $(IR_LIMITS)
+	$(POWER_ENV) POWER_DEF=$(EDGE_DEF) POWER_WORKLOAD=workload POWER_SAIF=$(POWER_DIR)/activity/workload.saif \
+	  POWER_REPORT=$(EDGE_DIR)/ir_power.rpt IR_DIR=$(EDGE_DIR)/ IR_SOURCES=$(IR_SOURCES) \
+	  IR_MACRO_ESTIMATES="$(IR_MACRO_ESTIMATES)" IR_SCALES="1.0 $(IR_FULL_LOAD_FACTOR)" \
+	  $(POWER_LAYOUT) flow/ir.tcl > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	mv $@.new $@
+
+.PHONY: ir-edge-trial
+ir-edge-trial: $(EDGE_DIR)/ir.log $(POWER_DIR)/workload/ir.log $(POWER_DIR)/workload/instances.rpt
+	grep "^edge straps:" $(EDGE_DIR)/trial.log
+	echo "released layout:"; grep "^ir: workload" $(POWER_DIR)/workload/ir.log
+	echo "trial $(EDGE_TRIAL):"; grep "^ir: workload" $(EDGE_DIR)/ir.log
+	for net in VDD VSS; do \
+	  $(IR_POINT) --def $(EDGE_DEF) --net $$net --ends 4 \
+	    --voltage $(EDGE_DIR)/voltage_$${net}_x$(IR_POINT_SCALE).csv || exit 1; \
+	done
+
 # Power of the transmit pipeline's parts against the rest, at full load and in idle
 $(POWER_DIR)/%/instances.rpt: $(POWER_DIR)/activity.stamp flow/power.tcl flow/power_groups.tcl $(POWER_DEF)
 	@mkdir -p $(dir $@)

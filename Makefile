@@ -98,40 +98,73 @@ ci:
 	$(MAKE) synth-1200 counts-1200 || status=1; \
 	$(MAKE) signoff-early-1200 || status=1; \
 	$(MAKE) equivalence-placed-1200 || status=1; \
+	$(MAKE) ci-eco ECO=eco1 || status=1; \
 	exit $$status
 
-# Whole sign-off from a clean checkout, one grade after the other: the layout to
-# GDS and the hand-off views, the sign-off command, then the project's own checks
-# of what it does not measure. Every step runs, and any failure fails the whole.
+# The change eco1: the patched bench on the patched RTL, with the run of the clear,
+# and the patched RTL's synthesis proved equal to it
+.PHONY: ci-eco
+ci-eco:
+	status=0; \
+	$(MAKE) eco-sources || status=1; \
+	$(SIGNOFF) --only lock,design,bench --out build/ci/$(LEVEL) || status=1; \
+	$(MAKE) synth counts || status=1; \
+	$(MAKE) equivalence || status=1; \
+	exit $$status
+
+# Whole sign-off of one level from a clean checkout: the layout to GDS and the
+# hand-off views, the sign-off command, then the project's own checks of what it does
+# not measure. Every step runs, and any failure fails the whole. The sign-off command
+# runs one level at a time, since two at once need more memory than the machine has.
+# An ECO level runs the checks that its change can alter, with the equivalence of its
+# netlist with the patched RTL and the partial-load check.
 FINAL_NETLIST := $(GRADE_DIR)/flow/results/asap7/pnt/base/6_final.v
-.PHONY: signoff-grade
+LEVEL_CHECKS := $(if $(ECO),scan-sim-final xprop enables power-partial-check equivalence-final,checks scan-sim-final)
+SIGNOFF_LOCK := build/signoff.lock
+.PHONY: signoff-grade signoff-chain
 signoff-grade:
 	status=0; \
 	$(MAKE) synth counts || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(SIGNOFF) || status=1; \
+	mkdir -p build && flock $(SIGNOFF_LOCK) $(SIGNOFF) || status=1; \
 	$(MAKE) counts COUNT_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) checks scan-sim-final || status=1; \
+	$(MAKE) $(LEVEL_CHECKS) || status=1; \
 	$(MAKE) power || status=1; \
 	$(MAKE) sram-power sram-power-bad || status=1; \
 	$(MAKE) ir || status=1; \
 	$(MAKE) handoff-figures || status=1; \
 	exit $$status
 
-signoff:
+# A grade, then its change eco1 on the grade's routed layout
+signoff-chain:
 	status=0; \
-	$(MAKE) signoff-grade GRADE=pnt || status=1; \
-	$(MAKE) signoff-grade GRADE=pnt_1200 || status=1; \
+	$(MAKE) signoff-grade || status=1; \
+	$(MAKE) signoff-grade ECO=eco1 || status=1; \
+	exit $$status
+
+# The two grades side by side, each in its own log, then the abstracts of all four levels
+signoff:
+	mkdir -p build
+	$(MAKE) eco-sources ECO=eco1
+	status=0; \
+	$(MAKE) signoff-chain GRADE=pnt > build/signoff_pnt.log 2>&1 & first=$$!; \
+	$(MAKE) signoff-chain GRADE=pnt_1200 > build/signoff_pnt_1200.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	grep -h "^SIGNOFF\|: FAIL\|: PASS" build/signoff_pnt.log build/signoff_pnt_1200.log; \
 	$(MAKE) abstracts-equal abstracts-equal-bad || status=1; \
 	exit $$status
 
-# The grades replace each other in place only if their abstracts are the same
-ABSTRACTS := build/handoff/pnt.lef build/pnt_1200/handoff/pnt.lef
+# The levels replace each other in place only if their abstracts are the same
+ABSTRACTS := build/handoff/pnt.lef build/pnt_1200/handoff/pnt.lef build/eco1/handoff/pnt.lef \
+	build/pnt_1200/eco1/handoff/pnt.lef
 .PHONY: abstracts-equal abstracts-equal-bad
 abstracts-equal:
 	@for lef in $(ABSTRACTS); do test -f $$lef || { echo "abstracts: FAIL, no $$lef"; exit 1; }; done
-	cmp $(ABSTRACTS) && echo "abstracts: PASS, the abstracts and pins of pnt and pnt_1200 are the same" \
-	  || { echo "abstracts: FAIL, the abstracts of pnt and pnt_1200 differ"; exit 1; }
+	@for lef in $(wordlist 2,9,$(ABSTRACTS)); do \
+	  cmp $(firstword $(ABSTRACTS)) $$lef || { echo "abstracts: FAIL, $$lef differs from $(firstword $(ABSTRACTS))"; exit 1; }; \
+	done
+	@echo "abstracts: PASS, the abstracts and pins of $(words $(ABSTRACTS)) levels are the same"
 
 # Move one pin of a copy by a manufacturing grid step, which the comparison must see
 abstracts-equal-bad:

@@ -371,6 +371,121 @@ Findings of the implementation
      - ``make handoff`` and ``make handoff-damaged``;
        ``runs/handoff_sdc.rst``.
 
+Findings on the change eco1
+---------------------------
+
+The change that lets the APB clear the event counters (release 1.2) was
+reviewed against the specification before the patch was written, with same-cycle
+events, each reset alone and in mid-traffic, the crossing, and what the
+released testbench would see differently. The cases were worked on a patched
+copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - ER1
+     - ``presetn`` falls during a clear while the master holds the
+       transfer. The access starts again when the APB side leaves reset, so
+       the counter can be cleared twice and a drop counted during the reset
+       is lost, or cleared although the reset came before the core took it.
+     - medium
+     - No RTL change. The interface's table of meeting requests states
+       both outcomes, and that the order is free.
+     - ``+test=clear``: ``presetn`` at 26 offsets of a clear.
+   * - ER2
+     - ``rst_n`` falls after the core answered a clear but before
+       ``apb_pready``. The APB side sees the acknowledge before the core
+       reset, so the clear ends without PSLVERR.
+     - medium
+     - The table gives PSLVERR or none, with the counter 0 after the reset.
+     - ``+test=clear``: ``rst_n`` at 68 clk cycles of a clear.
+   * - ER3
+     - Both resets during a held clear. The release order decides whether
+       the access completes as a clear or ends with PSLVERR.
+     - low
+     - A row of the table gives both outcomes.
+     - ``+test=reset_both`` and ``+test=clear``.
+   * - ER4
+     - The counter flops are scan flops with only a QN output, read by the
+       adder both directly and through inverters. Gating only a Q net would
+       leave the adder's direct QN inputs ungated.
+     - medium
+     - The netlist change moves every load of each counter's QN but the
+       scan input (and the hold buffers ahead of it) to an OR2 of QN and
+       the counter's clear.
+     - Sign-off ``equiv`` and ``rtl`` on both ECO levels; ``+test=clear``
+       in ``gatesim``.
+   * - ER5
+     - With K = 6 a refused log write counts 2, so one event in the clear's
+       cycle leaves ``LOG_DROP_COUNT`` at 2, not 1.
+     - low
+     - The specification gives the step of each counter.
+     - ``+test=clear``: log-drop sweep.
+   * - ER6
+     - The cycle in which the core takes the clear cannot be seen at the
+       ports, so an event between the start of the clear and
+       ``apb_pready`` may be cleared or kept.
+     - medium
+     - A row of the table states it. The bench accepts 0 or the step at
+       each offset, and the two outcomes must meet at neighbouring offsets.
+     - ``+test=clear``: sweeps of all four counters.
+   * - ER7
+     - With only the released checks changed, every clear in the bench hits
+       a counter at 0, so a clear that is never applied passes.
+     - medium
+     - A run of its own, ``+test=clear``, in the patch.
+     - ``+test=clear`` (sign-off ``[[extra_bench]]``), mutants.
+   * - ER8
+     - Access ``RW`` reads as write and read back.
+     - low
+     - Access WC, defined under the register table.
+     - ``+test=regs``.
+   * - ER9
+     - New paths from the APB command registers through the clear and the
+       saturating adders fall under the crossing's one-period bound.
+     - note
+     - Timed at both corners; the routed repair sizes the new gates.
+     - Sign-off ``slack`` on both ECO levels; ``runs/eco1.rst``.
+
+Findings of the review of release 1.1
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - RV1
+     - Static drop at 1.25 times full load rose from 1.72/1.85% (release
+       1.0) to 2.21/2.30% in release 1.0.1 with less power. The worst point
+       sits on a rail that runs 4.99 um past its last via stack beside a
+       macro keep-out, loaded by two clock cells.
+     - low (limit 3%)
+     - Recorded with figures. Straps at the rail ends fix it, but in the
+       routed layout they cross 737 signal nets, so the fix goes into the
+       grid step of the next respin of the base (1.43/1.66% in a trial
+       respin).
+     - ``make ir-point``, ``make ir-edge-trial``;
+       ``runs/drop_clock_leaf.rst``.
+   * - RV2
+     - The hand-off power table gave the SRAMs 27.918 mW in ``idle``, the
+       drop analysis's full-load assumption, where no macro is enabled.
+     - medium
+     - Each workload's SRAM estimate from each macro's share of enabled
+       cycles, beside the full-load figure that the drop analysis keeps.
+     - ``make sram-power`` and ``make sram-power-bad`` in ``make signoff``;
+       ``runs/sram_power.rst``.
+
 Status at landing
 -----------------
 

@@ -116,17 +116,19 @@ proc port_logic_net {port} {
 set new_cells {}
 
 # Add a gate of the given master on the input nets, named by role, and return its output net
+# The output net takes the cell's name with _y, since sign-off's parasitics lose a
+# net that has the name of a cell
 proc gate {master role inputs} {
   set name "${::prefix}_$role"
   make_instance $name $master
-  make_net $name
+  make_net ${name}_y
   set pins {A B C D E}
   foreach net $inputs pin [lrange $pins 0 [expr {[llength $inputs] - 1}]] {
     connect_pin $net $name/$pin
   }
-  connect_pin $name $name/Y
+  connect_pin ${name}_y $name/Y
   lappend ::new_cells $name
-  return $name
+  return ${name}_y
 }
 
 # Change a register's next state to D & other (operation and) or D | other (operation
@@ -297,9 +299,9 @@ set unused 1
 while {$unused} {
   set unused 0
   foreach name $new_cells {
-    if {[llength [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"]] == 0} {
+    if {[llength [get_pins -quiet -of_objects [get_nets ${name}_y] -filter "direction==input"]] == 0} {
       delete_instance $name
-      delete_net $name
+      delete_net ${name}_y
       set new_cells [lsearch -all -inline -not -exact $new_cells $name]
       set unused 1
     }

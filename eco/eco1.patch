@@ -81,11 +81,10 @@ diff -ruN a/rtl/pnt_sequencer.sv b/rtl/pnt_sequencer.sv
      end
    end
  
-diff --git a/tb/pnt_tb.sv b/tb/pnt_tb.sv
-index aee89a4..a76100e 100644
+diff -ruN a/tb/pnt_tb.sv b/tb/pnt_tb.sv
 --- a/tb/pnt_tb.sv
 +++ b/tb/pnt_tb.sv
-@@ -210,6 +210,7 @@ module pnt_tb;
+@@ -210,6 +210,7 @@
        "reset_apb": selected = 10;
        "reset_both": selected = 11;
        "regs": selected = 12;
@@ -93,15 +92,14 @@ index aee89a4..a76100e 100644
        default: begin
          fail($sformatf("unknown run %s", test_name));
          finish_run();
-@@ -231,5 +232,6 @@ module pnt_tb;
+@@ -231,5 +232,6 @@
    initial begin wait (started && selected == 10); run_reset_apb(); finish_run(); end
    initial begin wait (started && selected == 11); run_reset_both(); finish_run(); end
    initial begin wait (started && selected == 12); run_regs(); finish_run(); end
 +  initial begin wait (started && selected == 13); run_clear(); finish_run(); end
  
  endmodule
-diff --git a/tb/pnt_tb_model.sv b/tb/pnt_tb_model.sv
-index 2579a2f..d977f0c 100644
+diff -ruN a/tb/pnt_tb_model.sv b/tb/pnt_tb_model.sv
 --- a/tb/pnt_tb_model.sv
 +++ b/tb/pnt_tb_model.sv
 @@ -810,6 +810,32 @@
@@ -145,8 +143,7 @@ index 2579a2f..d977f0c 100644
      drain_step();
    end
  
-diff --git a/tb/pnt_tb_runs.sv b/tb/pnt_tb_runs.sv
-index 79c4f42..fd86b52 100644
+diff -ruN a/tb/pnt_tb_runs.sv b/tb/pnt_tb_runs.sv
 --- a/tb/pnt_tb_runs.sv
 +++ b/tb/pnt_tb_runs.sv
 @@ -1,6 +1,6 @@
@@ -184,7 +181,7 @@ index 79c4f42..fd86b52 100644
      op_read(A_ID, ID_VALUE);
      op_read(A_STATUS, 32'd0);
      op_read(A_DROP, 32'd0);
-@@ -731,3 +736,877 @@
+@@ -731,3 +736,886 @@
      check_counters("regs");
      check_blocks(2, 0);
    endtask
@@ -716,17 +713,26 @@ index 79c4f42..fd86b52 100644
 +  endtask
 +
 +  // A block's entries lost at offsets around the clear of LOG_DROP_COUNT. The offset
-+  // is set by the pclk edge on which the clear starts, so it falls where the grid of
-+  // the two clocks puts it. Every second block is not cleared, so that the counter
-+  // holds its entries before the next clear.
++  // is set by the pclk edge on which the clear starts, so the blocks come in pairs,
++  // each pair one clk cycle later against pclk than the one before, which reaches
++  // every offset within a pclk period at any clk period. The second block of a pair is
++  // not cleared, so that the counter holds its entries before the next clear.
 +  task automatic clear_log_sweep(int blocks);
 +    int first;
++    int pclk_cycles;
++    int pair_gap;
 +    longint last_beat;
 +    longint setup;
 +
 +    first = nblk;
-+    start_burst(QAM64, 0, blocks / 2 - 1);
-+    start_burst(QAM64, 0, blocks / 2 - 1);
++    pclk_cycles = $rtoi(10.0 / period_ns + 0.5);
++    pair_gap = ((1 - (2 * 256 + 32)) % pclk_cycles + pclk_cycles) % pclk_cycles;
++    fork
++      for (int pair = 0; pair < blocks / 2; pair++) begin
++        play_burst(QAM64, 0, 1);
++        repeat (pair_gap) @(negedge clk);
++      end
++    join_none
 +    for (int b = first; b < first + blocks; b += 2) begin
 +      wait_stream(b);
 +      last_beat = blk[b].stream_first + 255;

@@ -119,13 +119,19 @@ ci-eco:
 # An ECO level runs the checks that its change can alter, with the equivalence of its
 # netlist with the patched RTL and the partial-load check.
 FINAL_NETLIST := $(GRADE_DIR)/flow/results/asap7/pnt/base/6_final.v
-LEVEL_CHECKS := $(if $(ECO),scan-sim-final xprop enables power-partial-check equivalence-final,checks scan-sim-final)
+LEVEL_CHECKS := $(if $(ECO),scan-sim-final xprop enables power-partial-check,checks scan-sim-final)
+
+# The equivalence of an ECO level's routed netlist takes most of an hour, so it
+# runs beside the rest of the level from the moment its layout is built
+ECO_EQ_BUDGET_S := 7200
+ECO_EQ_LOG := $(GRADE_DIR)/equivalence_final.log
 SIGNOFF_LOCK := build/signoff.lock
 .PHONY: signoff-grade signoff-chain
 signoff-grade:
 	status=0; \
 	$(MAKE) synth counts || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(if $(ECO),$(MAKE) equivalence-final EQ_BUDGET_S=$(ECO_EQ_BUDGET_S) > $(ECO_EQ_LOG) 2>&1 & equivalence=$$!;) \
 	mkdir -p build && flock $(SIGNOFF_LOCK) $(SIGNOFF) || status=1; \
 	$(MAKE) counts COUNT_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) $(LEVEL_CHECKS) || status=1; \
@@ -133,6 +139,7 @@ signoff-grade:
 	$(MAKE) sram-power sram-power-bad || status=1; \
 	$(MAKE) ir || status=1; \
 	$(MAKE) handoff-figures || status=1; \
+	$(if $(ECO),wait $$equivalence || status=1; grep -h "Verdict" $(ECO_EQ_LOG) || echo "equivalence: FAIL with no verdict in $(ECO_EQ_LOG)";) \
 	exit $$status
 
 # A grade, then its change eco1 on the grade's routed layout

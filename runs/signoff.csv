@@ -43,3 +43,47 @@ pnt_1200,setup_slack_ns,0.01942
 pnt_1200,synth_cells,41032
 pnt_1200,timed_endpoints,28462
 pnt_1200,wire_length_um,363580
+pnt_1200_eco1,bench_block_cycles,256
+pnt_1200_eco1,bench_cycles,7017
+pnt_1200_eco1,bench_idle_end_ns,94768
+pnt_1200_eco1,bench_idle_start_ns,88328
+pnt_1200_eco1,bench_pass1_end_ns,2030
+pnt_1200_eco1,bench_pass1_latency_cycles,305
+pnt_1200_eco1,bench_pass1_start_ns,553
+pnt_1200_eco1,bench_workload_end_ns,47202
+pnt_1200_eco1,bench_workload_start_ns,41358
+pnt_1200_eco1,cell_area_um2,6938.93
+pnt_1200_eco1,core_area_um2,25718.5
+pnt_1200_eco1,die_area_um2,26459.2
+pnt_1200_eco1,excepted_endpoints,1338
+pnt_1200_eco1,exceptions,17
+pnt_1200_eco1,hold_slack_ns,0.010443
+pnt_1200_eco1,max_delays_ns,0.833
+pnt_1200_eco1,period_ns,0.833
+pnt_1200_eco1,power_mw,75.9021
+pnt_1200_eco1,setup_slack_ns,0.010443
+pnt_1200_eco1,synth_cells,41073
+pnt_1200_eco1,timed_endpoints,28462
+pnt_1200_eco1,wire_length_um,364446
+pnt_eco1,bench_block_cycles,256
+pnt_eco1,bench_cycles,7017
+pnt_eco1,bench_idle_end_ns,94768
+pnt_eco1,bench_idle_start_ns,88328
+pnt_eco1,bench_pass1_end_ns,2188
+pnt_eco1,bench_pass1_latency_cycles,305
+pnt_eco1,bench_pass1_start_ns,576
+pnt_eco1,bench_workload_end_ns,47736
+pnt_eco1,bench_workload_start_ns,41358
+pnt_eco1,cell_area_um2,6763.75
+pnt_eco1,core_area_um2,25718.5
+pnt_eco1,die_area_um2,26459.2
+pnt_eco1,excepted_endpoints,1338
+pnt_eco1,exceptions,17
+pnt_eco1,hold_slack_ns,0.00986
+pnt_eco1,max_delays_ns,0.909
+pnt_eco1,period_ns,0.909
+pnt_eco1,power_mw,69.074
+pnt_eco1,setup_slack_ns,0.020124
+pnt_eco1,synth_cells,39304
+pnt_eco1,timed_endpoints,28462
+pnt_eco1,wire_length_um,364461

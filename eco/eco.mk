@@ -6,13 +6,16 @@ ECO_SOURCES := $(PROJECT_ROOT)/$(SOURCE_ROOT)
 BASE_FLOW_BUILD := $(PROJECT_ROOT)/$(BASE_GRADE_DIR)/flow
 BASE_RESULTS := $(BASE_FLOW_BUILD)/results/asap7/pnt/base
 
-# Patched copy of the released RTL and testbench, made again when either or the patch changes
-ECO_SOURCE_INPUTS := $(ECO_PATCH) $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv $(PROJECT_ROOT)/tb/*.sv $(PROJECT_ROOT)/tb/models/*.sv))
+# Patched copy of the released RTL and testbench, made again when either or the patch
+# changes. The copy's testbench includes its own parts by their path from the project,
+# since one simulator looks in the working folder before the include folders.
+ECO_SOURCE_INPUTS := $(ECO_PATCH) $(PROJECT_ROOT)/eco/eco.mk $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv $(PROJECT_ROOT)/tb/*.sv $(PROJECT_ROOT)/tb/models/*.sv))
 ECO_SOURCE_STEPS = \
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) && \
 	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(ECO_SOURCES)/ && \
 	patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch < $(ECO_PATCH) && \
-	! find $(ECO_SOURCES) -name '*.rej' | grep -q .
+	! find $(ECO_SOURCES) -name '*.rej' | grep -q . && \
+	sed -i 's|`include "tb/|`include "$(SOURCE_ROOT)/tb/|' $(ECO_SOURCES)/tb/pnt_tb.sv
 
 .PHONY: eco-sources base-final
 eco-sources:
@@ -42,7 +45,8 @@ ECO_LAYOUT_STEPS = \
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/eco_start.sdc && \
 	cp $(BASE_RESULTS)/6_final.spef $(RESULTS)/eco_start.spef && \
 	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc && \
-	cp $(BASE_FLOW_BUILD)/floorplan_gen.tcl $(BASE_FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/ && \
+	cp $(BASE_FLOW_BUILD)/floorplan_gen.tcl $(BASE_FLOW_BUILD)/scan_chains.txt \
+	  $(BASE_FLOW_BUILD)/power_sources.toml $(FLOW_BUILD)/ && \
 	mkdir -p $(FLOW_BUILD)/logs/asap7/pnt/base && \
 	cp $(BASE_FLOW_BUILD)/logs/asap7/pnt/base/6_1_fill.log $(FLOW_BUILD)/logs/asap7/pnt/base/ && \
 	$(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=$(ECO) && \

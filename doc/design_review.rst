@@ -489,6 +489,12 @@ Findings of the review of release 1.1
 Status at landing
 -----------------
 
+The tests and runs named for ER1 to ER9, RV1 and RV2 ran in ``make
+signoff`` from a clean checkout of commit 5426f8f (``runs/signoff_release.rst``,
+section "Release 1.2"), and all pass but two steps of the ECO levels that
+failed on faults of the make files and passed on the same build after
+commit fdfdbb3. The paragraphs below give the state of release 1.0.1.
+
 Every test and run named above exists and ran in ``make signoff`` from a
 clean checkout of commit 04cecb9, the run that release 1.0.1 names
 (``runs/signoff_release.rst``). All of them pass, with these exceptions:

@@ -356,11 +356,42 @@ windows of 833 ps cycles. At 1.25 times full-load power the grade takes
 its bump footprints. ``build/pnt_1200/handoff/pnt_power.txt`` gives every
 workload.
 
+Version 2 (release 1.2)
+-----------------------
+
+Release 1.2 gives each grade a second level, ``pnt_eco1`` and
+``pnt_1200_eco1``, made from the grade's routed layout by the ECO in
+``eco/``. A write to ``DROP_COUNT``, ``ABANDON_COUNT``, ``TAG_COUNT`` or
+``LOG_DROP_COUNT`` clears that counter, and ``ID[3:0]`` reads 2
+(``doc/interface.rst``). Software that must run on both versions reads
+``ID`` first: version 1 ends such a write with PSLVERR and changes nothing.
+
+The outline, pins, placement and clock tree are those of release 1.1, which
+sign-off's frozen check confirms against the 1.1 layout, so a level replaces
+its grade in place. Its abstract is the same file as that of the grade, and
+``make abstracts-equal`` compares all four. The views land in
+``build/eco1/handoff/`` and ``build/pnt_1200/eco1/handoff/`` and are read
+back as those of the grades are. The timing models change only at the APB
+ports, whose paths now include the decode of the clear, and the mean clock
+arrivals and port budgets above hold unchanged.
+
+=================================  ================  ===================
+figure                             ``pnt_eco1``      ``pnt_1200_eco1``
+=================================  ================  ===================
+setup at SS / hold at FF           +20.1 / +9.9 ps             +10.4 / +10.4 ps
+standard cells, ``full`` (TT)      22.956 mW             25.688 mW
+``pass1`` / ``idle`` of full load  44.8% / 14.0%             44.1% / 13.9%
+drop at 1.25 x full load           2.21% VDD, 2.30% VSS             1.70% VDD, 1.96% VSS
+=================================  ================  ===================
+
+The SRAM estimates and the drop analysis's SRAM figures are those of the
+grade, since the change enables no macro in other cycles.
+
 Not signed off or not checked
 -----------------------------
 
-Neither grade is signed off. For each, the sign-off command passes every
-group but ``mutants``, which stands in ``signoff/pending`` with its figure: the
+No level is signed off. For each grade and each ECO level, the sign-off
+command passes every group but ``mutants``, which stands in ``signoff/pending`` with its figure: the
 testbench catches 23 of 30 mutants against the bar of 26, because the
 survivors change no output that the ports show (``runs/mutants.rst``). Four
 of the seven are shown by the project's own checks to change no output, a

@@ -1,16 +1,45 @@
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 of Erdenet-PNT is the commit that the tag ``v1.1`` marks, and
-the README names its hash. It holds two speed grades of the block: ``pnt`` at
-1.1 GHz, as in release 1.0.1, and ``pnt_1200`` at 1.2 GHz. Both have the
-same RTL, outline, pins, macros and floorplan, and the same abstract, so the
-modem's top level can take either in place of the other. The README gives the
-sign-off verdict of each grade from one ``make signoff`` on a clean checkout
-and every target of the specification against its measured figures.
+Release 1.2 of Erdenet-PNT is the commit that the tag ``v1.2`` marks, and the
+README names its hash. It adds version 2 of the block to both speed grades,
+``pnt_eco1`` at 1.1 GHz and ``pnt_1200_eco1`` at 1.2 GHz, made by an ECO on
+the routed layouts of release 1.1: a write clears an event counter, and
+``ID[3:0]`` reads 2. The outline, pins, placement and clock tree are those of
+release 1.1, so version 2 replaces version 1 in place. Release 1.1 stays
+buildable from the same checkout, and ``make signoff`` builds and signs off
+all four levels.
 
-Changes since 1.0.1
--------------------
+Changes since 1.1
+-----------------
+
+* The change ``eco1`` (``runs/eco1.rst``): one patch, ``eco/eco1.patch``,
+  for the RTL and the testbench, applied to a copy; a netlist change on the
+  routed database of each grade, ``eco/eco1.tcl``, that adds 94 gates in
+  fill beside their logic and routes only the touched nets; and sign-off
+  configurations ``signoff/pnt_eco1.toml`` and ``signoff/pnt_1200_eco1.toml``
+  with a frozen table against the release 1.1 layout and the change's own
+  goals. The testbench gains the run ``+test=clear``.
+* The hand-off power table gives each workload's SRAM estimate from each
+  macro's share of enabled cycles (``make sram-power``,
+  ``runs/sram_power.rst``). In ``idle`` that is 1.418 mW, where the table
+  gave 27.918 mW. The drop analysis keeps the full-load assumption.
+* The rise of the static drop in release 1.0.1 is explained
+  (``runs/drop_clock_leaf.rst``): rail ends beside the macros run up to
+  5 um past their last via stack, with clock cells on them. The fix, strap
+  pairs at those rail ends in the grid step, waits for a respin of the base.
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit that the tag ``v1.1`` marks. It holds two speed
+grades of the block: ``pnt`` at 1.1 GHz, as in release 1.0.1, and
+``pnt_1200`` at 1.2 GHz. Both have the same RTL, outline, pins, macros and
+floorplan, and the same abstract, so the modem's top level can take either
+in place of the other.
+
+Changes in 1.1
+~~~~~~~~~~~~~~
 
 * The speed grade ``pnt_1200`` (833 ps), with its own sign-off configuration
   ``signoff/pnt_1200.toml`` on the specification's limits for the grade. One

@@ -181,6 +181,40 @@ the buffer macros, where the rebuilt clock tree now places leaf buffers.
 The cause was not studied further, and the figure stays within the
 specification's 3%.
 
+Release 1.2
+-----------
+
+``make signoff`` was run from a clean checkout of commit 5426f8f. It built
+``pnt`` and ``pnt_1200`` side by side, each followed by its change ``eco1``
+(``runs/eco1.rst``), with the sign-off command one level at a time, and ran
+for 121 minutes. The grades' final DEFs came out byte-identical to those of
+release 1.1 (sha256 3703cbaabb4293f4 and c5ab1a4acc658a07), with the same
+figures. The verdicts::
+
+    SIGNOFF OPEN pnt (not signed off): 28 passed; open: mutants
+    SIGNOFF OPEN pnt_eco1 (not signed off): 29 passed; open: mutants
+    SIGNOFF OPEN pnt_1200 (not signed off): 28 passed; open: mutants
+    SIGNOFF OPEN pnt_1200_eco1 (not signed off): 29 passed; open: mutants
+    abstracts: PASS, the abstracts and pins of 4 levels are the same
+
+The ECO levels pass ``frozen`` (0 changes to placement, pins, pin order,
+outline and clock tree), ``goals`` (129 and 111 cells added, 0 removed, 243
+and 221 nets rerouted), ``equiv``, ``rtl``, ``drc`` and ``lvs``.
+
+The target exited with an error. In both ECO levels ``make enables`` failed
+on every run, because the simulator took the released testbench parts from
+the working folder in place of the patched copy's, and ``make ir`` stopped
+with no bump sources in the level's layout folder, so ``make
+handoff-figures`` failed too and ``make power-partial-check`` did not run.
+Commit fdfdbb3 fixed both make faults, and ``make enables
+power-partial-check ir handoff-figures ECO=eco1`` then passed on the same
+build for both grades: 13 of 13 runs without a violation, the partial loads
+against the model, drop 2.21/2.30% (``pnt_eco1``) and 1.70/1.96%
+(``pnt_1200_eco1``) at 1.25 times full load. The whole target was not run
+again at fdfdbb3. The project's own equivalence of the two ECO netlists
+with the patched RTL ended undecided within 7200 s and stands in
+``signoff/pending``. Continuous integration passed at 5426f8f in 10 minutes.
+
 Release 1.1
 -----------
 

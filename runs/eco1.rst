@@ -119,6 +119,9 @@ in ``pnt``), and hold missed from ``apb_paddr`` to ``prdata_q[1:0]``, whose
 base paths carry their hold delay inside the address decode, not at the D
 pin.
 
+The layout picture of ``pnt_eco1``, drawn by the flow's picture step in the
+release run, is ``doc/images/layout_eco1.png``.
+
 Goals
 -----
 

@@ -62,7 +62,7 @@ module pnt_apb
   localparam logic [11:0] ADDR_LOG_LO         = 12'h040;
   localparam logic [11:0] ADDR_LOG_HI         = 12'h044;
 
-  localparam logic [31:0] ID_WORD = {24'h504E54, 4'(K), 4'h1};
+  localparam logic [31:0] ID_WORD = {24'h504E54, 4'(K), 4'h2};
 
   typedef enum logic [1:0] {
     APB_IDLE,
@@ -158,7 +158,7 @@ module pnt_apb
   assign local_write = apb_pwrite & (hit_basis_addr | hit_basis_wdata_lo);
   assign config_write = apb_pwrite & ((hit_ctrl & (apb_pwdata[1:0] != 2'd3)) | hit_log_ctrl);
   assign core_access = (is_read & (hit_status | hit_counter | hit_basis_rdata_lo))
-                     | (apb_pwrite & hit_basis_wdata_hi);
+                     | (apb_pwrite & (hit_counter | hit_basis_wdata_hi));
   assign log_read = is_read & (hit_log_lo | hit_log_hi);
   assign log_ok = log_ready & (log_count != 7'd0);
 

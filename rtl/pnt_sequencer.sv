@@ -469,6 +469,7 @@ module pnt_sequencer
 
   logic       cmd_take;
   logic       cmd_config;
+  logic       cmd_counter;
   logic       cmd_basis;
   logic       basis_allowed;
   logic       config_valid;
@@ -478,6 +479,8 @@ module pnt_sequencer
 
   assign cmd_take = cmd_valid & ~apb_rst;
   assign cmd_config = cmd_write && cmd_addr == ADDR_CONFIG;
+  assign cmd_counter = cmd_addr == ADDR_DROP || cmd_addr == ADDR_ABANDON || cmd_addr == ADDR_TAG
+                    || cmd_addr == ADDR_LOG_DROP;
   assign cmd_basis = (cmd_write && cmd_addr == ADDR_BASIS_WRITE) || (!cmd_write && cmd_addr == ADDR_BASIS_READ);
   assign config_valid = cmd_wdata[1:0] != 2'd3;
   assign mode_in_force = mode_max(mode_req, any_full ? MODE_FULL : (any_pass1 ? MODE_PASS1 : MODE_IDLE));
@@ -490,7 +493,7 @@ module pnt_sequencer
     local_rdata = 32'd0;
     local_err = 1'b0;
     if (cmd_write) begin
-      local_err = !(cmd_config && config_valid);
+      local_err = !((cmd_config && config_valid) || cmd_counter);
     end else begin
       case (cmd_addr)
         ADDR_STATUS: local_rdata = {29'd0, any_busy, mode_in_force};
@@ -789,6 +792,17 @@ module pnt_sequencer
   assign abandon_step = count_ones({1'b0, abandon});
   assign log_drop_step = (log_pick && !log_fits) ? 3'(LOG_ENTRIES) : 3'd0;
 
+  // A write clears the counter, and an event of the same cycle counts from zero
+  logic clear_drop;
+  logic clear_abandon;
+  logic clear_tag;
+  logic clear_log_drop;
+
+  assign clear_drop = cmd_take && cmd_write && cmd_addr == ADDR_DROP;
+  assign clear_abandon = cmd_take && cmd_write && cmd_addr == ADDR_ABANDON;
+  assign clear_tag = cmd_take && cmd_write && cmd_addr == ADDR_TAG;
+  assign clear_log_drop = cmd_take && cmd_write && cmd_addr == ADDR_LOG_DROP;
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       drop_count <= 16'd0;
@@ -796,10 +810,10 @@ module pnt_sequencer
       tag_count <= 16'd0;
       log_drop_count <= 16'd0;
     end else begin
-      drop_count <= saturating_add(drop_count, drop_step);
-      abandon_count <= saturating_add(abandon_count, abandon_step);
-      tag_count <= saturating_add(tag_count, {2'd0, tag_error});
-      log_drop_count <= saturating_add(log_drop_count, log_drop_step);
+      drop_count <= saturating_add(clear_drop ? 16'd0 : drop_count, drop_step);
+      abandon_count <= saturating_add(clear_abandon ? 16'd0 : abandon_count, abandon_step);
+      tag_count <= saturating_add(clear_tag ? 16'd0 : tag_count, {2'd0, tag_error});
+      log_drop_count <= saturating_add(clear_log_drop ? 16'd0 : log_drop_count, log_drop_step);
     end
   end
 

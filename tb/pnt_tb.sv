@@ -210,6 +210,7 @@ module pnt_tb;
       "reset_apb": selected = 10;
       "reset_both": selected = 11;
       "regs": selected = 12;
+      "clear": selected = 13;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
@@ -231,5 +232,6 @@ module pnt_tb;
   initial begin wait (started && selected == 10); run_reset_apb(); finish_run(); end
   initial begin wait (started && selected == 11); run_reset_both(); finish_run(); end
   initial begin wait (started && selected == 12); run_regs(); finish_run(); end
+  initial begin wait (started && selected == 13); run_clear(); finish_run(); end
 
 endmodule

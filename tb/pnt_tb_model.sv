@@ -810,6 +810,32 @@
       fde_cur = -1;
   endfunction
 
+  // Stray stream starts that a run asks for, count of them every cycles apart. Tag 7
+  // names no buffer, and a stream in progress is cut.
+  longint stray_from = -1;
+  int stray_every = 1;
+  int stray_count = 0;
+
+  function automatic void drive_stray();
+    longint k;
+
+    if (!rst_n || stray_count == 0 || cycle < stray_from)
+      return;
+    k = cycle - stray_from;
+    if (k >= longint'(stray_count) * stray_every) begin
+      stray_count = 0;
+      return;
+    end
+    if (k % stray_every != 0)
+      return;
+    dec_valid = 1'b1;
+    dec_sob = 1'b1;
+    dec_tag = 3'd7;
+    if (acc_cur >= 0)
+      lose(acc_cur, "stream cut by a stray dec_sob");
+    acc_cur = -1;
+  endfunction
+
   // Transmit pipeline
   logic [255:0] tx_hist [4];
   longint tx_first = -1;
@@ -855,6 +881,7 @@
     check_tx();
     drive_tx();
     drive_dec();
+    drive_stray();
     drain_step();
   end
 

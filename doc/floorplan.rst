@@ -125,3 +125,101 @@ Sign-off feeds each rail only at its own bump footprints
 
 The grid was sized with an IR estimate on the first placement: see the run
 record in ``runs/placement_first.rst``.
+
+Spare cells
+-----------
+
+The layout carries a set of spare cells, so that a later functional change
+can be made in metal alone, with the base layers of release 2.0 kept. The set
+is sized from the change of release 1.2 and spread over the whole core on a
+regular pattern, with extra groups where the control logic sits.
+
+Sizing
+~~~~~~
+
+The change of release 1.2 (a write clears an event counter) took 94 logic
+cells and 35 hold buffers, all inside a 45 x 41 um area at the northwest
+corner (x 1 to 45 um, y 165 to 206 um), where the APB registers, the
+sequencer's counters and the log meet. Of the logic cells, 67 were OR2 on the
+counters' outputs and the rest small AND, OR and NOR gates of two to five
+inputs, which two-input gates can build. Functional changes in this block land
+in the same kind of logic: the sequencer, the APB registers, the log and the
+enables of the clock gates carry most of the control, while the datapath is
+fixed by the specification's algorithm and is not expected to change without
+a full respin.
+
+Two kinds of group make up the set.
+
+=================  =====  ======================================================
+group              cells  contents
+=================  =====  ======================================================
+regular            14     NAND2x1, NOR2x1, AND2x2, 2 OR2x2, XOR2x1, 2 INVx1,
+                          BUFx2, AOI21x1, OAI21x1, AO22x1, TIEHIx1, TIELOx1
+control            22     the regular group, 2 more OR2x2, AND2x2, NAND2x1,
+                          NOR2x1, INVx1, SDFHx1 and ICGx1
+=================  =====  ======================================================
+
+The kit has no multiplexer cell, so AO22x1 with a spare inverter serves as
+one. Gates are RVT, as most of the logic is, to keep their leakage low. The
+flop and the clock gate are LVT, as every other flop and gate is, so that a
+change that uses them times like the logic beside it. Each group also has one
+TIELOx1 of its own that ties every input of the group (two in a control group,
+so that no tie drives more than 25 inputs). Those ties are not spares.
+
+Regular groups stand on a grid of 18 um in x and y over the core. A grid
+point that falls on a macro, its halo, a fence of the transmit stages or a
+blockage moves to the nearest free row within half a pitch, and is dropped
+if there is none. Control groups stand on a grid of 9 um in x and y, at each
+point whose 9 um tile holds at least 40 cells of the sequencer, the APB
+registers, the log, the reset control, or the flops and gates that drive a
+clock gate's enable, after global placement. At most 30 control groups are
+placed, the densest tiles first.
+
+Placement and protection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/spares.tcl`` adds the set after global placement, in the same hook as
+the scan stitching, so that no spare flop joins a chain. It finds the grid
+points and the control cells by query, places each group in one row on free
+sites, ties the inputs and sets every spare and each group's tie ``FIRM`` and
+``dont_touch``. Detailed placement then legalizes the other cells around them,
+and no repair stage can resize, move or remove a spare. A spare flop's clock
+pin, scan input and scan enable are tied like its data input, so it is on no
+clock net and in no chain. A spare clock gate's clock pin is tied the same way.
+
+Names follow ``spare_<group>_<kind>_<index>`` (for example
+``spare_c07_or2_1`` or ``spare_r23_nand2_0``), with ``r`` for a regular
+group and ``c`` for a control group, and each group's input tie is
+``spare_<group>_tie``. A later change finds them with ``spare_*``, and lists
+a spare flop that it uses under the ``except`` of sign-off's ``[frozen]``
+table, since the clock tree then gains a sink. ``make spares`` writes the
+hand-off list ``build/handoff/pnt_spares.csv`` (name, cell, group, x, y,
+orientation) from the final layout.
+
+``scripts/spare_check.py`` counts the spares by kind and by region of the core
+at each stage (global placement, detailed placement, clock tree, final
+layout and final netlist), and fails when a spare is missing against the list
+written at insertion, when any spare input is not driven by its group's tie,
+when a spare is on a clock net or a scan chain, or when a spare's output is
+loaded. It is run once on a copy of the final layout with one spare input left
+open and one spare removed, and must fail there.
+
+Version tie cells
+~~~~~~~~~~~~~~~~~
+
+The four bits of ``ID[3:0]`` come from tie cells that the RTL instantiates
+behind the wrappers ``pnt_tie_high`` and ``pnt_tie_low``, as the clock gates
+are. Synthesis keeps them under ``dont_touch``, and the layout places them
+next to the registers ``u_apb.prdata_q[3:0]`` that read them, with one spare
+TIEHIx1 and one spare TIELOx1 beside each bit. A metal-only change can then set
+a new version by moving the bit's net from one tie to another. The ID ties use
+RVT cells, so the floorplan's tie repair, which works on the LVT tie cells
+that synthesis adds for other constants, leaves them alone.
+
+Counts
+~~~~~~
+
+The spares are instances, so they enter the placed count and the SLVT share
+(none of them is SLVT). The spare flop is behind no clock gate, so it lowers
+the gated share. The count and gating scripts give each figure with and
+without the spares.

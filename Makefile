@@ -98,11 +98,10 @@ ci:
 	$(MAKE) synth-1200 counts-1200 || status=1; \
 	$(MAKE) signoff-early-1200 || status=1; \
 	$(MAKE) equivalence-placed-1200 || status=1; \
-	$(MAKE) ci-eco ECO=eco1 || status=1; \
 	exit $$status
 
-# The change eco1: the patched bench on the patched RTL, with the run of the clear,
-# and the patched RTL's synthesis proved equal to it
+# A change on a routed layout (ECO=name): the patched bench on the patched RTL, and
+# the patched RTL's synthesis proved equal to it
 .PHONY: ci-eco
 ci-eco:
 	status=0; \
@@ -116,22 +115,21 @@ ci-eco:
 # hand-off views, the sign-off command, then the project's own checks of what it does
 # not measure. Every step runs, and any failure fails the whole. The sign-off command
 # runs one level at a time, since two at once need more memory than the machine has.
-# An ECO level runs the checks that its change can alter, with the equivalence of its
-# netlist with the patched RTL and the partial-load check.
+# An ECO level runs the checks that its change can alter.
 FINAL_NETLIST := $(GRADE_DIR)/flow/results/asap7/pnt/base/6_final.v
-LEVEL_CHECKS := $(if $(ECO),scan-sim-final xprop enables power-partial-check,checks scan-sim-final)
+LEVEL_CHECKS := $(if $(ECO),scan-sim-final xprop enables power-partial-check,checks scan-sim-final power-partial-check)
 
-# The equivalence of an ECO level's routed netlist takes most of an hour, so it
-# runs beside the rest of the level from the moment its layout is built
-ECO_EQ_BUDGET_S := 7200
-ECO_EQ_LOG := $(GRADE_DIR)/equivalence_final.log
+# The equivalence of the routed netlist takes most of an hour, so it runs beside the
+# rest of the level from the moment the layout is built
+FINAL_EQ_BUDGET_S := 7200
+FINAL_EQ_LOG := $(GRADE_DIR)/equivalence_final.log
 SIGNOFF_LOCK := build/signoff.lock
-.PHONY: signoff-grade signoff-chain
+.PHONY: signoff-grade
 signoff-grade:
 	status=0; \
 	$(MAKE) synth counts || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(if $(ECO),$(MAKE) equivalence-final EQ_BUDGET_S=$(ECO_EQ_BUDGET_S) > $(ECO_EQ_LOG) 2>&1 & equivalence=$$!;) \
+	$(MAKE) equivalence-final EQ_BUDGET_S=$(FINAL_EQ_BUDGET_S) > $(FINAL_EQ_LOG) 2>&1 & equivalence=$$!; \
 	mkdir -p build && flock $(SIGNOFF_LOCK) $(SIGNOFF) || status=1; \
 	$(MAKE) counts COUNT_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) $(LEVEL_CHECKS) || status=1; \
@@ -139,47 +137,43 @@ signoff-grade:
 	$(MAKE) sram-power sram-power-bad || status=1; \
 	$(MAKE) ir || status=1; \
 	$(MAKE) handoff-figures || status=1; \
-	$(if $(ECO),wait $$equivalence || status=1; grep -h "Verdict" $(ECO_EQ_LOG) || echo "equivalence: FAIL with no verdict in $(ECO_EQ_LOG)";) \
+	wait $$equivalence || status=1; \
+	grep -h "Verdict" $(FINAL_EQ_LOG) || { echo "equivalence: FAIL with no verdict in $(FINAL_EQ_LOG)"; status=1; }; \
 	exit $$status
 
-# A grade, then its change eco1 on the grade's routed layout
-signoff-chain:
-	status=0; \
-	$(MAKE) signoff-grade || status=1; \
-	$(MAKE) signoff-grade ECO=eco1 || status=1; \
-	exit $$status
-
-# The two grades side by side, each in its own log, then the abstracts of all four levels
+# The two grades side by side, each in its own log, then their abstracts against the release's
 signoff:
 	mkdir -p build
-	$(MAKE) eco-sources ECO=eco1
 	status=0; \
-	$(MAKE) signoff-chain GRADE=pnt > build/signoff_pnt.log 2>&1 & first=$$!; \
-	$(MAKE) signoff-chain GRADE=pnt_1200 > build/signoff_pnt_1200.log 2>&1 & second=$$!; \
+	$(MAKE) signoff-grade GRADE=pnt > build/signoff_pnt.log 2>&1 & first=$$!; \
+	$(MAKE) signoff-grade GRADE=pnt_1200 > build/signoff_pnt_1200.log 2>&1 & second=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	grep -h "^SIGNOFF\|: FAIL\|: PASS" build/signoff_pnt.log build/signoff_pnt_1200.log; \
 	$(MAKE) abstracts-equal abstracts-equal-bad || status=1; \
 	exit $$status
 
-# The levels replace each other in place only if their abstracts are the same
-ABSTRACTS := build/handoff/pnt.lef build/pnt_1200/handoff/pnt.lef build/eco1/handoff/pnt.lef \
-	build/pnt_1200/eco1/handoff/pnt.lef
+# The respin replaces release 1.2 in place only if its abstract is the same. The
+# checksum is that of build/handoff/pnt.lef of both grades in the release 1.2 run
+# (make signoff on a clean checkout of 5426f8f, the commit of release 1.2's figures).
+RELEASE_LEF_SHA256 := 5df9a03c944f6bed66142569441100248e3227cf1072c9f9e20de757201ed7e0
+ABSTRACTS := build/handoff/pnt.lef build/pnt_1200/handoff/pnt.lef
 .PHONY: abstracts-equal abstracts-equal-bad
 abstracts-equal:
 	@for lef in $(ABSTRACTS); do test -f $$lef || { echo "abstracts: FAIL, no $$lef"; exit 1; }; done
-	@for lef in $(wordlist 2,9,$(ABSTRACTS)); do \
-	  cmp $(firstword $(ABSTRACTS)) $$lef || { echo "abstracts: FAIL, $$lef differs from $(firstword $(ABSTRACTS))"; exit 1; }; \
+	@for lef in $(ABSTRACTS); do \
+	  sum=$$(sha256sum $$lef | cut -d' ' -f1); \
+	  test "$$sum" = "$(RELEASE_LEF_SHA256)" || { echo "abstracts: FAIL, $$lef has sha256 $$sum, release 1.2 has $(RELEASE_LEF_SHA256)"; exit 1; }; \
 	done
-	@echo "abstracts: PASS, the abstracts and pins of $(words $(ABSTRACTS)) levels are the same"
+	@echo "abstracts: PASS, the abstracts of $(words $(ABSTRACTS)) levels equal release 1.2's (sha256 $(RELEASE_LEF_SHA256))"
 
 # Move one pin of a copy by a manufacturing grid step, which the comparison must see
 abstracts-equal-bad:
 	mkdir -p build/abstracts_bad
 	awk '/^ *PIN tx_in\[0\]/ {pin = 1} pin && /^ *RECT / && !moved {$$2 = $$2 + 0.001; moved = 1} {print}' \
 	  build/pnt_1200/handoff/pnt.lef > build/abstracts_bad/pnt.lef
-	! cmp -s build/handoff/pnt.lef build/abstracts_bad/pnt.lef || { echo "abstracts: FAIL, the copy was not changed"; exit 1; }
-	! $(MAKE) --no-print-directory abstracts-equal ABSTRACTS="build/handoff/pnt.lef build/abstracts_bad/pnt.lef" \
+	! cmp -s build/pnt_1200/handoff/pnt.lef build/abstracts_bad/pnt.lef || { echo "abstracts: FAIL, the copy was not changed"; exit 1; }
+	! $(MAKE) --no-print-directory abstracts-equal ABSTRACTS="build/abstracts_bad/pnt.lef" \
 	  > build/abstracts_bad/check.log 2>&1 || { echo "abstracts: FAIL, a moved pin passed"; exit 1; }
 	grep "abstracts: FAIL" build/abstracts_bad/check.log
 	echo "abstracts: the comparison failed on a moved pin, as it must"

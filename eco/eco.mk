@@ -62,5 +62,3 @@ ECO_LAYOUT_STEPS = \
 final: base-final
 	$(call stage,final,$(ECO_LAYOUT_INPUTS),ECO_LAYOUT_STEPS)
 
-# The enables and gate schedule are checked over the released runs and the clear
-ENABLE_RUNS := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/$(CHECK_DESIGN)'))['bench']['plusargs']))") +test=clear

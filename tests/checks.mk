@@ -84,7 +84,14 @@ xprop:
 
 ENABLE_DIR := $(CHECKS_DIR)/enables
 ENABLE_CHECKER ?= tests/enables/pnt_enable_check.sv tests/enables/pnt_enable_bind.sv
-ENABLE_RUNS ?=
+
+# Every run of the bench: the design's list and the runs that the level's sign-off
+# configuration adds beside it
+LEVEL ?= pnt
+ENABLE_RUNS ?= $(shell $(PYTHON) -c "import json, tomllib; \
+  design = json.load(open('$(CHECK_DESIGN)'))['bench']['plusargs']; \
+  extra = [run for bench in tomllib.load(open('signoff/$(LEVEL).toml', 'rb')).get('extra_bench', []) for run in bench['plusargs']]; \
+  print(' '.join(design + extra))")
 
 enables:
 	$(PYTHON) tests/enables/run_enables.py --design $(CHECK_DESIGN) --out $(ENABLE_DIR) \

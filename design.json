@@ -27,6 +27,8 @@
     "rtl/pnt_sine_table.sv",
     "rtl/pnt_sram_256x64.sv",
     "rtl/pnt_sync.sv",
+    "rtl/pnt_tie_high.sv",
+    "rtl/pnt_tie_low.sv",
     "rtl/pnt_tx_pipe.sv"
   ],
   "inc": [],

@@ -34,7 +34,7 @@ POWER_PERIOD_NS := $(shell $(PYTHON) -c "print($(call grade_field,core_period) /
 DESIGN_SOURCES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['files']))")
 BENCH_TOP := $(if $(ECO),$(SOURCE_ROOT)/)tb/pnt_tb.sv
 BENCH_SOURCES := $(BENCH_TOP) $(wildcard tb/pnt_tb_*.sv) $(if $(ECO),$(patsubst tb/%,$(SOURCE_ROOT)/tb/%,$(wildcard tb/pnt_tb_*.sv)))
-POWER_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv
+POWER_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv tests/models/TIEHIx1_ASAP7_75t_R.sv tests/models/TIELOx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv
 POWER_LIBERTY := $(sort $(foreach liberty,$(wildcard $(POWER_PLATFORM)/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*), \
 	$(if $(findstring _SRAM_,$(liberty))$(findstring FAKE,$(liberty)),,$(liberty))))
 

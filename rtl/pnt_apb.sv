@@ -62,7 +62,17 @@ module pnt_apb
   localparam logic [11:0] ADDR_LOG_LO         = 12'h040;
   localparam logic [11:0] ADDR_LOG_HI         = 12'h044;
 
-  localparam logic [31:0] ID_WORD = {24'h504E54, 4'(K), 4'h2};
+  // Version field from tie cells, which a metal-only change can rewire to a new value
+  logic [3:0] id_version;
+
+  pnt_tie_low  u_id_bit0 (.value(id_version[0]));
+  pnt_tie_high u_id_bit1 (.value(id_version[1]));
+  pnt_tie_low  u_id_bit2 (.value(id_version[2]));
+  pnt_tie_low  u_id_bit3 (.value(id_version[3]));
+
+  logic [31:0] id_word;
+
+  assign id_word = {24'h504E54, 4'(K), id_version};
 
   typedef enum logic [1:0] {
     APB_IDLE,
@@ -173,7 +183,7 @@ module pnt_apb
 
   always_comb begin
     case (apb_paddr)
-      ADDR_ID:             local_rdata = ID_WORD;
+      ADDR_ID:             local_rdata = id_word;
       ADDR_CTRL:           local_rdata = {30'd0, mode_q};
       ADDR_LOG_CTRL:       local_rdata = {24'd0, interval_q};
       ADDR_BASIS_ADDR:     local_rdata = {22'd0, basis_addr_q};

@@ -228,7 +228,8 @@ def model(entry, design, out, limit, clocks, top, tie_low, wrap=None, cut=()):
         Path(gate).write_text(GATE_PASS)
     aiger = out / "miter.aig"
     aiger.unlink(missing_ok=True)
-    files = " ".join(sources + copies + [gate, str(observers)])
+    ties_models = ["tests/models/TIEHIx1_ASAP7_75t_R.sv", "tests/models/TIELOx1_ASAP7_75t_R.sv"]
+    files = " ".join(sources + copies + [gate, str(observers)] + ties_models)
     script = out / "model.ys"
     ties = "".join(f"cd {name}\n" + f"delete -port {' '.join('w:' + port for port in tie_low)}\n"
                    + "".join(f"connect -set {port} 1'b0\n" for port in tie_low) + "cd ..\n"

@@ -57,6 +57,9 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -except {u_sequencer.rx_*_q* u_sequenc
 # Constrain with the functional mode
 read_sdc -read_dir /opt/signoff constraints/pnt_func.sdc
 
+# Keep the tie cells of the version field, which a metal-only change rewires
+set_dont_touch [get_cells {u_apb.u_id_bit*.u_tie}]
+
 # Build
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints

@@ -210,3 +210,21 @@ gate-mutants-bad:
 	    echo "gate-only check: bad_$$case PASSED, a fault of the check"; exit 1; \
 	  else echo "gate-only check: bad_$$case failed as it must: $$(grep FAIL $(GATE_ONLY_DIR)_bad_$$case.log | head -n 1)"; fi; \
 	done
+
+# ---------------------------------------------------------------------------
+# Counter clears against events of their own clk cycle: a checker bound into
+# the sequencer follows the four counters cycle by cycle over the bench's run of
+# the clear at both grades' clk periods, and must see a clear meet an event of
+# each counter. The design's runs hold the counters to the same checker, where
+# no clear need meet an event.
+
+CLEAR_RACE_DIR := $(CHECKS_DIR)/clear_race
+CLEAR_RACE = $(PYTHON) tests/clear/run_clear.py --design $(CHECK_DESIGN) \
+	--simulate "$(SIM_RUN) $(SIM_TOP) pnt_tb $(BENCH_INCLUDE)" --models $(RTL_MODELS)
+CLEAR_RACE_PERIOD_1200 = $(shell $(PYTHON) -c "import json; print(json.load(open('designs/pnt_1200.json'))['clocks'][0]['period_ns'])")
+
+.PHONY: clear-race
+
+clear-race:
+	$(CLEAR_RACE) --out $(CLEAR_RACE_DIR) --design-runs \
+	  --runs "+test=clear" "+test=clear +period_ns=$(CLEAR_RACE_PERIOD_1200)"

@@ -223,8 +223,38 @@ CLEAR_RACE = $(PYTHON) tests/clear/run_clear.py --design $(CHECK_DESIGN) \
 	--simulate "$(SIM_RUN) $(SIM_TOP) pnt_tb $(BENCH_INCLUDE)" --models $(RTL_MODELS)
 CLEAR_RACE_PERIOD_1200 = $(shell $(PYTHON) -c "import json; print(json.load(open('designs/pnt_1200.json'))['clocks'][0]['period_ns'])")
 
-.PHONY: clear-race
+.PHONY: clear-race clear-race-bad
 
 clear-race:
 	$(CLEAR_RACE) --out $(CLEAR_RACE_DIR) --design-runs \
 	  --runs "+test=clear" "+test=clear +period_ns=$(CLEAR_RACE_PERIOD_1200)"
+
+# A copy of the RTL in which the clear wins over the event must fail with a
+# mismatch of every counter, and a run without clears must fail for want of one
+CLEAR_RACE_BAD_DIR := $(CHECKS_DIR)/clear_race_bad
+CLEAR_RACE_BAD_RTL = $(patsubst rtl/%,$(CLEAR_RACE_BAD_DIR)/src/rtl/%,$(DESIGN_FILES))
+CLEAR_RACE_COUNTERS := DROP_COUNT ABANDON_COUNT TAG_COUNT LOG_DROP_COUNT
+
+clear-race-bad:
+	@rm -rf $(CLEAR_RACE_BAD_DIR) && mkdir -p $(CLEAR_RACE_BAD_DIR)/src && cp -r rtl $(CLEAR_RACE_BAD_DIR)/src/
+	@patch -s -d $(CLEAR_RACE_BAD_DIR)/src -p1 --no-backup-if-mismatch < tests/cases/clear_wins.patch \
+	  || { echo "clear-race-bad: FAIL, tests/cases/clear_wins.patch does not apply"; exit 1; }
+	@echo "clear-race-bad: run of the clear on a copy in which the clear wins"
+	@if $(CLEAR_RACE) --rtl $(CLEAR_RACE_BAD_RTL) --out $(CLEAR_RACE_BAD_DIR)/wins --runs "+test=clear" \
+	  > $(CLEAR_RACE_BAD_DIR)/wins.log 2>&1; then \
+	  echo "clear-race-bad: FAIL, the copy passed"; exit 1; fi
+	@grep -h "^CLEAR-RACE\|^BENCH" $(CLEAR_RACE_BAD_DIR)/wins/*.log
+	@for counter in $(CLEAR_RACE_COUNTERS); do \
+	  grep -q "^CLEAR-RACE MISMATCH: cycle [0-9]*: $$counter is 0 after a clear with an event of step" \
+	    $(CLEAR_RACE_BAD_DIR)/wins/*.log \
+	  || { echo "clear-race-bad: FAIL, no mismatch of $$counter on the copy"; exit 1; }; \
+	done
+	@echo "clear-race-bad: run of the registers, with no clear that meets an event"
+	@if $(CLEAR_RACE) --out $(CLEAR_RACE_BAD_DIR)/unmet --runs "+test=regs" > $(CLEAR_RACE_BAD_DIR)/unmet.log 2>&1; then \
+	  echo "clear-race-bad: FAIL, a run without clears passed"; exit 1; fi
+	@grep -h "^CLEAR-RACE FAIL\|^BENCH" $(CLEAR_RACE_BAD_DIR)/unmet/*.log
+	@for counter in $(CLEAR_RACE_COUNTERS); do \
+	  grep -q "^CLEAR-RACE FAIL: no clear of $$counter met an event" $(CLEAR_RACE_BAD_DIR)/unmet/*.log \
+	  || { echo "clear-race-bad: FAIL, $$counter not reported as unmet"; exit 1; }; \
+	done
+	@echo "clear-race-bad: PASS, the check failed on both bad inputs for the expected reason"

@@ -28,7 +28,7 @@ module apb_log_tb;
   localparam logic [11:0] ADDR_LOG_LO         = 12'h040;
   localparam logic [11:0] ADDR_LOG_HI         = 12'h044;
 
-  localparam logic [31:0] ID_WORD = {24'h504E54, 4'(K), 4'h1};
+  localparam logic [31:0] ID_WORD = {24'h504E54, 4'(K), 4'h2};
 
   // Clocks
   logic clk = 1'b0;
@@ -184,6 +184,9 @@ module apb_log_tb;
   int          restart_count = 0;
   int          other_count = 0;
   logic [31:0] last_config;
+  logic [15:0] core_counter [4];
+  int          clear_count = 0;
+  logic [11:0] last_clear_addr;
 
   always @(posedge gclk_blk) begin
     rsp_valid <= 1'b0;
@@ -194,6 +197,11 @@ module apb_log_tb;
       rsp_pending <= 1'b0;
       core_mode <= MODE_IDLE;
       core_interval <= '0;
+      if (core_rst) begin
+        for (int c = 0; c < 4; c++) begin
+          core_counter[c] <= 16'd0;
+        end
+      end
     end else if (cmd_valid) begin
       if (rsp_pending) begin
         $display("[%0t] ERROR: command while the previous one is open", $time);
@@ -229,8 +237,14 @@ module apb_log_tb;
           end
         end else if (!cmd_write && cmd_addr == ADDR_STATUS) begin
           rsp_rdata <= {29'd0, core_flight, core_mode};
-        end else if (!cmd_write && cmd_addr >= ADDR_DROP_COUNT && cmd_addr <= ADDR_LOG_DROP_COUNT) begin
-          rsp_rdata <= {16'd0, 4'(cmd_addr[4:2]), 12'h5A1};
+        end else if (cmd_addr >= ADDR_DROP_COUNT && cmd_addr <= ADDR_LOG_DROP_COUNT && cmd_addr[1:0] == 2'd0) begin
+          if (cmd_write) begin
+            core_counter[cmd_addr[3:2]] <= 16'd0;
+            clear_count <= clear_count + 1;
+            last_clear_addr <= cmd_addr;
+          end else begin
+            rsp_rdata <= {16'd0, core_counter[cmd_addr[3:2]]};
+          end
         end else begin
           rsp_err <= 1'b1;
         end
@@ -453,10 +467,6 @@ module apb_log_tb;
     expect_error(1'b1, 12'h100, 32'h1);
     expect_error(1'b1, ADDR_ID, 32'h1);
     expect_error(1'b1, ADDR_STATUS, 32'h1);
-    expect_error(1'b1, ADDR_DROP_COUNT, 32'h1);
-    expect_error(1'b1, ADDR_ABANDON_COUNT, 32'h1);
-    expect_error(1'b1, ADDR_TAG_COUNT, 32'h1);
-    expect_error(1'b1, ADDR_LOG_DROP_COUNT, 32'h1);
     expect_error(1'b1, ADDR_BASIS_RDATA_LO, 32'h1);
     expect_error(1'b1, ADDR_BASIS_RDATA_HI, 32'h1);
     expect_error(1'b1, ADDR_LOG_COUNT, 32'h1);
@@ -484,8 +494,24 @@ module apb_log_tb;
     check(core_mode == MODE_PASS1 && last_config == 32'h0000_0501, $sformatf("second CTRL command word %h", last_config));
   endtask
 
+  function automatic logic [11:0] counter_addr(int c);
+    return ADDR_DROP_COUNT + 12'(4 * c);
+  endfunction
+
+  function automatic logic [31:0] counter_start(int c);
+    return {16'd0, 4'(c + 4), 12'h5A1};
+  endfunction
+
+  // Load the stand-in's counters while no command is open
+  task automatic load_counters();
+    for (int c = 0; c < 4; c++) begin
+      core_counter[c] = counter_start(c)[15:0];
+    end
+  endtask
+
   task automatic test_core_reads();
     $display("[%0t] core reads: status and counters", $time);
+    load_counters();
     core_flight = 1'b1;
     core_read(ADDR_STATUS, 32'h0000_0005);
     core_flight = 1'b0;
@@ -494,6 +520,36 @@ module apb_log_tb;
     core_read(ADDR_ABANDON_COUNT, 32'h0000_55A1);
     core_read(ADDR_TAG_COUNT, 32'h0000_65A1);
     core_read(ADDR_LOG_DROP_COUNT, 32'h0000_75A1);
+  endtask
+
+  // Clear each counter with a different data pattern; the others keep their values
+  task automatic test_counter_clears();
+    logic [31:0] data;
+    int clears;
+    int commands;
+    $display("[%0t] counters: a write of any data clears one", $time);
+    load_counters();
+    for (int c = 0; c < 4; c++) begin
+      case (c)
+        0: data = 32'h0000_0000;
+        1: data = 32'hFFFF_FFFF;
+        default: data = $urandom;
+      endcase
+      clears = clear_count;
+      commands = other_count;
+      apb_access(1'b1, counter_addr(c), data);
+      check(!err && rdata == 32'd0 && waits >= 1,
+            $sformatf("clear of %h with %h gave err %0d after %0d waits", counter_addr(c), data, err, waits));
+      check(clear_count == clears + 1 && other_count == commands + 1 && last_clear_addr == counter_addr(c),
+            $sformatf("clear of %h did not reach the core as one write of that counter", counter_addr(c)));
+      if (waits > core_waits_max) begin
+        core_waits_max = waits;
+      end
+      core_read(counter_addr(c), 32'd0);
+      for (int other = c + 1; other < 4; other++) begin
+        core_read(counter_addr(other), counter_start(other));
+      end
+    end
   endtask
 
   task automatic test_basis();
@@ -600,9 +656,12 @@ module apb_log_tb;
       offer_log(20, 1'b1);
       pulse_reset(1'b1, 1'b0);
       begin
-        wait_pclk(6);
+        // Start early, so that all four accesses end before the core side leaves reset
+        wait_pclk(3);
         apb_access(1'b0, ADDR_STATUS, '0);
         check(err && rdata == 32'd0, "core access during rst_n did not end with PSLVERR");
+        apb_access(1'b1, ADDR_TAG_COUNT, 32'h1);
+        check(err && rdata == 32'd0, "counter clear during rst_n did not end with PSLVERR");
         apb_access(1'b0, ADDR_LOG_LO, '0);
         check(err, "log read during rst_n did not end with PSLVERR");
         expect_write(ADDR_CTRL, 32'd1, 0);
@@ -676,40 +735,55 @@ module apb_log_tb;
     core_read(ADDR_STATUS, 32'h0000_0002);
   endtask
 
-  // Resets asserted in every clk cycle of a core access
+  // Resets asserted in every clk cycle of a core access, a STATUS read and then a
+  // counter clear
   task automatic test_reset_sweep();
     int commands;
     int clk_cycles;
     int failed;
+    bit clear;
+    string what;
     $display("[%0t] reset: sweep over a core access", $time);
-    for (int kind = 0; kind < 3; kind++) begin
-      failed = 0;
-      for (int step = 0; step < 80; step += 2) begin
-        commands = other_count;
-        clk_cycles = step;
-        fork
-          apb_access(1'b0, ADDR_STATUS, '0);
-          begin
-            @(posedge pclk);
-            repeat (clk_cycles) @(posedge clk);
-            #100;
-            pulse_reset(kind != 1, kind != 0);
+    for (int access = 0; access < 2; access++) begin
+      clear = access == 1;
+      what = clear ? "TAG_COUNT clear" : "STATUS read";
+      for (int kind = 0; kind < 3; kind++) begin
+        failed = 0;
+        for (int step = 0; step < 80; step += 2) begin
+          load_counters();
+          commands = other_count;
+          clk_cycles = step;
+          fork
+            apb_access(clear, clear ? ADDR_TAG_COUNT : ADDR_STATUS, clear ? 32'hFFFF_FFFF : 32'd0);
+            begin
+              @(posedge pclk);
+              repeat (clk_cycles) @(posedge clk);
+              #100;
+              pulse_reset(kind != 1, kind != 0);
+            end
+          join
+          failed += int'(err);
+          if (kind == 1 && err) begin
+            $display("[%0t] ERROR: %s through presetn ended with PSLVERR", $time, what);
+            errors++;
           end
-        join
-        failed += int'(err);
-        if (kind == 1 && err) begin
-          $display("[%0t] ERROR: STATUS through presetn ended with PSLVERR", $time);
-          errors++;
+          expect_read(ADDR_ID, ID_WORD, 6);
+          wait_pclk(8);
+
+          // A clear held through presetn takes effect, and rst_n clears the counter anyway
+          if (clear) begin
+            core_read(ADDR_TAG_COUNT, 32'd0);
+            core_read(ADDR_DROP_COUNT, (kind == 1) ? counter_start(0) : 32'd0);
+          end else begin
+            apb_access(1'b0, ADDR_STATUS, '0);
+            check(!err, $sformatf("STATUS after reset kind %0d step %0d gave PSLVERR", kind, step));
+          end
+          check(other_count - commands >= 1 && other_count - commands <= 3 + int'(clear),
+                $sformatf("%0d commands after a %s (kind %0d step %0d)", other_count - commands, what, kind, step));
         end
-        expect_read(ADDR_ID, ID_WORD, 6);
-        wait_pclk(8);
-        apb_access(1'b0, ADDR_STATUS, '0);
-        check(!err, $sformatf("STATUS after reset kind %0d step %0d gave PSLVERR", kind, step));
-        check(other_count - commands >= 1 && other_count - commands <= 3,
-              $sformatf("%0d commands for two accesses (kind %0d step %0d)", other_count - commands, kind, step));
+        $display("[%0t]   %s, %s: %0d of 40 interrupted accesses ended with PSLVERR", $time,
+                 kind == 0 ? "rst_n" : kind == 1 ? "presetn" : "both", what, failed);
       end
-      $display("[%0t]   %s: %0d of 40 interrupted accesses ended with PSLVERR", $time,
-               kind == 0 ? "rst_n" : kind == 1 ? "presetn" : "both", failed);
     end
     expect_write(ADDR_CTRL, 32'd0, 12);
   endtask
@@ -733,6 +807,7 @@ module apb_log_tb;
     test_errors();
     test_config();
     test_core_reads();
+    test_counter_clears();
     test_basis();
     test_log();
     test_gating();

@@ -258,3 +258,47 @@ clear-race-bad:
 	  || { echo "clear-race-bad: FAIL, $$counter not reported as unmet"; exit 1; }; \
 	done
 	@echo "clear-race-bad: PASS, the check failed on both bad inputs for the expected reason"
+
+# ---------------------------------------------------------------------------
+# Unit testbench of the APB side and the log, with a stand-in for the core
+
+APB_LOG_DIR := $(CHECKS_DIR)/apb_log
+APB_LOG_FILES ?= tests/unit/apb_log_tb.f
+
+.PHONY: apb-log-unit apb-log-unit-bad
+
+apb-log-unit:
+	@mkdir -p $(APB_LOG_DIR)
+	@echo "apb-log-unit: running the unit testbench from $(APB_LOG_FILES)"
+	@timeout 300 $(SIM_RUN) $(SIM_TOP) apb_log_tb -f $(APB_LOG_FILES) > $(APB_LOG_DIR)/apb_log.log 2>&1; \
+	  status=$$?; grep -E "^\[|^BENCH" $(APB_LOG_DIR)/apb_log.log | sed 's/^/  /'; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" $(APB_LOG_DIR)/apb_log.log && ! grep -q "ERROR" $(APB_LOG_DIR)/apb_log.log \
+	  || { echo "apb-log-unit: FAIL (exit status $$status), see $(APB_LOG_DIR)/apb_log.log"; exit 1; }
+	@echo "apb-log-unit: PASS"
+
+# Copies of the APB unit with the version-1 ID and with read-only counters must
+# each fail the unit testbench with the expected error
+APB_LOG_BAD_TARGETS := apb-log-unit-bad-id apb-log-unit-bad-counters
+apb-log-unit-bad-id: APB_LOG_BAD_EDIT = s/4'(K), 4'h2}/4'(K), 4'h1}/
+apb-log-unit-bad-id: APB_LOG_BAD_REASON = ERROR: read 000 gave [0-9a-f]*1 err 0 after 0 waits, expected [0-9a-f]*2
+apb-log-unit-bad-counters: APB_LOG_BAD_EDIT = s/(apb_pwrite & (hit_counter | hit_basis_wdata_hi))/(apb_pwrite \& hit_basis_wdata_hi)/
+apb-log-unit-bad-counters: APB_LOG_BAD_REASON = ERROR: clear of 010 with 00000000 gave err 1
+
+.PHONY: $(APB_LOG_BAD_TARGETS)
+
+apb-log-unit-bad: $(APB_LOG_BAD_TARGETS)
+
+$(APB_LOG_BAD_TARGETS): apb-log-unit-bad-%:
+	@rm -rf $(APB_LOG_DIR)_bad_$* && mkdir -p $(APB_LOG_DIR)_bad_$*
+	@sed "$(APB_LOG_BAD_EDIT)" rtl/pnt_apb.sv > $(APB_LOG_DIR)_bad_$*/pnt_apb.sv
+	@! cmp -s rtl/pnt_apb.sv $(APB_LOG_DIR)_bad_$*/pnt_apb.sv \
+	  || { echo "apb-log-unit-bad: FAIL, the copy for $* was not changed"; exit 1; }
+	@sed 's|^rtl/pnt_apb.sv$$|$(APB_LOG_DIR)_bad_$*/pnt_apb.sv|' $(APB_LOG_FILES) > $(APB_LOG_DIR)_bad_$*/apb_log_tb.f
+	@grep -q "_bad_$*/pnt_apb.sv" $(APB_LOG_DIR)_bad_$*/apb_log_tb.f \
+	  || { echo "apb-log-unit-bad: FAIL, the file list of $* does not name the copy"; exit 1; }
+	@if $(MAKE) --no-print-directory apb-log-unit APB_LOG_DIR=$(APB_LOG_DIR)_bad_$* \
+	  APB_LOG_FILES=$(APB_LOG_DIR)_bad_$*/apb_log_tb.f > $(APB_LOG_DIR)_bad_$*/check.log 2>&1; then \
+	  echo "apb-log-unit-bad: the copy for $* PASSED, a fault of the testbench"; exit 1; fi
+	@grep -m 1 -e '$(APB_LOG_BAD_REASON)' $(APB_LOG_DIR)_bad_$*/apb_log.log \
+	  || { echo "apb-log-unit-bad: FAIL, the copy for $* failed for another reason, see $(APB_LOG_DIR)_bad_$*/apb_log.log"; exit 1; }
+	@echo "apb-log-unit-bad: $* failed as it must, with $$(grep -c ERROR $(APB_LOG_DIR)_bad_$*/apb_log.log) errors"

@@ -217,3 +217,95 @@ gate-mutants-bad:
 	    echo "gate-only check: bad_$$case PASSED, a fault of the check"; exit 1; \
 	  else echo "gate-only check: bad_$$case failed as it must: $$(grep FAIL $(GATE_ONLY_DIR)_bad_$$case.log | head -n 1)"; fi; \
 	done
+
+# ---------------------------------------------------------------------------
+# Counter clears against events of their own clk cycle: a checker bound into
+# the sequencer follows the four counters cycle by cycle over the bench's run of
+# the clear at both grades' clk periods, and must see a clear meet an event of
+# each counter. The design's runs hold the counters to the same checker, where
+# no clear need meet an event.
+
+CLEAR_RACE_DIR := $(CHECKS_DIR)/clear_race
+CLEAR_RACE = $(PYTHON) tests/clear/run_clear.py --design $(CHECK_DESIGN) \
+	--simulate "$(SIM_RUN) $(SIM_TOP) pnt_tb $(BENCH_INCLUDE)" --models $(RTL_MODELS)
+CLEAR_RACE_PERIOD_1200 = $(shell $(PYTHON) -c "import json; print(json.load(open('designs/pnt_1200.json'))['clocks'][0]['period_ns'])")
+
+.PHONY: clear-race clear-race-bad
+
+clear-race:
+	$(CLEAR_RACE) --out $(CLEAR_RACE_DIR) --design-runs \
+	  --runs "+test=clear" "+test=clear +period_ns=$(CLEAR_RACE_PERIOD_1200)"
+
+# A copy of the RTL in which the clear wins over the event must fail with a
+# mismatch of every counter, and a run without clears must fail for want of one
+CLEAR_RACE_BAD_DIR := $(CHECKS_DIR)/clear_race_bad
+CLEAR_RACE_BAD_RTL = $(patsubst rtl/%,$(CLEAR_RACE_BAD_DIR)/src/rtl/%,$(DESIGN_FILES))
+CLEAR_RACE_COUNTERS := DROP_COUNT ABANDON_COUNT TAG_COUNT LOG_DROP_COUNT
+
+clear-race-bad:
+	@rm -rf $(CLEAR_RACE_BAD_DIR) && mkdir -p $(CLEAR_RACE_BAD_DIR)/src && cp -r rtl $(CLEAR_RACE_BAD_DIR)/src/
+	@patch -s -d $(CLEAR_RACE_BAD_DIR)/src -p1 --no-backup-if-mismatch < tests/cases/clear_wins.patch \
+	  || { echo "clear-race-bad: FAIL, tests/cases/clear_wins.patch does not apply"; exit 1; }
+	@echo "clear-race-bad: run of the clear on a copy in which the clear wins"
+	@if $(CLEAR_RACE) --rtl $(CLEAR_RACE_BAD_RTL) --out $(CLEAR_RACE_BAD_DIR)/wins --runs "+test=clear" \
+	  > $(CLEAR_RACE_BAD_DIR)/wins.log 2>&1; then \
+	  echo "clear-race-bad: FAIL, the copy passed"; exit 1; fi
+	@grep -h "^CLEAR-RACE\|^BENCH" $(CLEAR_RACE_BAD_DIR)/wins/*.log
+	@for counter in $(CLEAR_RACE_COUNTERS); do \
+	  grep -q "^CLEAR-RACE MISMATCH: cycle [0-9]*: $$counter is 0 after a clear with an event of step" \
+	    $(CLEAR_RACE_BAD_DIR)/wins/*.log \
+	  || { echo "clear-race-bad: FAIL, no mismatch of $$counter on the copy"; exit 1; }; \
+	done
+	@echo "clear-race-bad: run of the registers, with no clear that meets an event"
+	@if $(CLEAR_RACE) --out $(CLEAR_RACE_BAD_DIR)/unmet --runs "+test=regs" > $(CLEAR_RACE_BAD_DIR)/unmet.log 2>&1; then \
+	  echo "clear-race-bad: FAIL, a run without clears passed"; exit 1; fi
+	@grep -h "^CLEAR-RACE FAIL\|^BENCH" $(CLEAR_RACE_BAD_DIR)/unmet/*.log
+	@for counter in $(CLEAR_RACE_COUNTERS); do \
+	  grep -q "^CLEAR-RACE FAIL: no clear of $$counter met an event" $(CLEAR_RACE_BAD_DIR)/unmet/*.log \
+	  || { echo "clear-race-bad: FAIL, $$counter not reported as unmet"; exit 1; }; \
+	done
+	@echo "clear-race-bad: PASS, the check failed on both bad inputs for the expected reason"
+
+# ---------------------------------------------------------------------------
+# Unit testbench of the APB side and the log, with a stand-in for the core
+
+APB_LOG_DIR := $(CHECKS_DIR)/apb_log
+APB_LOG_FILES ?= tests/unit/apb_log_tb.f
+
+.PHONY: apb-log-unit apb-log-unit-bad
+
+apb-log-unit:
+	@mkdir -p $(APB_LOG_DIR)
+	@echo "apb-log-unit: running the unit testbench from $(APB_LOG_FILES)"
+	@timeout 300 $(SIM_RUN) $(SIM_TOP) apb_log_tb -f $(APB_LOG_FILES) > $(APB_LOG_DIR)/apb_log.log 2>&1; \
+	  status=$$?; grep -E "^\[|^BENCH" $(APB_LOG_DIR)/apb_log.log | sed 's/^/  /'; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" $(APB_LOG_DIR)/apb_log.log && ! grep -q "ERROR" $(APB_LOG_DIR)/apb_log.log \
+	  || { echo "apb-log-unit: FAIL (exit status $$status), see $(APB_LOG_DIR)/apb_log.log"; exit 1; }
+	@echo "apb-log-unit: PASS"
+
+# Copies of the APB unit with the version-1 ID and with read-only counters must
+# each fail the unit testbench with the expected error
+APB_LOG_BAD_TARGETS := apb-log-unit-bad-id apb-log-unit-bad-counters
+apb-log-unit-bad-id: APB_LOG_BAD_EDIT = s/4'(K), 4'h2}/4'(K), 4'h1}/
+apb-log-unit-bad-id: APB_LOG_BAD_REASON = ERROR: read 000 gave [0-9a-f]*1 err 0 after 0 waits, expected [0-9a-f]*2
+apb-log-unit-bad-counters: APB_LOG_BAD_EDIT = s/(apb_pwrite & (hit_counter | hit_basis_wdata_hi))/(apb_pwrite \& hit_basis_wdata_hi)/
+apb-log-unit-bad-counters: APB_LOG_BAD_REASON = ERROR: clear of 010 with 00000000 gave err 1
+
+.PHONY: $(APB_LOG_BAD_TARGETS)
+
+apb-log-unit-bad: $(APB_LOG_BAD_TARGETS)
+
+$(APB_LOG_BAD_TARGETS): apb-log-unit-bad-%:
+	@rm -rf $(APB_LOG_DIR)_bad_$* && mkdir -p $(APB_LOG_DIR)_bad_$*
+	@sed "$(APB_LOG_BAD_EDIT)" rtl/pnt_apb.sv > $(APB_LOG_DIR)_bad_$*/pnt_apb.sv
+	@! cmp -s rtl/pnt_apb.sv $(APB_LOG_DIR)_bad_$*/pnt_apb.sv \
+	  || { echo "apb-log-unit-bad: FAIL, the copy for $* was not changed"; exit 1; }
+	@sed 's|^rtl/pnt_apb.sv$$|$(APB_LOG_DIR)_bad_$*/pnt_apb.sv|' $(APB_LOG_FILES) > $(APB_LOG_DIR)_bad_$*/apb_log_tb.f
+	@grep -q "_bad_$*/pnt_apb.sv" $(APB_LOG_DIR)_bad_$*/apb_log_tb.f \
+	  || { echo "apb-log-unit-bad: FAIL, the file list of $* does not name the copy"; exit 1; }
+	@if $(MAKE) --no-print-directory apb-log-unit APB_LOG_DIR=$(APB_LOG_DIR)_bad_$* \
+	  APB_LOG_FILES=$(APB_LOG_DIR)_bad_$*/apb_log_tb.f > $(APB_LOG_DIR)_bad_$*/check.log 2>&1; then \
+	  echo "apb-log-unit-bad: the copy for $* PASSED, a fault of the testbench"; exit 1; fi
+	@grep -m 1 -e '$(APB_LOG_BAD_REASON)' $(APB_LOG_DIR)_bad_$*/apb_log.log \
+	  || { echo "apb-log-unit-bad: FAIL, the copy for $* failed for another reason, see $(APB_LOG_DIR)_bad_$*/apb_log.log"; exit 1; }
+	@echo "apb-log-unit-bad: $* failed as it must, with $$(grep -c ERROR $(APB_LOG_DIR)_bad_$*/apb_log.log) errors"

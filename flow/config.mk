@@ -35,6 +35,9 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export MIN_ROW_WIDTH = 14
 
+# The flow passes the halos to the floorplan alone; the spare cells keep out of them too
+export PNT_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

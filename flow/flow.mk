@@ -47,7 +47,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(GRADE_TABLE) $(FLOW_MK_DIR)/config.mk $(
 	$(FLOW_MK_DIR)/scan_swap.tcl $(FLOW_MK_DIR)/hooks/post_floorplan.tcl $(FLOW_MK_DIR)/wire_rc.tcl \
 	$(FLOW_MK_DIR)/hooks/post_pdn.tcl $(FLOW_MK_DIR)/flow.mk $(PROJECT_ROOT)/tools/flow_tools.mk
 GLOBAL_PLACE_INPUTS := $(FLOW_BUILD)/floorplan.stamp $(FLOW_MK_DIR)/scan_stitch.tcl $(FLOW_MK_DIR)/port_buffers.tcl \
-	$(FLOW_MK_DIR)/tx_path.tcl $(FLOW_MK_DIR)/hooks/post_global_place.tcl
+	$(FLOW_MK_DIR)/tx_path.tcl $(FLOW_MK_DIR)/spares.tcl $(FLOW_MK_DIR)/hooks/post_global_place.tcl
 PLACE_INPUTS := $(FLOW_BUILD)/global_place.stamp $(FLOW_MK_DIR)/hooks/post_detail_place.tcl \
 	$(FLOW_MK_DIR)/vt_swap.tcl $(FLOW_MK_DIR)/picture.tcl
 CTS_INPUTS := $(FLOW_BUILD)/place.stamp $(FLOW_MK_DIR)/hooks/post_cts.tcl $(FLOW_MK_DIR)/clock_report.tcl \
@@ -56,7 +56,8 @@ CTS_INPUTS := $(FLOW_BUILD)/place.stamp $(FLOW_MK_DIR)/hooks/post_cts.tcl $(FLOW
 ROUTE_INPUTS := $(FLOW_BUILD)/cts.stamp $(FLOW_MK_DIR)/hooks/pre_global_route.tcl $(FLOW_MK_DIR)/tx_ports.tcl
 ECO_INPUTS := $(FLOW_BUILD)/route.stamp $(FLOW_MK_DIR)/eco.tcl $(FLOW_MK_DIR)/tx_ports.tcl
 FINAL_INPUTS := $(FLOW_BUILD)/eco.stamp $(FLOW_MK_DIR)/hooks/pre_final_report.tcl \
-	$(FLOW_MK_DIR)/hooks/post_final_report.tcl $(FLOW_MK_DIR)/picture.tcl
+	$(FLOW_MK_DIR)/hooks/post_final_report.tcl $(FLOW_MK_DIR)/picture.tcl \
+	$(PROJECT_ROOT)/scripts/spare_check.py $(PROJECT_ROOT)/scripts/spare_picture.py
 
 # Run stage $(1) with inputs $(2) and the commands in variable $(3), unless its stamp matches
 define stage
@@ -104,7 +105,11 @@ FINAL_STEPS = \
 	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
 	DEF_FILE=$(FLOW_BUILD)/pnt_final.def IMAGE_FILE=$(FLOW_BUILD)/layout_full.png IMAGE_WIDTH=800 IMAGE_WIRES=1 \
 	QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD_GUI) -no_init -exit $(FLOW_MK_DIR)/picture.tcl && \
-	magick $(FLOW_BUILD)/layout_full.png -resize x600 -colors 64 $(FLOW_BUILD)/layout.png
+	$(SPARE_CHECK) --stage final --def $(FLOW_BUILD)/pnt_final.def --write-list $(FLOW_BUILD)/pnt_spares.csv && \
+	python3 $(PROJECT_ROOT)/scripts/spare_picture.py --picture $(FLOW_BUILD)/layout_full.png \
+	  --def $(FLOW_BUILD)/pnt_final.def --spares $(FLOW_BUILD)/pnt_spares.csv --lef $(SPARE_LEFS) \
+	  --out $(FLOW_BUILD)/layout_spares.png && \
+	magick $(FLOW_BUILD)/layout_spares.png -resize x600 -colors 64 $(FLOW_BUILD)/layout.png
 
 .PHONY: floorplan global-place place cts route eco final ci-place check-floorplan placed-timing final-timing vt-trial ir-estimate clean-flow
 
@@ -169,3 +174,6 @@ clean-flow:
 
 # Hand-off views for the top level
 include $(FLOW_MK_DIR)/handoff.mk
+
+# Spare cells
+include $(FLOW_MK_DIR)/spares.mk

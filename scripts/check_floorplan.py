@@ -360,15 +360,20 @@ def check_chains(layout):
         if first_stage(flops[-1], domain):
             miss(f"chain {index} ends on a synchronizer's first stage, {flops[-1]}")
         stages = sum(1 for flop in flops if first_stage(flop, domain))
-        chains.append((index, domain, len(flops), stages))
+        chains.append((index, domain, len(flops), stages, flops))
     clock_count = sum(1 for c in chains if c[1] == "clk")
     pclk_count = sum(1 for c in chains if c[1] == "pclk")
-    scan_flops = sum(1 for c in components.values() if c["master"].startswith("SDF"))
+    spare_flops = [name for name, c in components.items() if c["master"].startswith("SDF") and name.startswith("spare_")]
+    scan_flops = sum(1 for c in components.values() if c["master"].startswith("SDF")) - len(spare_flops)
+    chained_spares = [flop for chain in chains for flop in chain[4] if flop.startswith("spare_")]
+    if chained_spares:
+        miss(f"spare flop {chained_spares[0]} is in a scan chain")
     stitched = sum(c[2] for c in chains)
     if clock_count == CLOCK_CHAINS and pclk_count == PCLK_CHAINS and stitched == scan_flops:
         passed(f"{len(chains)} scan chains, {clock_count} on clk and {pclk_count} on pclk, "
                f"{stitched} flops, longest {max(c[2] for c in chains)}, "
-               f"{sum(c[3] for c in chains)} synchronizer first stages inside, none at an end")
+               f"{sum(c[3] for c in chains)} synchronizer first stages inside, none at an end, "
+               f"{len(spare_flops)} spare flops outside")
     else:
         miss(f"scan chains: {clock_count} on clk, {pclk_count} on pclk, {stitched} of {scan_flops} scan flops")
 

@@ -182,10 +182,12 @@ def main():
     unknown = sorted({one.master for one in netlist.instances if one.master not in netlist.masters})
     by_kind, area = counts(netlist)
     placed = sum(by_kind.values()) - by_kind["physical"]
+    spares = sum(1 for one in netlist.instances if one.name.startswith("spare_"))
     ceiling = tomllib.loads(Path(arguments.limits).read_text())["cells"]
 
     # Print the figures
     print(f"instances        {placed}")
+    print(f"  spare cells    {spares:>7}   (in the figure above; {placed - spares} without them)")
     for kind in ("flop", "clock_gate", "latch", "macro", "buffer", "inverter", "tie", "logic", "physical"):
         print(f"  {kind:<14} {by_kind[kind]:>7}   {area[kind]:10.1f} um2")
     print(f"standard-cell area {sum(area.values()) - area['macro'] - area['physical']:.1f} um2")

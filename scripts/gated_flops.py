@@ -61,8 +61,13 @@ def main():
     failures = []
 
     # Trace every flop's clock to its gate or port
+    # Spare flops and gates have their clock pins tied, so they are counted apart
     flops = [one for one in netlist.instances if kind_of(one.master, netlist.masters) == "flop"]
     gates = [one for one in netlist.instances if kind_of(one.master, netlist.masters) == "clock_gate"]
+    spare_flops = [one for one in flops if one.name.startswith("spare_")]
+    spare_gates = [one for one in gates if one.name.startswith("spare_")]
+    flops = [one for one in flops if not one.name.startswith("spare_")]
+    gates = [one for one in gates if not one.name.startswith("spare_")]
     ungated = []
     for flop in flops:
         pin = next((pin for pin in CLOCK_PINS if pin in flop.pins), None)
@@ -97,11 +102,15 @@ def main():
         group = next((group for group, pattern in UNGATED if re.search(pattern, flop.name)), "other")
         groups[group].append(flop.name)
     share = (len(flops) - len(ungated)) / len(flops) if flops else 0.0
+    all_flops = len(flops) + len(spare_flops)
+    share_with_spares = (len(flops) - len(ungated)) / all_flops if all_flops else 0.0
 
     # Print the figures
     print(f"flops            {len(flops)}")
     print(f"behind gates     {len(flops) - len(ungated)}")
     print(f"gated share      {100 * share:.2f}%")
+    print(f"spare flops      {len(spare_flops)}   (clock tied, counted ungated: {100 * share_with_spares:.2f}%)")
+    print(f"spare gates      {len(spare_gates)}")
     print(f"unit gates       {len(units)}")
     print(f"leaf gates       {len(gates) - len(units)}")
     print("ungated flops by group")
@@ -113,8 +122,9 @@ def main():
                 print(f"    {name}")
 
     # Hold them to the specification
-    if share < TARGET:
-        failures.append(f"{100 * share:.2f}% of flops behind clock gates, under the specification's {100 * TARGET:.0f}%")
+    if share_with_spares < TARGET:
+        failures.append(f"{100 * share_with_spares:.2f}% of flops behind clock gates with the spare flops counted, "
+                        f"under the specification's {100 * TARGET:.0f}%")
     if groups.get("other"):
         failures.append(f"{len(groups['other'])} flops are ungated outside the allowed groups")
     for failure in failures[:40]:

@@ -151,8 +151,12 @@ def main():
             faults.append(f"{name}: the chain inverts {parity % 2} times in the netlist, {row['inversion']} described")
         print(f"scan check: {name} {row['scan_in']} to {row['scan_out']}, {len(order)} cells on {row['clock']} traced")
 
-    # Every scan flop sits in exactly one chain
-    missing = flops - set(placed)
+    # Every scan flop but the spares sits in exactly one chain, and no spare in any
+    spares = {flop for flop in flops if flop.startswith("spare_")}
+    if spares & set(placed):
+        faults.append(f"spare flop {sorted(spares & set(placed))[0]} is in a chain")
+    print(f"scan check: {len(spares)} spare scan flops, outside the chains")
+    missing = flops - set(placed) - spares
     if missing:
         faults.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
     if set(stil) != {f"chain{index}" for index in table}:

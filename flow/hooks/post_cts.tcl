@@ -61,3 +61,6 @@ report_tns -min
 report_check_types -min_delay -violators -format end -no_line_splits > $::env(REPORTS_DIR)/4_hold_after_repair.rpt
 report_checks -path_delay max -corner slow
 report_checks -path_delay min -corner fast
+
+# Write the layout for the spare check
+write_def $::env(WORK_HOME)/pnt_cts.def

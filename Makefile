@@ -87,6 +87,7 @@ $(GRADE_1200_TARGETS): %-1200:
 ci:
 	status=0; \
 	$(MAKE) model-test check-vectors || status=1; \
+	$(MAKE) clear-race clear-race-bad apb-log-unit apb-log-unit-bad || status=1; \
 	$(MAKE) power-partial-check power-partial-bad || status=1; \
 	$(MAKE) gate-mutants gate-mutants-bad mutant-prove-units mutant-prove-units-bad || status=1; \
 	$(MAKE) mutant-prove-apb-env mutant-prove-apb-env-bad || status=1; \
@@ -117,7 +118,8 @@ ci-eco:
 # runs one level at a time, since two at once need more memory than the machine has.
 # An ECO level runs the checks that its change can alter.
 FINAL_NETLIST := $(GRADE_DIR)/flow/results/asap7/pnt/base/6_final.v
-LEVEL_CHECKS := $(if $(ECO),scan-sim-final xprop enables power-partial-check,checks scan-sim-final power-partial-check)
+LEVEL_CHECKS := $(if $(ECO),scan-sim-final xprop enables power-partial-check,checks scan-sim-final power-partial-check \
+	spares-check spares-check-bad)
 
 # The equivalence of the routed netlist takes most of an hour, so it runs beside the
 # rest of the level from the moment the layout is built
@@ -128,7 +130,7 @@ SIGNOFF_LOCK := build/signoff.lock
 signoff-grade:
 	status=0; \
 	$(MAKE) synth counts || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff spares || status=1; \
 	$(MAKE) equivalence-final EQ_BUDGET_S=$(FINAL_EQ_BUDGET_S) > $(FINAL_EQ_LOG) 2>&1 & equivalence=$$!; \
 	mkdir -p build && flock $(SIGNOFF_LOCK) $(SIGNOFF) || status=1; \
 	$(MAKE) counts COUNT_NETLIST=$(FINAL_NETLIST) || status=1; \

@@ -8,7 +8,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-COLOUR = "#00e5ff"
+COLOUR = "#ffffff"
 
 
 def cell_sizes(paths):
@@ -62,9 +62,8 @@ def main():
     if not marks:
         print(f"spare picture: FAIL, no spares in {args.spares}")
         return 1
-    draw = Path(args.out).with_suffix(".draw")
-    draw.write_text("\n".join(marks) + "\n")
-    subprocess.run(["magick", args.picture, "-fill", COLOUR, "-stroke", "none", "-draw", f"@{draw}", args.out],
+    # The marks go as one argument, since the usual security policy bars reading them from a file
+    subprocess.run(["magick", args.picture, "-fill", COLOUR, "-stroke", "none", "-draw", " ".join(marks), args.out],
                    check=True)
     print(f"spare picture: {len(marks)} spares drawn in {COLOUR} on {args.out}")
     return 0

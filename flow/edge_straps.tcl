@@ -56,7 +56,8 @@ foreach net_name {VDD VSS} {
       if {$layer eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
         lappend rails($net_name) [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
       } elseif {$layer eq "M6" && [$box getWireShapeType] eq "STRIPE"} {
-        lappend straps($net_name) [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+        lappend straps($net_name) [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax] \
+          [expr {[$box yMax] - [$box yMin]}]]
       }
     }
   }
@@ -101,7 +102,13 @@ foreach net_name {VDD VSS} {
 }
 
 # Plan one strap a net for each run of rail ends: on M5 over the rails, with a via
-# stack on each rail and a via to each M6 strap of its net that it crosses
+# stack on each rail and a via to each M6 strap of its net that it crosses.
+# The grid trims each M6 strap at its last via. At the core's east edge between the
+# basis pairs that is the M7 strap, 2.5 to 3.6 um short of the rail ends, since the
+# last M5 pair falls 4.4 um inside the edge. An M6 strap of the net that stops short
+# of the new strap by less than one M5 pitch is therefore carried on along its own
+# track to the strap, with the same via.
+set m5_pitch [expr {round(5.4 * $dbu)}]
 set plans {}
 dict for {column ends} $columns {
   lassign $column side end
@@ -136,26 +143,35 @@ dict for {column ends} $columns {
     foreach run $runs {
       set y0 [lindex $run 0]
       set y1 [lindex $run end]
+      set x $strap_x($net_name)
       set crossings {}
+      set extensions {}
       foreach strap $straps($net_name) {
-        lassign $strap y strap_x0 strap_x1
-        if {$y >= $y0 - $max_gap && $y <= $y1 + $max_gap && $strap_x($net_name) > $strap_x0 && $strap_x($net_name) < $strap_x1} {
+        lassign $strap y strap_x0 strap_x1 strap_width
+        if {$y < $y0 - $max_gap || $y > $y1 + $max_gap} continue
+        if {$x > $strap_x0 && $x < $strap_x1} {
           lappend crossings $y
+        } elseif {$side eq "east" && $strap_x1 <= $x && $x - $strap_x1 < $m5_pitch} {
+          lappend crossings $y
+          lappend extensions [list $y [expr {$strap_x1 - $strap_width}] [expr {$x + $half_width}] $strap_width]
+        } elseif {$side eq "west" && $strap_x0 >= $x && $strap_x0 - $x < $m5_pitch} {
+          lappend crossings $y
+          lappend extensions [list $y [expr {$x - $half_width}] [expr {$strap_x0 + $strap_width}] $strap_width]
         }
       }
       set where [format "%s %s end at %.3f um, rails from y %.3f to %.3f um" $net_name $side \
         [expr {$end / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
       if {[llength $crossings] == 0} {
-        puts "edge straps: $where cross no M6 strap of $net_name, left out"
+        puts "edge straps: $where reach no M6 strap of $net_name, left out"
         continue
       }
       set crossings [lsort -integer $crossings]
       set low [expr {min($y0, [lindex $crossings 0]) - $strap_margin}]
       set high [expr {max($y1, [lindex $crossings end]) + $strap_margin}]
-      lappend plans [list $net_name $strap_x($net_name) $low $high $run $crossings]
-      puts [format "edge straps: %s, strap at x %.3f from y %.3f to %.3f um, %d via stacks, %d vias to M6" \
-        $where [expr {$strap_x($net_name) / double($dbu)}] [expr {$low / double($dbu)}] \
-        [expr {$high / double($dbu)}] [llength $run] [llength $crossings]]
+      lappend plans [list $net_name $x $low $high $run $crossings $extensions]
+      puts [format "edge straps: %s, strap at x %.3f from y %.3f to %.3f um, %d via stacks, %d vias to M6, %d M6 straps carried on" \
+        $where [expr {$x / double($dbu)}] [expr {$low / double($dbu)}] \
+        [expr {$high / double($dbu)}] [llength $run] [llength $crossings] [llength $extensions]]
     }
   }
 }
@@ -194,12 +210,20 @@ if {$checked} {
   lassign [drc_markers $plans ${drc_stem}_before] markers_before nets_before
 }
 
-# Add the planned straps
+# Add the planned straps. Each carried-on M6 piece overlaps its strap by one strap
+# width, so that the two merge into one rectangle.
+set m6 [$tech findLayer M6]
 set added_stacks 0
+set added_pieces 0
 foreach plan $plans {
-  lassign $plan net_name x low high run crossings
+  lassign $plan net_name x low high run crossings extensions
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   odb::dbSBox_create $swire $m5 [expr {$x - $half_width}] $low [expr {$x + $half_width}] $high STRIPE
+  foreach extension $extensions {
+    lassign $extension y piece_x0 piece_x1 width
+    odb::dbSBox_create $swire $m6 $piece_x0 [expr {$y - $width / 2}] $piece_x1 [expr {$y + $width / 2}] STRIPE
+    incr added_pieces
+  }
   foreach y $run {
     foreach via $stack {
       odb::dbSBox_create $swire $via $x $y STRIPE
@@ -211,7 +235,24 @@ foreach plan $plans {
     odb::dbSBox_create $swire $top_via $x $y STRIPE
   }
 }
-puts "edge straps: [llength $plans] straps and $added_stacks via stacks added"
+puts "edge straps: [llength $plans] straps, $added_stacks via stacks and $added_pieces M6 pieces added"
+
+# Record the new metal by net, layer and box in um, where the caller names a file
+if {[info exists edge_record]} {
+  set out [open $edge_record w]
+  puts $out "net\tlayer\tx0\ty0\tx1\ty1"
+  foreach plan $plans {
+    lassign $plan net_name x low high run crossings extensions
+    puts $out [format "%s\tM5\t%.3f\t%.3f\t%.3f\t%.3f" $net_name [expr {($x - $half_width) / double($dbu)}] \
+      [expr {$low / double($dbu)}] [expr {($x + $half_width) / double($dbu)}] [expr {$high / double($dbu)}]]
+    foreach extension $extensions {
+      lassign $extension y piece_x0 piece_x1 width
+      puts $out [format "%s\tM6\t%.3f\t%.3f\t%.3f\t%.3f" $net_name [expr {$piece_x0 / double($dbu)}] \
+        [expr {($y - $width / 2) / double($dbu)}] [expr {$piece_x1 / double($dbu)}] [expr {($y + $width / 2) / double($dbu)}]]
+    }
+  }
+  close $out
+}
 
 if {$checked} {
   lassign [drc_markers $plans ${drc_stem}_after] markers_after nets_after

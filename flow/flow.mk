@@ -43,7 +43,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Inputs of each stage; a stage runs again only when their content changes
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(GRADE_TABLE) $(FLOW_MK_DIR)/config.mk $(FLOW_MK_DIR)/floorplan.py \
-	$(FLOW_MK_DIR)/floorplan.tcl $(FLOW_MK_DIR)/tapcell.tcl $(FLOW_MK_DIR)/pdn.tcl \
+	$(FLOW_MK_DIR)/floorplan.tcl $(FLOW_MK_DIR)/tapcell.tcl $(FLOW_MK_DIR)/pdn.tcl $(FLOW_MK_DIR)/edge_straps.tcl \
 	$(FLOW_MK_DIR)/scan_swap.tcl $(FLOW_MK_DIR)/hooks/post_floorplan.tcl $(FLOW_MK_DIR)/wire_rc.tcl \
 	$(FLOW_MK_DIR)/hooks/post_pdn.tcl $(FLOW_MK_DIR)/flow.mk $(PROJECT_ROOT)/tools/flow_tools.mk
 GLOBAL_PLACE_INPUTS := $(FLOW_BUILD)/floorplan.stamp $(FLOW_MK_DIR)/scan_stitch.tcl $(FLOW_MK_DIR)/port_buffers.tcl \

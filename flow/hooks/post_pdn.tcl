@@ -1,5 +1,9 @@
 # After the power grid
 
+# Feed the rail ends that the grid leaves beyond their last via stack
+set edge_record $::env(WORK_HOME)/edge_straps.tsv
+source $::env(PNT_FLOW_DIR)/edge_straps.tcl
+
 # Write the bump footprints on the M9 straps as supply sources
 source $::env(FLOORPLAN_FIGURES)
 set block [ord::get_db_block]

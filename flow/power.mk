@@ -153,6 +153,22 @@ ir-point: $(POWER_DIR)/workload/ir.log $(POWER_DIR)/workload/instances.rpt
 	    --voltage $(POWER_DIR)/workload/voltage_$${net}_x$(IR_POINT_SCALE).csv || exit 1; \
 	done
 
+# Goals of this release at 1.25 times full load: the drop of each rail from its map,
+# with its worst point, and every rail end within 2 um of its last via stack
+DROP_GOALS := scripts/drop_goals.py --grade $(GRADE) --def $(POWER_DEF) --lef $(MACRO_LEFS) \
+	--maps $(POWER_DIR)/workload --power $(POWER_DIR)/workload/instances.rpt --scale $(IR_FULL_LOAD_FACTOR)
+
+.PHONY: drop-goals drop-goals-bad
+drop-goals: $(POWER_DIR)/workload/ir.log $(POWER_DIR)/workload/instances.rpt
+	$(PYTHON) $(DROP_GOALS)
+
+# The goals must fail on the final layout without the edge straps, on maps at twice
+# their drop, on a missing map, on a line that the readers do not know and on a
+# layout without its supply nets
+drop-goals-bad: $(POWER_DIR)/workload/ir.log $(POWER_DIR)/workload/instances.rpt
+	$(PYTHON) scripts/drop_goals_bad.py --record $(GRADE_DIR)/flow/edge_straps.tsv \
+	  --out $(POWER_DIR)/drop_goals_bad -- $(DROP_GOALS)
+
 # Drop trial: strap pairs on M5 at the rail ends that overhang their last via stack beside
 # a macro, added to a copy of the final layout with cells and signal
 # wires unchanged. The script checks the straps' areas with the router's rules before and

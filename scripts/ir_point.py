@@ -53,11 +53,16 @@ def read_voltage(path, net):
         header = lines.readline()
         if not header.startswith("Instance,Terminal"):
             raise ValueError(f"{path} is not a voltage map")
-        for line in lines:
-            name, terminal, layer, x, y, volts = line.rstrip("\n").rsplit(",", 5)
+        for number, line in enumerate(lines, 2):
+            fields = line.rstrip("\n").rsplit(",", 5)
+            try:
+                name, terminal, layer, x, y, volts = fields
+                pin = (name.replace("\\", ""), float(x), round(float(y), 3), float(volts))
+            except ValueError:
+                raise ValueError(f"{path} line {number} is not understood: {line.strip()[:80]}") from None
             if terminal != net:
                 raise ValueError(f"{path} holds pins of {terminal}, not of {net}")
-            pins.append((name.replace("\\", ""), float(x), round(float(y), 3), float(volts)))
+            pins.append(pin)
     return pins
 
 

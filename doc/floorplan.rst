@@ -126,6 +126,20 @@ Sign-off feeds each rail only at its own bump footprints
 The grid was sized with an IR estimate on the first placement: see the run
 record in ``runs/placement_first.rst``.
 
+The core grid's M5 pairs stop at each macro's halo and fall 4.4 um short of
+the core's east edge, so some rails would run up to 11 um past their last via
+stack, and the cells on those ends would draw their current along the 18 nm
+followpins. ``flow/edge_straps.tcl`` runs right after the grid and adds an
+M5 strap pair at every run of rail ends more than 2 um past their last stack,
+with a stack to each rail and a via to each M6 strap of its net. Where the
+grid has trimmed an M6 strap at its last via short of the new strap, as at the
+east edge between the basis pairs, the strap is carried on along its track
+to meet it. The new metal is listed in ``build/flow/edge_straps.tsv``. You can
+check the result with ``make drop-goals``, which holds every rail end within
+2 um of its last stack and each rail's drop at 1.25 times full load to 1.8%
+(``pnt``) or 2.0% (``pnt_1200``). See ``runs/drop_respin.rst`` for the
+figures.
+
 Spare cells
 -----------
 

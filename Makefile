@@ -137,7 +137,7 @@ signoff-grade:
 	$(MAKE) $(LEVEL_CHECKS) || status=1; \
 	$(MAKE) power || status=1; \
 	$(MAKE) sram-power sram-power-bad || status=1; \
-	$(MAKE) ir || status=1; \
+	$(MAKE) ir drop-goals drop-goals-bad || status=1; \
 	$(MAKE) handoff-figures || status=1; \
 	wait $$equivalence || status=1; \
 	grep -h "Verdict" $(FINAL_EQ_LOG) || { echo "equivalence: FAIL with no verdict in $(FINAL_EQ_LOG)"; status=1; }; \

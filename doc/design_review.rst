@@ -486,6 +486,131 @@ Findings of the review of release 1.1
      - ``make sram-power`` and ``make sram-power-bad`` in ``make signoff``;
        ``runs/sram_power.rst``.
 
+Findings on the spare cells and version ties (release 2.0)
+----------------------------------------------------------
+
+The plan of the spare set and the version ties (``doc/floorplan.rst``,
+section "Spare cells", as first written) was read against the requirements
+and broken by cases worked through it before the set was built. The plan now
+carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - SR1
+     - The change of release 1.2 needed about 680 ps of hold at FF on the
+       APB registers (31 delay cells) and, at 833 ps, LVT and one SLVT gate
+       on the counter clears. The planned set had no delay cell, only RVT
+       gates of x1 and x2, and one buffer a group.
+     - high
+     - Delay cells (HB4xp67 in every group, HB4xp67 and HB1xp67 more in a
+       control group), AND2x4 and BUFx4f in control groups, all gates LVT.
+       A timing dry run of the change on spares alone was not made.
+     - ``make spares-check`` (kinds per group); coverage in
+       ``doc/floorplan.rst``. Timing of a metal-only change: not run.
+   * - SR2
+     - The control tiles of at least 40 control cells missed the counters
+       of the change (29 and 32 cells in their tiles); no control group lay
+       within 30 um of them, and the plan gave no coverage figure.
+     - high
+     - Control groups follow the control registers: every register of the
+       sequencer, APB side, log and reset control, and every clock-gate
+       enable register, has one within 10 um. Coverage is stated.
+     - ``flow/spares.tcl`` reports registers without a group (0 on both
+       grades); ``scripts/spare_coverage.py`` (87 of 117 logic parts of
+       the change within 20 um).
+   * - SR3
+     - A ``dont_touch`` spare flop is known to stop a tree builder
+       (ODB-0370), and the plan set ``dont_touch`` on the spare flops and
+       clock gates.
+     - high
+     - Kept, since the clock tree step of this flow passed with them on
+       both grades; the spare check at the tree stage holds them.
+     - ``make cts`` on both grades; ``make spares-check`` (stage cts).
+   * - SR4
+     - The floorplan check and the hand-off scan check required every scan
+       flop in a chain, so both would fail on the spare flops.
+     - high
+     - Both skip ``spare_*`` flops, print their count and fail if one is in
+       a chain. The plan says how a change that uses a spare flop joins a
+       chain.
+     - ``make ci-place``, ``make check-floorplan``, the hand-off scan
+       check in ``make handoff``.
+   * - SR5
+     - The gating script failed on each spare flop (clocked from a tie) and
+       each spare clock gate (not under a unit gate).
+     - medium
+     - Spares are counted apart; the share is held with the spare flops
+       counted as ungated (90.16% against 90.62% without).
+     - ``make counts`` on the final netlist of both grades.
+   * - SR6
+     - RVT spares cost 5 to 7 ps a gate at SS against LVT, and the change of
+       release 1.2 needed LVT to close; the leakage saved is under 2 uW.
+     - medium
+     - LVT gates.
+     - ``make power`` (idle ratio).
+   * - SR7
+     - Counts, names and the share of OR2 in the change were inexact in the
+       plan.
+     - low
+     - The plan gives the counts of the built set and the names as built.
+     - ``make spares`` and ``make spares-check`` per-kind totals.
+   * - SR8
+     - The spare check did not hold the version ties, and a later change
+       cannot rewire a spare input off a ``dont_touch`` tie net without
+       clearing it first.
+     - low
+     - The check requires each version tie to drive one gate, with its
+       spare ties within 5 um; the plan states the step that clears
+       ``dont_touch``.
+     - ``make spares-check``.
+
+Findings of the review of release 1.2
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - RW1
+     - The rule that an event in the clear's own ``clk`` cycle is kept had
+       no check that would fail if the clear won: the bench's sweeps accept
+       0 or the step at each offset, and equivalence proves the layout equal
+       to the RTL, not the RTL to the specification.
+     - medium
+     - A checker bound into the sequencer follows the four counters cycle
+       by cycle over the run of the clear at both periods and over the
+       other runs, and fails unless a counter keeps the event's step after
+       a clear that met it, and unless each counter's meeting was seen.
+     - ``make clear-race`` and ``make clear-race-bad`` (a copy in which
+       the clear wins fails with a mismatch on each counter, while the bench
+       passes it) in continuous integration.
+   * - RW2
+     - ``tests/unit/apb_log_tb.sv`` was run by no target and still expected
+       version 1.
+     - low
+     - Brought to version 2 (ID 2, counters cleared by a write, clear
+       during ``rst_n`` ends with PSLVERR) and run.
+     - ``make apb-log-unit`` and ``make apb-log-unit-bad`` in continuous
+       integration.
+   * - RW3
+     - The layout picture of a change did not show where its cells went.
+     - low
+     - The picture of each grade marks the spares in white, which is where
+       a metal-only change will put its cells.
+     - ``make final`` (``build/flow/layout.png``); README picture.
+
 Status at landing
 -----------------
 

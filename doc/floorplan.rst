@@ -152,88 +152,141 @@ Sizing
 ~~~~~~
 
 The change of release 1.2 (a write clears an event counter) took 94 logic
-cells and 35 hold buffers, all inside a 45 x 41 um area at the northwest
-corner (x 1 to 45 um, y 165 to 206 um), where the APB registers, the
-sequencer's counters and the log meet. Of the logic cells, 67 were OR2 on the
-counters' outputs and the rest small AND, OR and NOR gates of two to five
-inputs, which two-input gates can build. Functional changes in this block land
-in the same kind of logic: the sequencer, the APB registers, the log and the
-enables of the clock gates carry most of the control, while the datapath is
-fixed by the specification's algorithm and is not expected to change without
-a full respin.
+cells and 35 hold and repair buffers, all inside a 45 x 41 um area at the
+northwest corner (x 1 to 45 um, y 165 to 206 um), where the APB registers, the
+sequencer's counters and the log meet. Of the logic cells, 64 were OR2 on the
+counters' outputs, 3 more OR2 sat in the APB decode, and the rest were AND,
+OR and NOR gates of two to five inputs, which two-input gates can build. Hold
+at the fast corner took 31 delay cells, since the new gates sat in short
+paths of the APB side. Functional changes in this block land in the same kind
+of logic: the sequencer, the APB registers, the log and the enables of the
+clock gates carry most of the control, while the datapath is fixed by the
+specification's algorithm and is not expected to change without a respin.
 
 Two kinds of group make up the set.
 
 =================  =====  ======================================================
 group              cells  contents
 =================  =====  ======================================================
-regular            14     NAND2x1, NOR2x1, AND2x2, 2 OR2x2, XOR2x1, 2 INVx1,
-                          BUFx2, AOI21x1, OAI21x1, AO22x1, TIEHIx1, TIELOx1
-control            22     the regular group, 2 more OR2x2, AND2x2, NAND2x1,
-                          NOR2x1, INVx1, SDFHx1 and ICGx1
+regular            15     NAND2x1, NOR2x1, AND2x2, 2 OR2x2, XOR2x1, 2 INVx1,
+                          BUFx2, AOI21x1, OAI21x1, AO22x1, HB4xp67, TIEHIx1,
+                          TIELOx1
+control            27     the regular group, 2 more OR2x2, AND2x2, AND2x4,
+                          NAND2x1, NOR2x1, INVx1, BUFx4f, HB4xp67, HB1xp67,
+                          SDFHx1 and ICGx1
 =================  =====  ======================================================
 
 The kit has no multiplexer cell, so AO22x1 with a spare inverter serves as
-one. Gates are RVT, as most of the logic is, to keep their leakage low. The
-flop and the clock gate are LVT, as every other flop and gate is, so that a
-change that uses them times like the logic beside it. Each group also has one
-TIELOx1 of its own that ties every input of the group (two in a control group,
-so that no tie drives more than 25 inputs). Those ties are not spares.
+one. Gates, delay cells, the flop and the clock gate are LVT, as the logic
+beside them mostly is, because a metal-only change cannot swap a threshold or
+a size to meet setup. The whole set adds a few microwatts of leakage at TT,
+which does not move the idle ratio. Each group has TIELOx1 cells of its own that tie
+every input of the group, one for each 25 inputs (one in a regular group, two
+in a control group). Those ties are not spares.
 
 Regular groups stand on a grid of 18 um in x and y over the core. A grid
-point that falls on a macro, its halo, a fence of the transmit stages or a
-blockage moves to the nearest free row within half a pitch, and is dropped
-if there is none. Control groups stand on a grid of 9 um in x and y, at each
-point whose 9 um tile holds at least 40 cells of the sequencer, the APB
-registers, the log, the reset control, or the flops and gates that drive a
-clock gate's enable, after global placement. At most 30 control groups are
-placed, the densest tiles first.
+point that falls on a macro, its halo, a fence or a blockage moves to the
+nearest free row within half a pitch, and is dropped if there is none (7 of
+the 78 points, over the buffer columns). Control groups follow the control
+registers: every register of ``u_sequencer``, ``u_apb``, ``u_log`` and
+``u_reset_ctrl``, and every register that drives a clock gate's enable,
+must have a control group within 10 um. Taken from south to north, a register
+without one gets a new group at the centre of its 9 um tile, or at the nearest
+room within reach where the tile is full (as inside the clock root's fence).
+At most 60 control groups are placed.
+
+================================  ========  ========
+figure (``make spares``)          pnt       pnt_1200
+================================  ========  ========
+regular groups                    71        71
+control groups                    32        32
+spare cells                       1,937     1,937
+group ties                        206       206
+control registers without a
+group within 10 um                0         0
+================================  ========  ========
+
+The version ties add eight spares (a TIEHI and a TIELO beside each bit).
+
+Coverage of the change of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/spare_coverage.py`` breaks each cell that the change added into
+two-input parts (a gate of n inputs into n - 1 two-input gates) and gives each
+part the nearest free spare that can serve it, with the change's cells at
+their release 1.2 places (``tests/cases/eco1_cells_pnt.csv``, written by
+``scripts/eco_cells.py``) and the spares of the layout of ``pnt``.
+
+=========================  =====  ============  ============  ============  ========
+parts                      count  within 10 um  within 20 um  within 30 um  largest
+=========================  =====  ============  ============  ============  ========
+logic                      117    51            87            116           30.3 um
+hold and repair buffers    35     19            35            35            18.1 um
+=========================  =====  ============  ============  ============  ========
+
+So the set holds enough spares of the right kinds for the whole change within
+31 um, and three quarters of its logic within 20 um. Whether the change would
+then meet timing in metal only was not run. At 833 ps the change needed LVT
+and an SLVT gate on the counter clears to close, and a spare cannot be
+resized, so a change of this size at ``pnt_1200`` may need its clear split
+over more spare drivers.
 
 Placement and protection
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/spares.tcl`` adds the set after global placement, in the same hook as
-the scan stitching, so that no spare flop joins a chain. It finds the grid
-points and the control cells by query, places each group in one row on free
-sites, ties the inputs and sets every spare and each group's tie ``FIRM`` and
-``dont_touch``. Detailed placement then legalizes the other cells around them,
-and no repair stage can resize, move or remove a spare. A spare flop's clock
-pin, scan input and scan enable are tied like its data input, so it is on no
-clock net and in no chain. A spare clock gate's clock pin is tied the same way.
+the scan stitching and after it, so that no spare flop joins a chain. It finds
+the grid points, the fences and the control registers by query, places each
+group in one row on free sites, ties the inputs and sets every spare and each
+group's tie ``FIRM`` and ``dont_touch``, and each tie net ``dont_touch``.
+Detailed placement then legalizes the other cells around them, and no repair
+stage can resize, move or remove a spare. A spare flop's clock, data, scan
+input and scan enable are tied low, so it is on no clock net and in no chain.
+A spare clock gate's clock pin is tied the same way.
 
 Names follow ``spare_<group>_<kind>_<index>`` (for example
-``spare_c07_or2_1`` or ``spare_r23_nand2_0``), with ``r`` for a regular
-group and ``c`` for a control group, and each group's input tie is
-``spare_<group>_tie``. A later change finds them with ``spare_*``, and lists
-a spare flop that it uses under the ``except`` of sign-off's ``[frozen]``
-table, since the clock tree then gains a sink. ``make spares`` writes the
-hand-off list ``build/handoff/pnt_spares.csv`` (name, cell, group, x, y,
-orientation) from the final layout.
+``spare_c07_or2_1`` or ``spare_r23_nand2_0``), with ``r`` for a regular group
+and ``c`` for a control group. Each group's input tie is ``spare_<group>_tie``,
+or ``spare_<group>_tie_0`` and ``_tie_1`` in a control group. A later change
+finds them with ``spare_*``. Before it can move a spare's input from the tie
+to a signal, it must clear ``dont_touch`` on that tie net, since the database
+refuses to disconnect a pin from a protected net. It lists a spare flop that
+it uses under the ``except`` of sign-off's ``[frozen]`` table, since the clock
+tree then gains a sink, and it must stitch that flop into a scan chain by
+rewiring its scan input and output, or list it as unscanned.
 
-``scripts/spare_check.py`` counts the spares by kind and by region of the core
-at each stage (global placement, detailed placement, clock tree, final
-layout and final netlist), and fails when a spare is missing against the list
-written at insertion, when any spare input is not driven by its group's tie,
-when a spare is on a clock net or a scan chain, or when a spare's output is
-loaded. It is run once on a copy of the final layout with one spare input left
-open and one spare removed, and must fail there.
+``make spares`` writes the hand-off list ``build/handoff/pnt_spares.csv``
+(name, cell, kind, group, place, orientation and region of the core) from the
+final layout. ``scripts/spare_check.py`` counts the spares by kind and by
+region (north, upper middle, lower middle and south bands, each west and east)
+at global placement, detailed placement, the clock tree, the final layout and
+the final netlist. It fails when a spare is missing or resized against the
+list written at insertion, when a spare is not fixed, when any spare input is
+not driven by its own group's tie, when a spare is in a scan chain, when a
+spare's output is loaded, or when a version tie drives anything but one gate
+or stands more than 5 um from its spare ties. ``make spares-check-bad`` runs it
+on a copy of the final layout with one spare removed and one spare input left
+open, and requires both faults to be reported. The layout picture of each
+grade marks the spares in white.
 
 Version tie cells
 ~~~~~~~~~~~~~~~~~
 
 The four bits of ``ID[3:0]`` come from tie cells that the RTL instantiates
 behind the wrappers ``pnt_tie_high`` and ``pnt_tie_low``, as the clock gates
-are. Synthesis keeps them under ``dont_touch``, and the layout places them
-next to the registers ``u_apb.prdata_q[3:0]`` that read them, with one spare
-TIEHIx1 and one spare TIELOx1 beside each bit. A metal-only change can then set
-a new version by moving the bit's net from one tie to another. The ID ties use
-RVT cells, so the floorplan's tie repair, which works on the LVT tie cells
-that synthesis adds for other constants, leaves them alone.
+are. Synthesis keeps them under ``dont_touch``, and each drives one gate of the
+APB read mux. The layout moves each one beside that gate, with one spare
+TIEHIx1 and one spare TIELOx1 next to it (``spare_id<bit>_tiehi_0`` and
+``spare_id<bit>_tielo_0``). A metal-only change can then set a new version by
+moving the bit's net from one tie to the other. The ID ties use RVT cells, so
+the floorplan's tie repair, which works on the LVT tie cells that synthesis
+adds for other constants, leaves them alone.
 
 Counts
 ~~~~~~
 
 The spares are instances, so they enter the placed count and the SLVT share
-(none of them is SLVT). The spare flop is behind no clock gate, so it lowers
-the gated share. The count and gating scripts give each figure with and
-without the spares.
+(none of them is SLVT). The spare flops are behind no clock gate, so they
+lower the gated share. ``make counts`` gives each figure with and without the
+spares, and holds the gated share with the spare flops counted as ungated and
+the SLVT share without the spares, whichever is worse.

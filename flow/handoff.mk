@@ -26,9 +26,10 @@ HANDOFF_PORT_TOLERANCE := 5
 # The hand-off SDC takes the register nearest the mean clock arrival at both corners,
 # the own one the nearest at the corner timed, so every port delay can move by the gap
 # between those two registers' arrivals. That gap reached 1.79 ps on pnt and 2.00 ps on
-# pnt_1200, both in func at SS. A changed delay, period or exception moves slack by tens
-# of ps or leaves paths untimed.
-HANDOFF_SDC_TOLERANCE := 3
+# pnt_1200, both in func at SS, and 3.14 ps on the pclk ports of pnt_1200 with the spare
+# cells in. A changed delay, period or exception moves slack by tens of ps or leaves
+# paths untimed.
+HANDOFF_SDC_TOLERANCE := 5
 
 # Read-backs of the views in folder $(1), each into its own log; $(2) names the corner or mode
 handoff_model = HANDOFF_VIEWS=$(1) HANDOFF_CORNER=$(2) HANDOFF_LEF="$(HANDOFF_CELL_LEFS)" \

@@ -215,6 +215,8 @@ gate-mutants-bad:
 	  if $(GATE_ONLY) --table tests/cases/mutant_gate_only_bad_$$case.json --out $(GATE_ONLY_DIR)_bad_$$case \
 	    > $(GATE_ONLY_DIR)_bad_$$case.log 2>&1; then \
 	    echo "gate-only check: bad_$$case PASSED, a fault of the check"; exit 1; \
+	  elif grep -q "netlist was not written" $(GATE_ONLY_DIR)_bad_$$case.log; then \
+	    echo "gate-only check: bad_$$case failed before its entry was judged, a fault of the setup"; exit 1; \
 	  else echo "gate-only check: bad_$$case failed as it must: $$(grep FAIL $(GATE_ONLY_DIR)_bad_$$case.log | head -n 1)"; fi; \
 	done
 

@@ -52,6 +52,12 @@ module fakeregfile_64x64 (input logic wclk, input logic wen_in, input logic [5:0
                           input logic [63:0] wdata_in, input logic [63:0] wmask_in, input logic rclk,
                           input logic ren_in, input logic [5:0] raddr_in, output logic [63:0] rdata_out);
 endmodule
+module TIEHIx1_ASAP7_75t_R (output logic H);
+  assign H = 1'b1;
+endmodule
+module TIELOx1_ASAP7_75t_R (output logic L);
+  assign L = 1'b0;
+endmodule
 """
 
 SCRIPT = """# Written by tests/mutants/gate_only.py

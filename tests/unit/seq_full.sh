@@ -10,7 +10,7 @@ echo "seq_full: building in $out"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module seq_full_tb -Mdir "$out" -o seq_full_tb \
   rtl/pnt_pkg.sv $(ls rtl/pnt*.sv | grep -v pnt_pkg.sv) \
-  tb/models/*.sv tests/unit/seq_full_tb.sv > "$out/build.log" 2>&1 || {
+  tb/models/*.sv tests/models/*.sv tests/unit/seq_full_tb.sv > "$out/build.log" 2>&1 || {
   tail -20 "$out/build.log"
   echo "seq_full: build failed"
   exit 1

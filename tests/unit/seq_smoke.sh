@@ -10,7 +10,7 @@ echo "seq_smoke: building in $out"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module seq_smoke_tb -Mdir "$out" -o seq_smoke_tb \
   rtl/pnt_pkg.sv $(ls rtl/pnt*.sv | grep -v pnt_pkg.sv) \
-  tb/models/*.sv tests/unit/seq_smoke_tb.sv > "$out/build.log" 2>&1 || {
+  tb/models/*.sv tests/models/*.sv tests/unit/seq_smoke_tb.sv > "$out/build.log" 2>&1 || {
   tail -20 "$out/build.log"
   echo "seq_smoke: build failed"
   exit 1

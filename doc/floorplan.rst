@@ -181,8 +181,8 @@ one. Gates, delay cells, the flop and the clock gate are LVT, as the logic
 beside them mostly is, because a metal-only change cannot swap a threshold or
 a size to meet setup. The whole set adds a few microwatts of leakage at TT,
 which does not move the idle ratio. Each group has TIELOx1 cells of its own that tie
-every input of the group, one for each 25 inputs (one in a regular group, two
-in a control group). Those ties are not spares.
+every input of the group, one for each 25 inputs (two in either kind of group,
+for 26 and 49 inputs). Those ties are not spares.
 
 Regular groups stand on a grid of 18 um in x and y over the core. A grid
 point that falls on a macro, its halo, a fence or a blockage moves to the
@@ -246,8 +246,8 @@ A spare clock gate's clock pin is tied the same way.
 
 Names follow ``spare_<group>_<kind>_<index>`` (for example
 ``spare_c07_or2_1`` or ``spare_r23_nand2_0``), with ``r`` for a regular group
-and ``c`` for a control group. Each group's input tie is ``spare_<group>_tie``,
-or ``spare_<group>_tie_0`` and ``_tie_1`` in a control group. A later change
+and ``c`` for a control group. Each group's input ties are ``spare_<group>_tie_0`` and
+``spare_<group>_tie_1``. A later change
 finds them with ``spare_*``. Before it can move a spare's input from the tie
 to a signal, it must clear ``dont_touch`` on that tie net, since the database
 refuses to disconnect a pin from a protected net. It lists a spare flop that

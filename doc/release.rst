@@ -1,5 +1,53 @@
-Release 1.2
+Release 2.0
 ===========
+
+Release 2.0 of Erdenet-PNT is the commit that the tag ``v2.0`` marks, and the
+README names its hash. It is a respin of the base layers of both speed grades,
+``pnt`` at 1.1 GHz and ``pnt_1200`` at 1.2 GHz, with version 2 of the function
+in the sources, a set of spare cells for changes in metal only, and a power
+grid that feeds every rail end beside a macro. The outline, pins and pin order
+are those of release 1.2, and both abstracts are the same file as release
+1.2's (``make abstracts-equal``), so the modem's top level keeps its abstract.
+
+Changes since 1.2
+-----------------
+
+* Version 2 of the function is in ``rtl/`` and ``tb/``: the change ``eco1`` of
+  release 1.2, as its patch stood. A write clears an event counter, and
+  ``ID[3:0]`` reads 2. The testbench is release 1.2's patched testbench, whose
+  run of the clear stands beside the design file's twelve runs as an extra
+  bench in each sign-off configuration. The ECO levels ``pnt_eco1`` and
+  ``pnt_1200_eco1``, their configurations and ``eco/eco1.*`` are retired. The
+  general ECO steps (``eco/eco.mk``, ``ECO=name`` on the make targets) stay
+  for the next change.
+* ``ID[3:0]`` comes from four tie cells behind the wrappers ``pnt_tie_high``
+  and ``pnt_tie_low``, placed beside the read mux with a spare tie of each
+  kind, so a metal-only change can set a new version.
+* 1,937 spare cells in 71 regular and 32 control groups, with their inputs
+  tied, fixed and ``dont_touch`` (``doc/floorplan.rst``, ``runs/spares.rst``).
+  ``make spares`` writes the hand-off list ``build/handoff/pnt_spares.csv``,
+  ``make spares-check`` checks the set at every stage, and the layout picture
+  marks the spares in white.
+* The grid step feeds every rail end that would run more than 2 um past its
+  last via stack, beside the macros and at the core's east edge
+  (``flow/edge_straps.tcl``, ``runs/drop_respin.rst``). ``make drop-goals``
+  holds the release's drop goals.
+* New checks: ``make clear-race`` (a clear in the cycle of an event keeps the
+  event's step), ``make apb-log-unit`` (the APB unit testbench at version 2),
+  both in continuous integration with their bad inputs, and the project's own
+  equivalence of each grade's final netlist in ``make signoff``.
+
+Rebuilding release 1.2
+----------------------
+
+Release 1.2 rebuilds from its own commit: check out the tag ``v1.2`` into a
+clean folder and run ``make signoff`` there. That builds ``pnt`` and
+``pnt_1200`` of release 1.1 and their ECO levels ``pnt_eco1`` and
+``pnt_1200_eco1`` with the patch and script of that release. Its figures are
+in the section "Release 1.2" below and in ``runs/signoff_release.rst``.
+
+Release 1.2
+-----------
 
 Release 1.2 of Erdenet-PNT is the commit that the tag ``v1.2`` marks, and the
 README names its hash. It adds version 2 of the block to both speed grades,

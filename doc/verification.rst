@@ -19,7 +19,39 @@ command                         what it judges
 ``make checks``                 ``scan-sim``, ``xprop`` and ``enables`` together
 ``make power-partial-check``    the partial-load power stimulus: every ``eq1`` and
                                 ``eq2`` pair of every block it sends
+``make clear-race``             a counter cleared in the cycle of an event keeps
+                                the event's step
+``make apb-log-unit``           the APB side and the log against a stand-in for
+                                the core
+``make spares-check``           the spare cells at every layout stage
+``make drop-goals``             the drop and rail-end goals of release 2.0
 ==============================  =====================================================
+
+Counter clears
+--------------
+
+A write to an event counter clears it, and an event in the same ``clk`` cycle
+is kept, so the counter then holds the event's step. The ports cannot show
+that cycle, so ``make clear-race`` binds a checker into the sequencer. The
+checker follows all four counters cycle by cycle over the testbench's run of
+the clear at both grades' periods and over the design's other runs. It fails
+on any mismatch, or if a clear never meets an event of each counter. ``make
+clear-race-bad`` shows it failing on a copy of the RTL in which the clear
+wins, which the testbench itself passes. ``make apb-log-unit`` runs the unit
+testbench of the APB side and the log against a stand-in for the core, and
+``make apb-log-unit-bad`` shows it failing on copies with the version-1 ID
+(its tie cells rewired) and with read-only counters. All four run in
+continuous integration.
+
+The same-cycle case comes up once in each run of the clear for
+``DROP_COUNT``, ``ABANDON_COUNT`` and ``LOG_DROP_COUNT``, and three times for
+``TAG_COUNT``. A clear meeting a step above 1 on ``DROP_COUNT`` or
+``ABANDON_COUNT``, and a clear at 0xFFFF meeting an event on a counter other
+than ``TAG_COUNT``, are not reached. The checker takes its events from the
+sequencer's own event signals, so a fault in the detection of an event is
+left to the testbench's port checks. In the unit testbench the counters
+belong to the stand-in, and its sweep of both resets never releases the APB
+side first.
 
 Scan shift
 ----------

@@ -8,19 +8,19 @@ pnt,bench_pass1_latency_cycles,305
 pnt,bench_pass1_start_ns,576
 pnt,bench_workload_end_ns,47736
 pnt,bench_workload_start_ns,41358
-pnt,cell_area_um2,6805.16
+pnt,cell_area_um2,6968.69
 pnt,core_area_um2,25718.5
 pnt,die_area_um2,26459.2
-pnt,excepted_endpoints,1082
+pnt,excepted_endpoints,1338
 pnt,exceptions,17
-pnt,hold_slack_ns,0.0104
+pnt,hold_slack_ns,0.011187
 pnt,max_delays_ns,0.909
 pnt,period_ns,0.909
-pnt,power_mw,69.4021
-pnt,setup_slack_ns,0.022758
-pnt,synth_cells,39480
-pnt,timed_endpoints,28500
-pnt,wire_length_um,360714
+pnt,power_mw,68.9405
+pnt,setup_slack_ns,0.028917
+pnt,synth_cells,39109
+pnt,timed_endpoints,28462
+pnt,wire_length_um,362951
 pnt_1200,bench_block_cycles,256
 pnt_1200,bench_cycles,7017
 pnt_1200,bench_idle_end_ns,94768
@@ -30,19 +30,19 @@ pnt_1200,bench_pass1_latency_cycles,305
 pnt_1200,bench_pass1_start_ns,553
 pnt_1200,bench_workload_end_ns,47202
 pnt_1200,bench_workload_start_ns,41358
-pnt_1200,cell_area_um2,6928.66
+pnt_1200,cell_area_um2,7180.71
 pnt_1200,core_area_um2,25718.5
 pnt_1200,die_area_um2,26459.2
-pnt_1200,excepted_endpoints,1082
+pnt_1200,excepted_endpoints,1338
 pnt_1200,exceptions,17
-pnt_1200,hold_slack_ns,0.010508
+pnt_1200,hold_slack_ns,0.009427
 pnt_1200,max_delays_ns,0.833
 pnt_1200,period_ns,0.833
-pnt_1200,power_mw,75.9015
-pnt_1200,setup_slack_ns,0.01942
-pnt_1200,synth_cells,41032
+pnt_1200,power_mw,75.6571
+pnt_1200,setup_slack_ns,0.022063
+pnt_1200,synth_cells,40857
 pnt_1200,timed_endpoints,28462
-pnt_1200,wire_length_um,363580
+pnt_1200,wire_length_um,369244
 pnt_1200_eco1,bench_block_cycles,256
 pnt_1200_eco1,bench_cycles,7017
 pnt_1200_eco1,bench_idle_end_ns,94768

@@ -37,11 +37,13 @@ def main():
             print(f"scan chains: FAIL, {found} chains on {clock}, the specification has {expected}")
             status = 1
 
-    # Every scan flop of the netlist must sit in exactly one chain
+    # Every scan flop of the netlist but the spares must sit in exactly one chain
     netlist = Path(args.netlist).read_text()
-    scan_flops = len(re.findall(r"^\s*SDF\w+\s", netlist, re.M))
+    spare_flops = len(re.findall(r"^\s*SDF\w+\s+\\?spare_", netlist, re.M))
+    scan_flops = len(re.findall(r"^\s*SDF\w+\s", netlist, re.M)) - spare_flops
     listed = sum(chain[2] for chain in chains)
-    print(f"scan chains: {len(chains)} chains, {listed} flops listed, {scan_flops} scan flops in the netlist")
+    print(f"scan chains: {len(chains)} chains, {listed} flops listed, {scan_flops} scan flops in the netlist "
+          f"and {spare_flops} spare flops outside the chains")
     if scan_flops != listed:
         print("scan chains: FAIL, the chains do not hold every scan flop")
         status = 1

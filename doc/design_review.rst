@@ -614,6 +614,13 @@ Findings of the review of release 1.2
 Status at landing
 -----------------
 
+The tests and runs named for SR1 to SR8 and RW1 to RW3 ran in ``make
+signoff`` from a clean checkout of commit 046ee16 (``runs/signoff_release.rst``,
+section "Release 2.0"), which exited with status 0, or in continuous
+integration (``make clear-race``, ``make apb-log-unit`` and their bad
+inputs). The timing dry run of a metal-only change named for SR1 was not
+made. The paragraphs below give the state of the earlier releases.
+
 The tests and runs named for ER1 to ER9, RV1 and RV2 ran in ``make
 signoff`` from a clean checkout of commit 5426f8f (``runs/signoff_release.rst``,
 section "Release 1.2"), and all pass but two steps of the ECO levels that

@@ -33,10 +33,15 @@ file                       content
                            the result of every read-back
 ``pnt_power.txt``          power and static drop of ``full``, ``pass1`` and
                            ``idle``
+``pnt_spares.csv``         one row a spare cell: name, cell, kind, group,
+                           place, orientation and region (``make spares``)
 =========================  =================================================
 
-The views of the release are those that ``make handoff`` builds on the commit
-that ``README.rst`` names as release 1.1, for each grade.
+The views of the release are those that ``make handoff`` and ``make spares``
+build on the commit that ``README.rst`` names as release 2.0, for each grade.
+The figures in the sections below the section "Release 2.0" come from the
+earlier releases that each names, and the section "Release 2.0" gives those
+of the respin where they changed.
 
 One SPEF serves both corners because the platform's extraction rules hold a
 single process corner. The hand-off rule checks that before it copies the
@@ -356,42 +361,50 @@ windows of 833 ps cycles. At 1.25 times full-load power the grade takes
 its bump footprints. ``build/pnt_1200/handoff/pnt_power.txt`` gives every
 workload.
 
-Version 2 (release 1.2)
------------------------
+Release 2.0
+-----------
 
-Release 1.2 gives each grade a second level, ``pnt_eco1`` and
-``pnt_1200_eco1``, made from the grade's routed layout by the ECO in
-``eco/``. A write to ``DROP_COUNT``, ``ABANDON_COUNT``, ``TAG_COUNT`` or
+Release 2.0 respins the base layers of both grades with version 2 of the
+function in the RTL, spare cells and a grid that feeds every rail end beside
+a macro. A write to ``DROP_COUNT``, ``ABANDON_COUNT``, ``TAG_COUNT`` or
 ``LOG_DROP_COUNT`` clears that counter, and ``ID[3:0]`` reads 2
-(``doc/interface.rst``). Software that must run on both versions reads
+(``doc/interface.rst``). Software that must run on version 1 as well reads
 ``ID`` first: version 1 ends such a write with PSLVERR and changes nothing.
 
-The outline, pins, placement and clock tree are those of release 1.1, which
-sign-off's frozen check confirms against the 1.1 layout, so a level replaces
-its grade in place. Its abstract is the same file as that of the grade, and
-``make abstracts-equal`` compares all four. The views land in
-``build/eco1/handoff/`` and ``build/pnt_1200/eco1/handoff/`` and are read
-back as those of the grades are. The timing models change only at the APB
-ports, whose paths now include the decode of the clear, and the mean clock
-arrivals and port budgets above hold unchanged.
+The abstract ``pnt.lef`` of both grades is byte for byte that of release 1.2
+(sha256 ``5df9a03c...``, which ``make abstracts-equal`` holds), so the block
+replaces release 1.2 in place. Placement, the clock tree and the timing views
+are new: take ``pnt_slow.lib``, ``pnt_fast.lib``, the SPEF and the SDC of this
+release together.
 
-=================================  ================  ===================
-figure                             ``pnt_eco1``      ``pnt_1200_eco1``
-=================================  ================  ===================
-setup at SS / hold at FF           +20.1 / +9.9 ps             +10.4 / +10.4 ps
-standard cells, ``full`` (TT)      22.956 mW             25.688 mW
-``pass1`` / ``idle`` of full load  44.8% / 14.0%             44.1% / 13.9%
-drop at 1.25 x full load           2.21% VDD, 2.30% VSS             1.70% VDD, 1.96% VSS
-=================================  ================  ===================
+The spares are listed in ``pnt_spares.csv``. A metal-only change of the block
+uses them and changes no base layer; it does not change the abstract either.
+The version field is wired from tie cells, so such a change also sets a new
+``ID[3:0]``.
 
-The SRAM estimates and the drop analysis's SRAM figures are those of the
-grade, since the change enables no macro in other cycles.
+=================================  ==================  ==================
+figure                             ``pnt``             ``pnt_1200``
+=================================  ==================  ==================
+setup at SS / hold at FF           +28.9 / +11.2 ps    +22.1 / +9.4 ps
+standard cells, ``full`` (TT)      22.851 mW           25.469 mW
+``pass1`` / ``idle`` of full load  46.0% / 14.6%       43.5% / 13.5%
+SRAMs by use, ``full`` / ``idle``  34.911 / 1.418 mW   37.984 / 1.418 mW
+drop at 1.25 x full load           1.26% VDD,          1.35% VDD,
+                                   1.62% VSS           1.76% VSS
+placed instances, with spares      49,521              52,045
+spare cells and their ties         1,937 and 206       1,937 and 206
+=================================  ==================  ==================
+
+These figures come from ``make signoff`` on a clean checkout of commit
+046ee16, the run that ``README.rst`` names, with the hand-off files of each
+grade in its ``handoff/`` folder. The SRAM figures are estimates, since the
+macro views carry no power.
 
 Not signed off or not checked
 -----------------------------
 
-No level is signed off. For each grade and each ECO level, the sign-off
-command passes every group but ``mutants``, which stands in ``signoff/pending`` with its figure: the
+No level is signed off. For each grade, the sign-off command passes every
+group but ``mutants``, which stands in ``signoff/pending`` with its figure: the
 testbench catches 23 of 30 mutants against the bar of 26, because the
 survivors change no output that the ports show (``runs/mutants.rst``). Four
 of the seven are shown by the project's own checks to change no output, a

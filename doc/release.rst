@@ -37,6 +37,25 @@ Changes since 1.2
   both in continuous integration with their bad inputs, and the project's own
   equivalence of each grade's final netlist in ``make signoff``.
 
+Sign-off of the release
+-----------------------
+
+``make signoff`` on a clean checkout of commit 046ee16, which differs from
+the release commit in documents only, took 35 minutes and exited with status
+0. The sign-off command gave SIGNOFF OPEN for both grades, with 28 groups
+passed and only ``mutants`` open (23 of 30 caught, a ``tool:`` row of
+``signoff/pending``). The command exits 0 on OPEN, since every failing item
+stands in the pending list, and every project check of the target passed on
+both grades, so the target's status is 0 although no grade is signed off.
+In release 1.2 the target exited with an error because the project's own
+equivalence of the ECO netlists ended undecided; that check is now run on
+each grade's final netlist and was proved on both in about eight minutes.
+The figures are in ``README.rst`` and ``runs/signoff_release.rst``.
+
+Figures that rest on estimates: every path that touches an SRAM (typical
+timing views only), the SRAM power by use and the SRAM currents of the drop
+analysis (the macro views carry no power).
+
 Rebuilding release 1.2
 ----------------------
 

@@ -108,6 +108,11 @@ pnt_1200   three groups [7]_   +17.2        0      +8.3      --        --     49
 pnt_1200   three groups [7]_   +20.3        0      +7.8      1 [8]_    0      49,291  6,915       grade_1200
 pnt_1200   sign-off, 1 fail    +19.4        0      +10.5     1         0      49,547  6,929       grade_1200
 pnt_1200   sign-off, open      +19.4        0      +10.5     1         0      49,547  6,929       signoff_release
+5bc8f1d    tree, stopped [9]_  --           --     --        --        --     --      --          spares
+5bc8f1d    sign-off [10]_      +28.9        0      +11.2     --        0      49,521  6,969       spares
+5bc8f1d    sign-off, open      +28.9        0      +11.2     --        0      49,521  6,969       signoff_release
+pnt_1200   sign-off [10]_      +22.1        0      +9.4      --        0      52,045  7,181       spares
+pnt_1200   sign-off, open      +22.1        0      +9.4      --        0      52,045  7,181       signoff_release
 =========  ==================  ===========  =====  ========  ========  =====  ======  ==========  ===================
 
 .. [1] Ideal clocks and estimated wires.
@@ -128,3 +133,11 @@ pnt_1200   sign-off, open      +19.4        0      +10.5     1         0      49
    at commit f80e894.
 .. [8] One gcell edge over its adjusted capacity by one track, with free
    tracks, after the repair's incremental global route.
+.. [9] Release 2.0 with the first spare set: the transmit clock branch found
+   no tap within its limit after the tree came out two levels deeper
+   (``runs/spares.rst``). The rows below it carry the set of the review, the
+   rail-end feeds and the version ties; the netlist is that of 5bc8f1d for
+   both grades.
+.. [10] Whole ``signoff run --record`` on the layout that the flow of commit
+   46bf30c builds, the same as in the release run at 046ee16. Every group
+   passed but ``mutants``; the figures were recorded at 9a33387.

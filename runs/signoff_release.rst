@@ -181,6 +181,57 @@ the buffer macros, where the rebuilt clock tree now places leaf buffers.
 The cause was not studied further, and the figure stays within the
 specification's 3%.
 
+Release 2.0
+-----------
+
+``make signoff`` on a clean checkout of commit 046ee16 built both respun
+grades from synthesis to GDS, ran the whole sign-off of each and the
+project's own checks, and exited with status 0 after 35 minutes (307 minutes
+of processor time). The project's own equivalence of each final netlist with
+the RTL ran beside the rest and was proved in about eight minutes on both.
+The layouts are those of the trial run from which ``runs/signoff.csv`` was
+recorded at 9a33387, and every recorded figure matched. ::
+
+    SIGNOFF OPEN pnt (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN pnt_1200 (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+    abstracts: PASS, the abstracts of 2 levels equal release 1.2's (sha256 5df9a03c944f6bed66142569441100248e3227cf1072c9f9e20de757201ed7e0)
+
+Both grades passed lock, placement, size, structure, grid, design,
+crossings, equiv, electrical, parasitics, slack, corners, macros, lvs,
+coverage, routing, bench (16 of 16, the run of the clear included), drc,
+gatesim, power, exceptions, constrained, clocks, sdc, ir, rtl, goals and
+record. ``mutants`` stays open at 23 of 30, with the same survivors as
+before.
+
+=====================================  ==================  ==================
+figure                                 ``pnt``             ``pnt_1200``
+=====================================  ==================  ==================
+setup, func at SS / shift at SS        +28.9 / +111.4 ps   +22.1 / +77.5 ps
+hold at FF                             +11.2 ps            +9.4 ps
+sign-off drop at full load             1.18%               1.32%
+drop at 1.25 x full load (make ir)     1.26% / 1.62%       1.35% / 1.76%
+largest rail-end overhang              1.84 um             1.84 um
+standard-cell power full / pass1 /     22.851 / 10.519 /   25.469 / 11.076 /
+idle (TT)                              3.330 mW            3.430 mW
+pass-1 / idle ratio                    46.0% / 14.6%       43.5% / 13.5%
+placed instances (with spares)         49,521              52,045
+gated flops (spares counted)           90.16%              90.16%
+SLVT                                   0.0%                0.3%
+own equivalence of the final netlist   EQUIVALENT          EQUIVALENT
+enables and gate schedule              13 of 13 runs       13 of 13 runs
+scan shift, placed and final           pass                pass
+spare check, five stages, bad copy     pass                pass
+drop goals and their bad inputs        pass                pass
+hand-off read-backs                    pass                pass
+=====================================  ==================  ==================
+
+Against release 1.2 (README of a943b11), setup rose by 5.7 ps on ``pnt`` and
+2.7 ps on ``pnt_1200``, hold moved by +0.6 and -1.1 ps, and the drop at
+1.25 times full load fell from 2.21/2.30% and 1.70/1.96%. Idle power of
+``pnt`` rose from 3.206 to 3.330 mW and that of ``pnt_1200`` fell from 3.568
+to 3.430 mW. The idle ratio of ``pnt`` is 0.4 points from its limit. The
+rise was not broken down by cell group.
+
 Release 1.2
 -----------
 

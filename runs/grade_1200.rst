@@ -416,8 +416,10 @@ the same file as that of ``pnt``. The static drop, which had put the second
 transmit stage's clock root at the top on release 1.0, now peaks at
 1.96% on VSS.
 
-The final layout of the grade in the release run (``flow/picture.tcl``,
-commit afddc35):
+The final layout of the grade, now that of the release 2.0 run at commit
+046ee16 with its spare cells marked in white (``flow/picture.tcl`` and
+``scripts/spare_picture.py``; release 1.1's picture came from commit
+afddc35):
 
 .. image:: ../doc/images/layout_1200.png
    :width: 160px

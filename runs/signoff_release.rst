@@ -225,6 +225,18 @@ drop goals and their bad inputs        pass                pass
 hand-off read-backs                    pass                pass
 =====================================  ==================  ==================
 
+The worst point of each rail at 1.25 times full load, from ``make
+drop-goals`` in the same run::
+
+    pnt       VDD  clkbuf_leaf_0__06602_ (BUFx12f_ASAP7_75t_R) at (91.638, 151.470) um, drop 8.85 mV, between stacks 3.67 and 1.73 um away
+    pnt       VSS  u_basis.u_basis_p2_1.u_ram (fakeram_256x64) at (105.580, 21.888) um, drop 11.34 mV
+    pnt_1200  VDD  u_basis.u_basis_proj1.u_ram (fakeram_256x64) at (105.580, 165.072) um, drop 9.48 mV
+    pnt_1200  VSS  u_basis.u_basis_p2_1.u_ram (fakeram_256x64) at (105.580, 21.888) um, drop 12.29 mV
+
+No rail end now peaks: three of the four worst points are SRAM supply pins,
+whose current is the estimate, and the fourth is a leaf clock buffer in the
+middle of a fed span.
+
 Against release 1.2 (README of a943b11), setup rose by 5.7 ps on ``pnt`` and
 2.7 ps on ``pnt_1200``, hold moved by +0.6 and -1.1 ps, and the drop at
 1.25 times full load fell from 2.21/2.30% and 1.70/1.96%. Idle power of

@@ -327,3 +327,56 @@ power-partial-bad: $(PARTIAL_RTL_BENCH)
 	  grep -m 1 "eq2 pair" $(PARTIAL_BAD_DIR)/partial_50.log \
 	    || { echo "power-partial-bad: FAIL, the run failed, but not on the flipped pair"; exit 1; }; \
 	  echo "power-partial-bad: the check failed on the flipped bit, as it must"
+
+# Power of one workload (idle by default) by category and by unit, from the per-instance
+# report of make power-groups, against another level's power folder (BREAKDOWN_AGAINST).
+# An ECO level is compared with its grade's base layout by default, and fails when its
+# standard-cell total rises by more than BREAKDOWN_MAX_RISE_MW (0.001 mW, the precision
+# of the recorded figures). The tables go to breakdown.txt beside the report.
+BREAKDOWN_WORKLOAD ?= idle_apb
+BREAKDOWN_BASE := $(BASE_GRADE_DIR)/power/$(POWER_STAGE)
+BREAKDOWN_AGAINST ?= $(if $(ECO),$(BREAKDOWN_BASE))
+BREAKDOWN_AGAINST_LABEL ?= $(if $(ECO),$(GRADE),$(BREAKDOWN_AGAINST))
+BREAKDOWN_MAX_RISE_MW ?= $(if $(ECO),0.001)
+POWER_BREAKDOWN = $(PYTHON) scripts/power_breakdown.py --workload $(BREAKDOWN_WORKLOAD) --scope $(POWER_SCOPE)
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown: $(POWER_DIR)/$(BREAKDOWN_WORKLOAD)/instances.rpt
+	$(if $(and $(ECO),$(filter $(BREAKDOWN_BASE),$(BREAKDOWN_AGAINST))),$(MAKE) --no-print-directory ECO= \
+	  $(BREAKDOWN_BASE)/$(BREAKDOWN_WORKLOAD)/instances.rpt)
+	$(POWER_BREAKDOWN) --dir $(POWER_DIR) --label $(LEVEL) --out $(POWER_DIR)/$(BREAKDOWN_WORKLOAD)/breakdown.txt \
+	  $(if $(BREAKDOWN_AGAINST),--against $(BREAKDOWN_AGAINST) --against-label $(BREAKDOWN_AGAINST_LABEL)) \
+	  $(if $(BREAKDOWN_MAX_RISE_MW),--max-rise $(BREAKDOWN_MAX_RISE_MW))
+
+# The breakdown must fail on damaged copies of the level's reports: the instance report
+# missing, cut short by its last 2000 rows, with one figure that does not parse, and
+# with one row scaled so that the cells no longer add up to the report's total
+BREAKDOWN_BAD_DIR := $(GRADE_DIR)/power/breakdown_bad
+BREAKDOWN_FAULTS := missing:no.instance.report \
+	cut:instances.of.the.netlist.have.no.row \
+	garbled:does.not.parse \
+	scaled:the.cells.add.up.to
+power-breakdown-bad: $(POWER_DIR)/$(BREAKDOWN_WORKLOAD)/instances.rpt
+	rm -rf $(BREAKDOWN_BAD_DIR)
+	for fault in $(BREAKDOWN_FAULTS); do \
+	  name=$${fault%%:*}; expected=$${fault#*:}; dir=$(BREAKDOWN_BAD_DIR)/$$name; \
+	  mkdir -p $$dir/$(BREAKDOWN_WORKLOAD); \
+	  ln -s $(abspath $(POWER_DIR))/pnt.v $(abspath $(POWER_DIR))/activity $$dir/; \
+	  cp $(POWER_DIR)/$(BREAKDOWN_WORKLOAD)/groups_power.rpt $$dir/$(BREAKDOWN_WORKLOAD)/; \
+	  report=$(POWER_DIR)/$(BREAKDOWN_WORKLOAD)/instances.rpt; copy=$$dir/$(BREAKDOWN_WORKLOAD)/instances.rpt; \
+	  case $$name in \
+	    missing) ;; \
+	    cut) head -n -2000 $$report > $$copy ;; \
+	    garbled) awk 'NR == 20 {sub(/e-/, "e-x")} {print}' $$report > $$copy ;; \
+	    scaled) awk 'NR == 20 {$$0 = sprintf(" %.6e %.6e %.6e %.6e %s", 10 * $$1, 10 * $$2, 10 * $$3, 10 * $$4, $$5)} {print}' \
+	      $$report > $$copy ;; \
+	  esac; \
+	  test $$name = missing || ! cmp -s $$report $$copy \
+	    || { echo "power-breakdown-bad: FAIL, the $$name copy was not changed"; exit 1; }; \
+	  if $(POWER_BREAKDOWN) --dir $$dir --label $$name > $$dir/breakdown.log 2>&1; then \
+	    echo "power-breakdown-bad: FAIL, the breakdown passed on the $$name copy"; exit 1; \
+	  fi; \
+	  grep -E "^power breakdown: FAIL, .*$$expected" $$dir/breakdown.log \
+	    || { tail -n 3 $$dir/breakdown.log; echo "power-breakdown-bad: FAIL, the $$name copy failed for another reason"; exit 1; }; \
+	done
+	echo "power-breakdown-bad: the breakdown failed on each damaged copy, as it must"

@@ -30,8 +30,8 @@ Release 1.2 (tag ``v1.2``, commit 815f4fa) was rebuilt in a clone with
 out byte-identical to release 1.1's (final DEF sha256 3703cbaabb4293f4). The
 ECO level's final DEF is f5b267eaeb307eff.
 
-Release 2.0 (commit b1f7046) is the lead's build of ``make synth final`` at
-that commit, copied and not rebuilt. ``make power power-groups`` then ran on
+Release 2.0 (commit b1f7046) is a build of ``make synth final`` at that
+commit whose final DEFs carry release 2.0's checksums, copied and not rebuilt. ``make power power-groups`` then ran on
 it at b1f7046.
 
 ===========================  ==================  ==================  ==================

@@ -5,6 +5,12 @@ SPARE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR
 SPARE_CHECK = python3 $(PROJECT_ROOT)/scripts/spare_check.py --inserted $(FLOW_BUILD)/spares_inserted.csv \
 	--lef $(SPARE_LEFS) --chains $(FLOW_BUILD)/scan_chains.txt
 SPARE_STAGES := global_place placed cts final
+
+# A change on the routed layout has only its final stage, and lists the spares that it took
+ifneq ($(ECO),)
+SPARE_CHECK += --used $(FLOW_BUILD)/$(ECO)_spares_used.csv
+SPARE_STAGES := final
+endif
 SPARE_BAD_DIR := $(FLOW_BUILD)/spares_bad
 
 .PHONY: spares spares-check spares-check-bad

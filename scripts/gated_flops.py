@@ -68,6 +68,11 @@ def main():
     spare_gates = [one for one in gates if one.name.startswith("spare_")]
     flops = [one for one in flops if not one.name.startswith("spare_")]
     gates = [one for one in gates if not one.name.startswith("spare_")]
+
+    # A spare flop that a change has put on a clock is traced with the others
+    used_flops = [one for one in spare_flops if not str(one.pins.get("CLK", "spare_")).startswith("spare_")]
+    spare_flops = [one for one in spare_flops if one not in used_flops]
+    flops += used_flops
     ungated = []
     for flop in flops:
         pin = next((pin for pin in CLOCK_PINS if pin in flop.pins), None)
@@ -109,6 +114,7 @@ def main():
     print(f"flops            {len(flops)}")
     print(f"behind gates     {len(flops) - len(ungated)}")
     print(f"gated share      {100 * share:.2f}%")
+    print(f"spare flops used {len(used_flops)}   ({', '.join(one.name for one in used_flops) or 'none'}, counted above)")
     print(f"spare flops      {len(spare_flops)}   (clock tied, counted ungated: {100 * share_with_spares:.2f}%)")
     print(f"spare gates      {len(spare_gates)}")
     print(f"unit gates       {len(units)}")

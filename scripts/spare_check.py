@@ -104,6 +104,32 @@ def region_of(x, y, box):
     return f"{band} {column}"
 
 
+def check_used(name, cell, row, entry, pins, pin_net, connections, ties, faults):
+    """A used spare must be rewired: a gate or flop has no input left on a tie and
+    drives a load, a spare tie drives a load, and a released version tie drives none."""
+    if entry["cell"] != cell:
+        faults.append(f"{name} is listed as used as {entry['cell']}, inserted as {cell}")
+    outputs = [pin for pin, direction in pins[cell].items() if direction == "OUTPUT"]
+    inputs = [pin for pin, direction in pins[cell].items() if direction == "INPUT"]
+    loads = 0
+    for pin in outputs:
+        net = pin_net.get((name, pin))
+        loads += len([member for member in connections.get(net, []) if member[0] != name])
+    if row["kind"] == "version":
+        if loads:
+            faults.append(f"{name} is listed as released but still drives {loads} pins")
+        print(f"spare check: released {name} ({cell}), {entry['role']}")
+        return
+    tied = [pin for pin in inputs
+            if any(comp in ties for comp, _ in connections.get(pin_net.get((name, pin)), []))]
+    if tied and len(tied) == len(inputs):
+        faults.append(f"{name} is listed as used but every input is still tied")
+    if not loads:
+        faults.append(f"{name} is listed as used but drives nothing")
+    print(f"spare check: used {name} ({entry['kind']}) as {entry['role']}, "
+          f"{entry['distance_um']} um from its logic, {loads} loads")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--inserted", required=True, help="list written when the spares were inserted")
@@ -113,6 +139,7 @@ def main():
     parser.add_argument("--chains", help="scan chain list of the flow")
     parser.add_argument("--stage", required=True)
     parser.add_argument("--write-list", help="hand-off list of the spares with their places")
+    parser.add_argument("--used", help="spares that a change on the routed layout took, as it lists them")
     args = parser.parse_args()
 
     faults = []
@@ -142,6 +169,17 @@ def main():
         with open(args.chains) as handle:
             chained = set(handle.read().replace("\\", "").split())
 
+    used = {}
+    if args.used:
+        with open(args.used, newline="") as handle:
+            used = {row["name"]: row for row in csv.DictReader(handle)}
+        if not used:
+            print(f"spare check: FAIL, {args.used} lists no spares")
+            return 1
+        unknown = sorted(set(used) - {row["name"] for row in inserted})
+        if unknown:
+            faults.append(f"{', '.join(unknown[:3])} listed as used but never inserted")
+
     kinds = collections.Counter()
     regions = collections.Counter()
     ties = {row["name"] for row in inserted if row["kind"] == "tie"}
@@ -159,6 +197,9 @@ def main():
             faults.append(f"{name} is {found[4]}, not fixed")
         if cell not in pins:
             faults.append(f"{name}: no pins for {cell} in the LEFs")
+            continue
+        if name in used:
+            check_used(name, cell, row, used[name], pins, pin_net, connections, ties, faults)
             continue
         if name in chained:
             faults.append(f"{name} is in a scan chain")
@@ -228,6 +269,10 @@ def main():
     if faults:
         print(f"spare check: FAIL, {len(faults)} faults at stage {args.stage}")
         return 1
+    if used:
+        print(f"spare check: PASS, {len(used)} spares used by the change, every other spare present, fixed, "
+              f"tied by its group and unloaded at stage {args.stage}")
+        return 0
     print(f"spare check: PASS, every spare present, fixed, tied by its group and unloaded at stage {args.stage}")
     return 0
 

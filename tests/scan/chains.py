@@ -39,7 +39,13 @@ def main():
 
     # Every scan flop of the netlist but the spares must sit in exactly one chain
     netlist = Path(args.netlist).read_text()
-    spare_flops = len(re.findall(r"^\s*SDF\w+\s+\\?spare_", netlist, re.M))
+    # A spare flop whose scan input is still on its group's tie is outside the chains;
+    # one that a change took joins a chain and counts with the rest
+    spare_flops = 0
+    for match in re.finditer(r"^\s*SDF\w+\s+\\?spare_\S+\s*\((.*?)\);", netlist, re.M | re.S):
+        scan_input = re.search(r"\.SI\(([^)]*)\)", match.group(1))
+        if scan_input is None or scan_input.group(1).strip().startswith("spare_"):
+            spare_flops += 1
     scan_flops = len(re.findall(r"^\s*SDF\w+\s", netlist, re.M)) - spare_flops
     listed = sum(chain[2] for chain in chains)
     print(f"scan chains: {len(chains)} chains, {listed} flops listed, {scan_flops} scan flops in the netlist "

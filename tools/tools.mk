@@ -11,12 +11,18 @@ RTL_FILES := $(addprefix $(SOURCE_ROOT)/,$(RTL_FILES))
 export PNT_RTL_DIR := $(SOURCE_ROOT)/rtl
 endif
 SYNTH_DIR := $(GRADE_DIR)/synth
+PROBE_DIR := $(GRADE_DIR)/probe
 
 # Synthesis
 $(SYNTH_DIR)/pnt.v: tools/synth.tcl constraints/pnt_func.sdc constraints/pnt_grades.tcl $(RTL_FILES)
 	@mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 	cp constraints/pnt_func.sdc $(SYNTH_DIR)/pnt.sdc
+
+# Synthesis of a change's probe copy, whose netlist its planning script reads
+$(PROBE_DIR)/synth/pnt.v: tools/synth.tcl constraints/pnt_func.sdc constraints/pnt_grades.tcl $(PROBE_DIR)/patched.stamp
+	@mkdir -p $(PROBE_DIR)/synth
+	PNT_RTL_DIR=$(PROBE_DIR)/rtl $(GATESYN) tools/synth.tcl $(PROBE_DIR)/synth > $(PROBE_DIR)/synth/synth.log 2>&1
 
 # Equivalence of a netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the

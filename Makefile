@@ -99,6 +99,7 @@ ci:
 	$(MAKE) synth-1200 counts-1200 || status=1; \
 	$(MAKE) signoff-early-1200 || status=1; \
 	$(MAKE) equivalence-placed-1200 || status=1; \
+	$(MAKE) ci-eco ECO=eco2 || status=1; \
 	exit $$status
 
 # A change on a routed layout (ECO=name): the patched bench on the patched RTL, and
@@ -118,8 +119,9 @@ ci-eco:
 # runs one level at a time, since two at once need more memory than the machine has.
 # An ECO level runs the checks that its change can alter.
 FINAL_NETLIST := $(GRADE_DIR)/flow/results/asap7/pnt/base/6_final.v
-LEVEL_CHECKS := $(if $(ECO),scan-sim-final xprop enables power-partial-check,checks scan-sim-final power-partial-check \
-	spares-check spares-check-bad)
+LEVEL_CHECKS := $(if $(ECO),scan-sim-final xprop enables power-partial-check spares-check spares-check-bad \
+	mask-compare mask-compare-bad power-breakdown,checks scan-sim-final power-partial-check spares-check spares-check-bad \
+	release-layout)
 
 # The equivalence of the routed netlist takes most of an hour, so it runs beside the
 # rest of the level from the moment the layout is built
@@ -143,17 +145,42 @@ signoff-grade:
 	grep -h "Verdict" $(FINAL_EQ_LOG) || { echo "equivalence: FAIL with no verdict in $(FINAL_EQ_LOG)"; status=1; }; \
 	exit $$status
 
-# The two grades side by side, each in its own log, then their abstracts against the release's
+# The two grades side by side, each in its own log: the released layout and then the
+# change eco2 on it. The abstracts are compared with the release's at the end.
+SIGNOFF_ECOS := eco2
+signoff-chain:
+	status=0; \
+	$(MAKE) signoff-grade > build/signoff_$(GRADE).log 2>&1 || status=1; \
+	for eco in $(SIGNOFF_ECOS); do \
+	  $(MAKE) signoff-grade ECO=$$eco > build/signoff_$(GRADE)_$$eco.log 2>&1 || status=1; \
+	done; \
+	exit $$status
+
 signoff:
 	mkdir -p build
 	status=0; \
-	$(MAKE) signoff-grade GRADE=pnt > build/signoff_pnt.log 2>&1 & first=$$!; \
-	$(MAKE) signoff-grade GRADE=pnt_1200 > build/signoff_pnt_1200.log 2>&1 & second=$$!; \
+	$(MAKE) signoff-chain GRADE=pnt & first=$$!; \
+	$(MAKE) signoff-chain GRADE=pnt_1200 & second=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
-	grep -h "^SIGNOFF\|: FAIL\|: PASS" build/signoff_pnt.log build/signoff_pnt_1200.log; \
+	grep -h "^SIGNOFF\|: FAIL\|: PASS" build/signoff_pnt*.log; \
 	$(MAKE) abstracts-equal abstracts-equal-bad || status=1; \
 	exit $$status
+
+# The released layouts rebuild exactly: their final DEFs carry the checksums of
+# release 2.0's run (make signoff on a clean checkout of 046ee16)
+RELEASE_DEF_SHA256_pnt := 032aca5a5dd6763c7528fa96e51d5205559084dc73b1fc3b267f5be9a3e1b6fd
+RELEASE_DEF_SHA256_pnt_1200 := f92e6677421e6e24931a6c4c7ab7471d8b62e712dfa79a66a629beeebc9509da
+RELEASE_DEF := $(BASE_GRADE_DIR)/flow/pnt_final.def
+.PHONY: release-layout
+release-layout:
+	@test -f $(RELEASE_DEF) || { echo "release layout: FAIL, no $(RELEASE_DEF)"; exit 1; }
+	@sum=$$(sha256sum $(RELEASE_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASE_DEF_SHA256_$(GRADE))" ]; then \
+	  echo "release layout: PASS, $(RELEASE_DEF) has release 2.0's sha256 $$sum"; \
+	else \
+	  echo "release layout: FAIL, $(RELEASE_DEF) has sha256 $$sum, release 2.0 has $(RELEASE_DEF_SHA256_$(GRADE))"; exit 1; \
+	fi
 
 # The respin replaces release 1.2 in place only if its abstract is the same. The
 # checksum is that of build/handoff/pnt.lef of both grades in the release 1.2 run

@@ -22,7 +22,7 @@ endif
 GRADE_DIR := $(BASE_GRADE_DIR)$(if $(ECO),/$(ECO))
 LEVEL := $(GRADE)$(if $(ECO),_$(ECO))
 SOURCE_ROOT := $(if $(ECO),build/$(ECO)/src,.)
-CHECK_DESIGN := $(if $(ECO),eco/pnt_$(ECO).json,design.json)
+CHECK_DESIGN := $(if $(ECO),eco/$(GRADE)_$(ECO).json,design.json)
 BENCH_INCLUDE := $(if $(ECO),-I$(SOURCE_ROOT) )-I.
 
 # Field of the grade's row, read by the same Tcl as the constraints

@@ -28,6 +28,9 @@ include flow/flow.mk
 -include tests/checks.mk
 -include flow/power.mk
 
+# Mask comparison of a metal-only change (ECO=name) against the grade's release
+include flow/mask.mk
+
 # Reference vectors and the model's own tests
 .PHONY: vectors check-vectors model-test
 vectors:
@@ -87,6 +90,7 @@ $(GRADE_1200_TARGETS): %-1200:
 ci:
 	status=0; \
 	$(MAKE) model-test check-vectors || status=1; \
+	$(MAKE) mask-compare-unit || status=1; \
 	$(MAKE) clear-race clear-race-bad apb-log-unit apb-log-unit-bad || status=1; \
 	$(MAKE) power-partial-check power-partial-bad || status=1; \
 	$(MAKE) gate-mutants gate-mutants-bad mutant-prove-units mutant-prove-units-bad || status=1; \

@@ -29,8 +29,8 @@ the kit does not name: the three DEF regions, numbered by the GDS writer.
 Figures
 -------
 
-These runs used the release 2.0 GDS of the lead's build, copied at 22:49 UTC
-from final steps that ran at 22:34, and the eco2 levels of 22:35. The machine
+These runs used the release 2.0 GDS of a build whose final DEFs carry release
+2.0's checksums, with the first eco2 layouts of commit dc33ed6's script. The machine
 was shared, with a load of 27 to 42. pnt has 118,416 placed cells and 626,783
 instances in its top cell, vias included. pnt_1200 has 120,726 placed cells.
 

@@ -54,9 +54,6 @@ proc net_pins {} {
 
 set pins_before [net_pins]
 
-# Keep the global routes of the start layout
-global_route -start_incremental
-
 # ---------------------------------------------------------------------------
 # Edits
 
@@ -237,8 +234,72 @@ foreach name $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco2_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+
+# Route the touched nets in a session of their own, in which every other net is held
+# as special wiring. The router otherwise moves neighbours whose wires cross the pins
+# that the change opens (a tie net of group r36 on the first layout of pnt).
+set held_dir $::env(RESULTS_DIR)/eco2_held
+file mkdir $held_dir
+set channel [open $held_dir/nets.txt w]
+puts $channel [join [lsort -unique [lmap name $touched {expr {[$block findNet $name] eq "NULL" ? [continue] : $name}}]] \n]
+close $channel
+write_def $held_dir/edited.def
+exec python3 $eco_dir/route_held.py hold --def $held_dir/edited.def --tech-lef $::env(TECH_LEF) \
+  --nets $held_dir/nets.txt --out $held_dir/held.def >@ stdout 2>@ stderr
+set ::env(HELD_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+set ::env(HELD_DEF) $held_dir/held.def
+set ::env(ROUTED_DEF) $held_dir/routed.def
+set ::env(HELD_DRC) $::env(REPORTS_DIR)/eco2_drc.rpt
+exec $::env(OPENROAD_EXE) -exit -no_init $eco_dir/route_held.tcl > $held_dir/route.log 2>@ stderr
+puts "eco2: [exec grep -E {Number of violations|DRT-} $held_dir/route.log | tail -n 3]"
+exec python3 $eco_dir/route_held.py extract --def $held_dir/routed.def --nets $held_dir/nets.txt \
+  --out $held_dir/routes.tcl >@ stdout 2>@ stderr
+
+# Write the new wiring into the database, scaled from DEF units
+set held_routes [dict create]
+source $held_dir/routes.tcl
+set scale [expr {$dbu / $held_route_units}]
+set tech [[ord::get_db] getTech]
+dict for {name paths} $held_routes {
+  set net [$block findNet $name]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach path $paths {
+    lassign $path layer_name items
+    set layer [$tech findLayer $layer_name]
+    $encoder newPath $layer ROUTED
+    foreach item $items {
+      switch [lindex $item 0] {
+        point {
+          if {[llength $item] == 4} {
+            $encoder addPoint [expr {[lindex $item 1] * $scale}] [expr {[lindex $item 2] * $scale}] \
+              [expr {[lindex $item 3] * $scale}]
+          } else {
+            $encoder addPoint [expr {[lindex $item 1] * $scale}] [expr {[lindex $item 2] * $scale}]
+          }
+        }
+        via {
+          set via [$tech findVia [lindex $item 1]]
+          if {$via eq "NULL"} {
+            set block_via [$block findVia [lindex $item 1]]
+            if {$block_via eq "NULL"} {
+              error "eco2: no via [lindex $item 1] for $name"
+            }
+            $encoder addVia $block_via
+          } else {
+            $encoder addTechVia $via
+          }
+        }
+        rect {
+          $encoder addRect {*}[lmap value [lrange $item 1 4] {expr {$value * $scale}}]
+        }
+      }
+    }
+  }
+  $encoder end
+}
+puts "eco2: wiring of [dict size $held_routes] nets written into the database"
 global_connect
 
 # No cell of the start layout may be added, removed, moved, resized or turned, fill included

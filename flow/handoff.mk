@@ -44,6 +44,7 @@ handoff_gds = $(KLAYOUT) -zz -r $(PROJECT_ROOT)/scripts/handoff_read_gds.py -rd 
 	> $(1)/check/gds.log 2>&1
 handoff_scan = python3 $(PROJECT_ROOT)/scripts/scan_chain_check.py --netlist $(1)/pnt.v --lef $(HANDOFF_NETLIST_LEFS) \
 	--stil $(1)/pnt_scan.stil --chains-csv $(1)/pnt_scan_chains.csv --cells-csv $(1)/pnt_scan_cells.csv \
+	$(if $(ECO),--used-spares $(FLOW_BUILD)/$(ECO)_spares_used.csv) \
 	> $(1)/check/scan.log 2>&1
 handoff_ports = python3 $(PROJECT_ROOT)/scripts/handoff_compare_ports.py --tolerance $(HANDOFF_PORT_TOLERANCE) \
 	$(foreach corner,slow fast,--corner $(corner) $(1)/check/ports_block_$(corner).txt \

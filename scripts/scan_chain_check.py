@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--stil", required=True)
     parser.add_argument("--chains-csv", required=True)
     parser.add_argument("--cells-csv", required=True)
+    parser.add_argument("--used-spares", help="spares that a change on the routed layout took, as it lists them")
     args = parser.parse_args()
 
     faults = []
@@ -151,10 +152,20 @@ def main():
             faults.append(f"{name}: the chain inverts {parity % 2} times in the netlist, {row['inversion']} described")
         print(f"scan check: {name} {row['scan_in']} to {row['scan_out']}, {len(order)} cells on {row['clock']} traced")
 
-    # Every scan flop but the spares sits in exactly one chain, and no spare in any
-    spares = {flop for flop in flops if flop.startswith("spare_")}
+    # Every scan flop but the spares sits in exactly one chain, and no spare in any.
+    # A spare flop that a change took is a scan flop like the others.
+    used = set()
+    if args.used_spares:
+        with open(args.used_spares, newline="") as handle:
+            used = {row["name"] for row in csv.DictReader(handle)}
+    spares = {flop for flop in flops if flop.startswith("spare_") and flop not in used}
     if spares & set(placed):
         faults.append(f"spare flop {sorted(spares & set(placed))[0]} is in a chain")
+    for flop in sorted(used & flops):
+        if flop not in placed:
+            faults.append(f"used spare flop {flop} is in no chain")
+        else:
+            print(f"scan check: used spare flop {flop} is in a chain")
     print(f"scan check: {len(spares)} spare scan flops, outside the chains")
     missing = flops - set(placed) - spares
     if missing:

@@ -130,7 +130,7 @@ SIGNOFF_LOCK := build/signoff.lock
 signoff-grade:
 	status=0; \
 	$(MAKE) synth counts || status=1; \
-	$(MAKE) handoff spares || status=1; \
+	$(MAKE) handoff handoff-sdc-bad spares || status=1; \
 	$(MAKE) equivalence-final EQ_BUDGET_S=$(FINAL_EQ_BUDGET_S) > $(FINAL_EQ_LOG) 2>&1 & equivalence=$$!; \
 	mkdir -p build && flock $(SIGNOFF_LOCK) $(SIGNOFF) || status=1; \
 	$(MAKE) counts COUNT_NETLIST=$(FINAL_NETLIST) || status=1; \

@@ -3,7 +3,8 @@
 HANDOFF_DIR ?= $(PROJECT_ROOT)/$(GRADE_DIR)/handoff
 HANDOFF_SCRIPTS := $(addprefix $(PROJECT_ROOT)/scripts/,handoff_abstract.tcl handoff_ports.tcl handoff_read_block.tcl \
 	handoff_read_model.tcl handoff_read_gds.py handoff_wrapper.py handoff_compare_ports.py handoff_report.py \
-	handoff_damage.py handoff_read_sdc.tcl handoff_compare_sdc.py scan_chain_netlist.py scan_chain_trace.py scan_chain_check.py)
+	handoff_damage.py handoff_read_sdc.tcl handoff_compare_sdc.py handoff_sdc_reference.tcl \
+	handoff_sdc_bad.py scan_chain_netlist.py scan_chain_trace.py scan_chain_check.py)
 HANDOFF_INPUTS = $(FLOW_BUILD)/final.stamp $(FLOW_MK_DIR)/handoff.tcl $(FLOW_MK_DIR)/handoff_sdc.tcl \
 	$(FLOW_MK_DIR)/handoff.mk $(HANDOFF_SCRIPTS) \
 	$(PROJECT_ROOT)/constraints/pnt_func.sdc $(PROJECT_ROOT)/constraints/pnt_shift.sdc $(GRADE_TABLE)
@@ -22,14 +23,20 @@ KLAYOUT ?= klayout
 # The model and the block may differ by this much at a port
 HANDOFF_PORT_TOLERANCE := 5
 
-# The hand-off SDC and the block's own may differ by this much in any slack, in ps.
-# The hand-off SDC takes the register nearest the mean clock arrival at both corners,
-# the own one the nearest at the corner timed, so every port delay can move by the gap
-# between those two registers' arrivals. That gap reached 1.79 ps on pnt and 2.00 ps on
-# pnt_1200, both in func at SS, and 3.14 ps on the pclk ports of pnt_1200 with the spare
-# cells in. A changed delay, period or exception moves slack by tens of ps or leaves
-# paths untimed.
-HANDOFF_SDC_TOLERANCE := 5
+# The hand-off SDC and the block's own may differ only where one SDC for both corners
+# can't follow the block's. The block's constraints count each port budget from the
+# register nearest the mean clock arrival at the corner timed; the hand-off SDC names
+# one register a clock, the nearest at both corners. The session that writes it
+# derives from the layout, for each clock and corner, both registers and their early
+# and late latencies (work/sdc_MODE_reference.txt, scripts/handoff_sdc_reference.tcl).
+# Each port's slack must then differ by its clock's shift, late for setup and early for
+# hold, to within the figures' rounding below (slacks and latencies are written to
+# 0.001 ps and 0.0001 ps, so 0.002 ps at most); the worst slacks, overall and between
+# clocks, by no more than the corner's largest shift plus the rounding, the tolerance.
+# On the release 2.0 layouts the largest shift is 3.138 ps, pclk late at SS in func on
+# pnt_1200: u_apb.resend_pending_q at 202.175 ps against u_apb.basis_wdata_lo_q[12] at
+# 205.313 ps (runs/handoff_sdc.rst, section "Release 2.0").
+HANDOFF_SDC_ROUNDING := 0.01
 
 # Read-backs of the views in folder $(1), each into its own log; $(2) names the corner or mode
 handoff_model = HANDOFF_VIEWS=$(1) HANDOFF_CORNER=$(2) HANDOFF_LEF="$(HANDOFF_CELL_LEFS)" \
@@ -61,7 +68,8 @@ handoff_sdc = ( rm -f $(1)/check/sdc_$(2)_$(3)_*.txt; \
 	cat $(1)/check/sdc_$(2)_$(3)_views.out $(1)/check/sdc_$(2)_$(3)_own.out; rm -f $(1)/check/sdc_$(2)_$(3)_*.out; \
 	python3 $(PROJECT_ROOT)/scripts/handoff_compare_sdc.py --mode $(2) --corner $(3) \
 	  --views $(1)/check/sdc_$(2)_$(3)_views.txt --own $(1)/check/sdc_$(2)_$(3)_own.txt \
-	  --tolerance $(HANDOFF_SDC_TOLERANCE); compared=$$?; \
+	  --sdc $(1)/pnt_$(2).sdc --reference $(HANDOFF_DIR)/work/sdc_$(2)_reference.txt \
+	  --rounding $(HANDOFF_SDC_ROUNDING); compared=$$?; \
 	if [ $$views$$own != 00 ]; then echo "handoff sdc: FAIL, $(2) $(3), a timing session ended with an error"; fi; \
 	[ $$views$$own$$compared = 000 ] ) > $(1)/check/sdc_$(2)_$(3).log 2>&1
 
@@ -90,7 +98,8 @@ HANDOFF_CHECK_STEPS = \
 HANDOFF_RUN = $(ORFS) run HANDOFF_DIR=$(HANDOFF_DIR) RUN_SCRIPT=$(FLOW_MK_DIR)/handoff.tcl \
 	HANDOFF_ABSTRACT_SCRIPT=$(PROJECT_ROOT)/scripts/handoff_abstract.tcl
 HANDOFF_SDC_WRITE = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LIBERTY_SLOW="$(HANDOFF_LIBERTY_slow)" \
-	HANDOFF_LIBERTY_FAST="$(HANDOFF_LIBERTY_fast)"
+	HANDOFF_LIBERTY_FAST="$(HANDOFF_LIBERTY_fast)" \
+	HANDOFF_SDC_REFERENCE_SCRIPT=$(PROJECT_ROOT)/scripts/handoff_sdc_reference.tcl
 HANDOFF_STEPS = \
 	rm -rf $(HANDOFF_DIR)/pnt* $(HANDOFF_DIR)/work $(HANDOFF_DIR)/check && mkdir -p $(HANDOFF_DIR)/work && \
 	grep -v '^set_driving_cell' $(SDC) > $(HANDOFF_DIR)/work/pnt_views.sdc && \
@@ -101,7 +110,7 @@ HANDOFF_STEPS = \
 	$(foreach mode,func shift,{ $(HANDOFF_SDC_WRITE) HANDOFF_MODE=$(mode) \
 	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/pnt_$(mode).sdc $(HANDOFF_STA) $(FLOW_MK_DIR)/handoff_sdc.tcl \
 	  > $(HANDOFF_DIR)/work/sdc_$(mode).log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/work/sdc_$(mode).log; false; }; } && \
-	  tail -n 1 $(HANDOFF_DIR)/work/sdc_$(mode).log && ) \
+	  tail -n 2 $(HANDOFF_DIR)/work/sdc_$(mode).log && ) \
 	python3 $(PROJECT_ROOT)/scripts/scan_chain_trace.py --netlist $(HANDOFF_DIR)/pnt.v --lef $(HANDOFF_NETLIST_LEFS) \
 	  --stil $(HANDOFF_DIR)/pnt_scan.stil --chains-csv $(HANDOFF_DIR)/pnt_scan_chains.csv \
 	  --cells-csv $(HANDOFF_DIR)/pnt_scan_cells.csv && \
@@ -119,7 +128,7 @@ HANDOFF_SPEF_STEPS = \
 	if [ "$$models" != 1 ]; then echo "handoff: the extraction rules hold $$models corners, not one"; false; fi && \
 	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/pnt.spef
 
-.PHONY: handoff handoff-check handoff-damaged handoff-figures
+.PHONY: handoff handoff-check handoff-damaged handoff-figures handoff-sdc-bad
 handoff: final
 	@test -f $(HANDOFF_DIR)/pnt_handoff.txt || rm -f $(FLOW_BUILD)/handoff.stamp
 	$(call stage,handoff,$(HANDOFF_INPUTS),HANDOFF_STEPS)
@@ -154,6 +163,30 @@ handoff-damaged:
 	done; \
 	test $$status -eq 0
 	$(HANDOFF_REPORT_STEPS)
+
+# The SDC read-back must fail on a hand-off SDC whose one port's budget is off by more than
+# its tolerance: the first input of the clock and corner with the largest reference shift,
+# its largest delay raised in one copy and lowered in the other by the tolerance and 1 ps
+HANDOFF_SDC_BAD := $(HANDOFF_DIR)/sdc_bad
+handoff-sdc-bad:
+	rm -rf $(HANDOFF_SDC_BAD)
+	python3 $(PROJECT_ROOT)/scripts/handoff_sdc_bad.py --views $(HANDOFF_DIR) --mode func \
+	  --reference $(HANDOFF_DIR)/work/sdc_func_reference.txt --rounding $(HANDOFF_SDC_ROUNDING) --out $(HANDOFF_SDC_BAD)
+	@status=0; \
+	$(foreach corner,slow fast, \
+	  while read case mode corner port edit; do \
+	    [ $$corner = $(corner) ] || continue; \
+	    log=$(HANDOFF_SDC_BAD)/$$case/check/sdc_$${mode}_$(corner).log; \
+	    if $(call handoff_sdc,$(HANDOFF_SDC_BAD)/$${case},$${mode},$(corner)) < /dev/null; then \
+	      echo "handoff-sdc-bad: FAIL, the read-back passed with the budget of $$port $$edit ps off"; status=1; \
+	    elif grep -qF "handoff sdc: port setup $$port slack" $$log && grep -q "^handoff sdc: FAIL, $$mode $(corner)," $$log; then \
+	      echo "handoff-sdc-bad: $$case, the budget of $$port $$edit ps off, failed as it must:"; \
+	      grep "^handoff sdc: tolerance\|^handoff sdc: port setup\|^handoff sdc: FAIL" $$log; \
+	    else \
+	      echo "handoff-sdc-bad: FAIL, the read-back of $$case failed, but not on $$port"; tail -n 5 $$log; status=1; \
+	    fi; \
+	  done < $(HANDOFF_SDC_BAD)/cases.txt;) \
+	test $$status -eq 0
 
 # Power and drop figures of the three workloads, from the power and drop runs
 HANDOFF_POWER_DIR ?= $(PROJECT_ROOT)/$(GRADE_DIR)/power/final

@@ -30,3 +30,9 @@ read_sdc $::env(HANDOFF_SDC)
 # Write them
 write_sdc -no_timestamp $views/pnt_$mode.sdc
 puts "handoff: pnt_$mode.sdc written"
+
+# Derive what they cannot express: the register nearest the mean at each corner
+# alone, which the block's own constraints take, and its latencies against those
+# of the register that the view names. The read-back's tolerance comes from these.
+source $::env(HANDOFF_SDC_REFERENCE_SCRIPT)
+::handoff_reference::write $views/work/sdc_${mode}_reference.txt {slow fast}

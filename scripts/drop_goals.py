@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from decimal import Decimal
 from pathlib import Path
 from types import SimpleNamespace
 
@@ -119,13 +120,13 @@ def drop_of(args, net, goal, source):
     def drop(volts):
         return args.supply - volts if net == "VDD" else volts
 
-    point = max(pins, key=lambda pin: drop(pin[3]))
-    percent = 100.0 * drop(point[3]) / args.supply
-    verdict = "PASS" if percent <= goal else "FAIL"
+    point, volts, percent = ir_point.rail_drop(pins, net, args.supply)
+    millivolts, percent_text = ir_point.drop_text(volts, percent)
+    verdict = "PASS" if percent <= Decimal(str(goal)) else "FAIL"
     print(f"drop goals: {net} from {map_path}")
-    print(f"drop goals: {verdict} {net} drops {1e3 * drop(point[3]):.2f} mV ({percent:.2f}%) at "
+    print(f"drop goals: {verdict} {net} drops {millivolts} mV ({percent_text}%) at "
           f"{args.scale:.2f} times full load, goal {goal:.2f}% ({source})")
-    return verdict == "PASS", pins, point, drop
+    return verdict == "PASS", pins, point, drop, millivolts
 
 
 def main():
@@ -136,7 +137,7 @@ def main():
     parser.add_argument("--maps", required=True, help="folder of the drop maps of the full-load run")
     parser.add_argument("--power", required=True, help="power of every instance at full load")
     parser.add_argument("--scale", type=float, default=1.25, help="factor on full-load power of the maps")
-    parser.add_argument("--supply", type=float, default=0.70)
+    parser.add_argument("--supply", type=float, default=float(ir_point.SUPPLY_V))
     args = parser.parse_args()
 
     goal, goal_source = DROP_GOALS[args.grade]
@@ -155,13 +156,13 @@ def main():
             rails, feeds, masters = ir_point.read_def(args.def_file, net)
             if not rails:
                 raise GoalError(f"{args.def_file} has no followpin of {net}")
-            passed, pins, point, drop = drop_of(args, net, goal, goal_source)
+            passed, pins, point, drop, millivolts = drop_of(args, net, goal, goal_source)
             status |= 0 if passed else 1
 
             # Worst point and what stands there
             name, x, y, volts = point
             print(f"point: {name} ({masters.get(name, 'macro pin')}) at ({x:.3f}, {y:.3f}) um, "
-                  f"drop {1e3 * drop(volts):.2f} mV")
+                  f"drop {millivolts} mV")
             segments = [segment for segment in rails.get(y, []) if segment[0] - 0.1 <= x <= segment[1] + 0.1]
             if segments:
                 if ir_point.report_segment(point_args, point, segments[0], feeds.get(y, []), pins, power,

@@ -5,12 +5,14 @@ import argparse
 import hashlib
 import re
 import subprocess
+from decimal import ROUND_HALF_UP, Decimal
 import sys
 import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from ir_check import LINE as DROP_LINE, RUNS  # noqa: E402
+from ir_check import RUNS, read_drops  # noqa: E402
+from ir_point import drop_text  # noqa: E402
 from power_ratio import read_report  # noqa: E402
 
 ESTIMATE = re.compile(r"^ir: (\d+) macros at ([\d.]+) mW with the estimates, standard cells ([\d.]+) mW$", re.M)
@@ -41,6 +43,7 @@ def main():
         try:
             cells, workload, wires = read_report(report)
             text = log.read_text()
+            run_drops = read_drops(log, run)
         except (OSError, ValueError) as error:
             print(f"hand-off figures: FAIL, {error}")
             return 1
@@ -54,12 +57,9 @@ def main():
             return 1
         figures[name] = {"cells": cells, "wires": wires, "macros_liberty": float(liberty.group(1)),
                          "macros": float(estimate.group(2)), "macro_count": int(estimate.group(1))}
-        for workload, scale, net, power, millivolts, percent in DROP_LINE.findall(text):
-            if workload != run:
-                print(f"hand-off figures: FAIL, {log} holds the drop of {workload}, not of {run}")
-                return 1
-            drops[(name, float(scale), net)] = (float(power), float(millivolts), float(percent))
-        print(f"hand-off figures: {name} from {report} and {log}")
+        for (scale, net), drop in run_drops.items():
+            drops[(name, scale, net)] = drop
+        print(f"hand-off figures: {name} from {report}, {log} and its drop maps")
 
     # SRAM power of each workload from the macros' enabled cycles
     try:
@@ -126,13 +126,19 @@ def main():
     lines.append(f"{'workload':10} {'scale':>5} {'rail':>4} {'power mW':>9} {'drop mV':>8} {'drop %':>7} "
                  f"{'of budget':>10}")
     for name, scale, net in wanted:
-        power, millivolts, percent = drops[(name, scale, net)]
-        share = f"{100 * percent / (locked * scale):9.0f}%" if name == "full" else ""
-        lines.append(f"{name:10} {scale:5.2f} {net:>4} {power:9.2f} {millivolts:8.2f} {percent:7.2f} {share:>10}")
+        power, volts, percent = drops[(name, scale, net)]
+        millivolts, percent_text = drop_text(volts, percent)
+        share = ""
+        if name == "full":
+            of_budget = 100 * percent / (Decimal(str(locked)) * Decimal(str(scale)))
+            share = f"{of_budget.quantize(Decimal(1), ROUND_HALF_UP):>9}%"
+        lines.append(f"{name:10} {scale:5.2f} {net:>4} {power:9.2f} {millivolts:>8} {percent_text:>7} {share:>10}")
     lines.append("")
-    worst = max(drops[("full", factor, net)][2] for net in ("VDD", "VSS"))
-    lines.append(f"At {factor:g} times full-load power the block takes {worst:.2f}% of the specification's "
-                 f"{budget:.2f}% per rail, leaving {budget - worst:.2f}% to the levels above it.")
+    worst_volts, worst = max((drops[("full", factor, net)][1:] for net in ("VDD", "VSS")), key=lambda item: item[1])
+    worst_text = drop_text(worst_volts, worst)[1]
+    left = f"{budget - float(worst_text):.2f}"
+    lines.append(f"At {factor:g} times full-load power the block takes {worst_text}% of the specification's "
+                 f"{budget:.2f}% per rail, leaving {left}% to the levels above it.")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"hand-off figures: written to {args.out}")
     return 0

@@ -6,6 +6,7 @@ import bisect
 import re
 import statistics
 import sys
+from decimal import ROUND_HALF_UP, Decimal
 from pathlib import Path
 
 # Rail resistance per um of the 18 nm followpins, from the platform's layer values
@@ -66,6 +67,35 @@ def read_voltage(path, net):
     return pins
 
 
+# Supply of the typical corner that the drop maps are solved at
+SUPPLY_V = Decimal("0.70")
+
+
+def pin_drop(volts, net, supply=SUPPLY_V):
+    """Drop at a pin of the map in V, in the map's own decimal digits."""
+    volts = Decimal(str(volts))
+    return Decimal(str(supply)) - volts if net == "VDD" else volts
+
+
+def rail_drop(pins, net, supply=SUPPLY_V):
+    """Worst pin of a rail's map, its drop in V and that drop in % of the supply.
+
+    The one figure of a map's worst drop that every report gives: the drop is taken
+    in the map's own decimal digits and the share of the supply is exact, so that
+    each report rounds the same number once (drop_text) and none rounds a rounded one.
+    """
+    point = max(pins, key=lambda pin: pin_drop(pin[3], net, supply))
+    volts = pin_drop(point[3], net, supply)
+    return point, volts, 100 * volts / Decimal(str(supply))
+
+
+def drop_text(volts, percent):
+    """The drop in mV and in % of the supply, each to two places, halves rounded up."""
+    hundredth = Decimal("0.01")
+    return (f"{(1000 * volts).quantize(hundredth, ROUND_HALF_UP)}",
+            f"{percent.quantize(hundredth, ROUND_HALF_UP)}")
+
+
 def read_power(path):
     """Total power of each instance in W, from a per-instance power report or table."""
     power = {}
@@ -105,7 +135,7 @@ def main():
     parser.add_argument("--net", required=True, choices=["VDD", "VSS"])
     parser.add_argument("--power", required=True, help="power of every instance at the map's workload")
     parser.add_argument("--scale", type=float, default=1.0, help="factor on that power which the map was run at")
-    parser.add_argument("--supply", type=float, default=0.70)
+    parser.add_argument("--supply", type=float, default=float(SUPPLY_V))
     parser.add_argument("--current", help="segment currents of the same run, for the current of the feed's via stack")
     parser.add_argument("--point", nargs=2, type=float, metavar=("X", "Y"), help="look at this pin, not the worst")
     parser.add_argument("--square", type=float, default=10.0, help="side in um of the square around the point")
@@ -131,11 +161,12 @@ def main():
     if args.point:
         point = min(pins, key=lambda pin: (pin[1] - args.point[0]) ** 2 + (pin[2] - args.point[1]) ** 2)
     else:
-        point = max(pins, key=lambda pin: drop(pin[3]))
+        point = rail_drop(pins, args.net, args.supply)[0]
     name, x, y, volts = point
     half = args.square / 2
     square = [drop(pin[3]) for pin in pins if abs(pin[1] - x) <= half and abs(pin[2] - y) <= half]
-    print(f"point: {name} at ({x:.3f}, {y:.3f}) um, drop {1e3 * drop(volts):.2f} mV")
+    millivolts = drop_text(pin_drop(volts, args.net, args.supply), Decimal(0))[0]
+    print(f"point: {name} at ({x:.3f}, {y:.3f}) um, drop {millivolts} mV")
     print(f"square: {len(square)} pins within {half:g} um, mean {1e3 * statistics.mean(square):.2f} mV, "
           f"map mean {1e3 * statistics.mean(drop(pin[3]) for pin in pins):.2f} mV")
 

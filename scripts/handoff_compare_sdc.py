@@ -180,7 +180,7 @@ def main():
         if abs(residual) > largest_port:
             largest_port, largest_port_key = abs(residual), key
         if over or abs(residual) > args.rounding:
-            expected = "/".join(f"{shift:+.3f}" for shift in sorted(shifts))
+            expected = "/".join(f"{shift + 0.0:+.3f}" for shift in sorted(shifts))
             faults.append(f"{' '.join(key)} slack {theirs:.3f} ps in the hand-off SDC, {ours:.3f} ps in the own, "
                           f"{difference:+.3f} ps apart where the reference register gives {expected} ps"
                           f"{', over the tolerance' if over else ''}")

@@ -128,41 +128,57 @@ it times the same netlist and SPEF with the block's own constraints, read as
 sign-off reads them, with one corner loaded and the clocks propagated. The two
 sessions must agree on the clocks, on the worst setup and hold slack overall
 and between each pair of clocks, and on the worst setup and hold slack through
-every data port (834 ports), to within 3 ps. A path that is timed on one side
-only fails the check, and so does a session that stops or writes no figures.
+every data port (834 ports). A path that is timed on one side only fails the
+check, and so does a session that stops or writes no figures.
 
-The 3 ps allow for the register that the port delays count from. The view
-takes the register nearest the mean clock arrival at both corners, while the
-block's own constraints take the nearest at the corner being timed, and the
-two can arrive a picosecond or two apart. The largest difference, 1.79 ps,
-is for ``func`` at SS on ``pnt`` and 2.00 ps on ``pnt_1200``. Release 1.0.1
-allowed 2 ps.
+The two differ in one thing by design. The block's own constraints count each
+port budget from the register nearest the mean clock arrival at the corner
+being timed, while a view serves both corners and names one register for each
+clock, the nearest at both corners. Where the two registers differ, every
+budget of that clock moves at that corner by the difference of their
+latencies, the late latency for setup and the early one for hold. The session
+that writes each view derives both registers and their latencies from the
+layout (``work/sdc_func_reference.txt`` and ``work/sdc_shift_reference.txt``).
+Each port's slack must then differ by exactly its clock's shift, to within
+0.01 ps of rounding, and every port delay of the view must count from the
+register derived for both corners. The worst slacks, overall and between
+clocks, may differ by the corner's largest shift and the rounding, the
+read-back's tolerance. ``make handoff-sdc-bad`` moves one port's budget in a
+copy of ``pnt_func.sdc`` by the tolerance and 1 ps, up and down, and requires
+the read-back to fail on that port.
 
-These are the worst slacks in ps from ``make handoff`` on the final layout of
-commit 04cecb9, in its ``make signoff`` run:
+For the release 2.0 layouts the largest shift is 3.14 ps, for ``pclk`` at SS on
+``pnt_1200``: the view counts the APB and ``scan_in[7]``/``scan_out[7]``
+budgets from ``u_apb.resend_pending_q``, whose late latency at SS is 202.17 ps,
+and sign-off from ``u_apb.basis_wdata_lo_q[12]`` at 205.31 ps. The view
+therefore gives those inputs 3.14 ps more setup slack than sign-off and those
+outputs 3.14 ps less, a small share of their 4.5 ns. On ``pnt`` the largest is
+1.26 ps, for ``clk`` at FF. ``runs/handoff_sdc.rst`` (section "Release 2.0")
+gives every register and figure.
 
-=======  ======  =====  ============  ===========  ==========
-mode     corner  check  hand-off SDC  own SDC      difference
-=======  ======  =====  ============  ===========  ==========
-func     SS      setup  +18.56        +18.56       0.00
-func     SS      hold   +21.81        +21.81       0.00
-func     FF      setup  +250.60       +250.95      -0.35
-func     FF      hold   +11.06        +11.06       0.00
-shift    SS      setup  +672.76       +672.76      0.00
-shift    SS      hold   +28.84        +28.84       0.00
-shift    FF      setup  +790.04       +790.04      0.00
-shift    FF      hold   +4.51         +4.51        0.00
-=======  ======  =====  ============  ===========  ==========
+These are the worst slacks in ps from ``make handoff`` at commit 227b28a on the
+release 2.0 layouts, hand-off SDC against own SDC:
 
-The largest difference over all compared slacks is 1.79 ps for ``func`` at
-SS, 0.59 ps for ``func`` at FF and 0.00 ps for ``shift`` at both corners.
+=======  ======  =====  ==================  ==================
+mode     corner  check  ``pnt``             ``pnt_1200``
+=======  ======  =====  ==================  ==================
+func     SS      setup  +24.15 / +24.15     +17.33 / +17.33
+func     SS      hold   +27.45 / +27.45     +28.38 / +28.38
+func     FF      setup  +220.21 / +218.95   +209.22 / +209.15
+func     FF      hold   +11.55 / +11.55     +11.07 / +11.07
+shift    SS      setup  +671.32 / +671.32   +600.49 / +600.49
+shift    SS      hold   +33.01 / +33.01     +25.18 / +25.18
+shift    FF      setup  +788.49 / +788.49   +714.16 / +714.16
+shift    FF      hold   +12.38 / +12.38     +6.55 / +6.55
+=======  ======  =====  ==================  ==================
+
+The worst setup slack at FF in ``func`` is a port path, so it moves by the
+``clk`` shift at FF (1.26 ps on ``pnt``, 0.07 ps on ``pnt_1200``).
 Note that these are OpenSTA's figures on the flow's SPEF. Sign-off extracts
-its own parasitics, so its slack differs by a few ps (setup +23.2 ps and
-hold +10.6 ps over both modes in the same run, where the flow's SPEF reads
-the APB chain's shift links at +4.5 ps).
+its own parasitics, so its slack differs by a few ps.
 
 ``make handoff-damaged`` runs the read-back once on each of three damaged
-copies, where it must fail. At commit c55309a each one failed:
+copies, where it must fail. At commit 227b28a each one failed on both grades:
 
 =============================================  ======  ===============================
 damage                                         mode    read-back
@@ -172,7 +188,8 @@ damage                                         mode    read-back
 input delays of ``rx_*`` dropped               func    100 differences, every
                                                        ``rx_*`` untimed
 false hold path ``clk`` to ``pclk`` dropped    func    2 differences, worst hold
-                                                       -103.80 ps against +29.18 ps
+                                                       -110.99 ps against +27.45 ps
+                                                       (``pnt``)
 =============================================  ======  ===============================
 
 Port budgets

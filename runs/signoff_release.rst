@@ -244,6 +244,52 @@ Against release 1.2 (README of a943b11), setup rose by 5.7 ps on ``pnt`` and
 to 3.430 mW. The idle ratio of ``pnt`` is 0.4 points from its limit. The
 rise was not broken down by cell group.
 
+Drop figures from one computation (after the release)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The review of release 2.0 found (finding 4) that the hand-off power table of
+``pnt_1200`` gave VSS at 1.25 times full load as 1.75%, while ``make
+drop-goals`` and the README gave 1.76% (12.29 mV). ``make ir`` gave 1.75% as
+well, so the row above, which names ``make ir``, held the figure of ``make
+drop-goals``. All read the same map, ``voltage_VSS_x1.25.csv`` of the
+full-load run, whose worst pin (``u_basis.u_basis_p2_1.u_ram``) stands at
+0.012285 V: 12.285 mV, exactly 1.755% of 0.70 V. ``flow/ir.tcl`` logs that
+share to three places, 1.755; ``make ir`` and ``make handoff-figures`` read the
+logged text and rounded it again, and 1.755 as a binary float lies just below
+the half, so both gave 1.75%. ``make drop-goals`` divided the map's value
+itself, a hair above the half, and gave 1.76%. It was rounding twice, not a
+different map or divisor. Two more figures were ties: idle VDD of
+``pnt_1200`` (4.685 mV, logged as 4.68) and the share of budget of VSS at
+full load and at 1.25 times (58.5%, shown as 58%).
+
+Since commit 100ceb8 ``ir_point.rail_drop`` takes a rail's worst pin and its
+drop in the map's own decimal digits, with the exact share of the supply, and
+``ir_point.drop_text`` rounds each once, halves up. ``make ir``, ``make
+drop-goals``, ``make ir-point`` and ``make handoff-figures`` all take it. The
+logs still give the power, and a log whose drop differs from its map's by
+more than its rounding is refused. At commit 227b28a, on the release 2.0
+layouts (``make ir drop-goals drop-goals-bad handoff-figures`` for each grade,
+after ``make power``), the three agree::
+
+    pnt_1200 make ir            ir check: PASS VSS drops 1.76% (12.29 mV) at 1.25 times full-load power, the specification's limit is 3.00%
+    pnt_1200 make drop-goals    drop goals: PASS VSS drops 12.29 mV (1.76%) at 1.25 times full load, goal 2.00% (...)
+    pnt_1200 pnt_power.txt      full        1.25  VSS     95.01    12.29    1.76        59%
+    pnt_1200 make ir            ir check: PASS VDD drops 1.35% (9.48 mV) at 1.25 times full-load power, ...
+    pnt_1200 make drop-goals    drop goals: PASS VDD drops 9.48 mV (1.35%) at 1.25 times full load, ...
+    pnt_1200 pnt_power.txt      full        1.25  VDD     95.01     9.48    1.35        45%
+    pnt      make ir            ir check: PASS VSS drops 1.62% (11.34 mV) at 1.25 times full-load power, ...
+    pnt      make drop-goals    drop goals: PASS VSS drops 11.34 mV (1.62%) at 1.25 times full load, ...
+    pnt      pnt_power.txt      full        1.25  VSS     86.57    11.34    1.62        54%
+    pnt      make ir            ir check: PASS VDD drops 1.26% (8.85 mV) at 1.25 times full-load power, ...
+    pnt      make drop-goals    drop goals: PASS VDD drops 8.85 mV (1.26%) at 1.25 times full load, ...
+    pnt      pnt_power.txt      full        1.25  VDD     86.57     8.85    1.26        42%
+
+The hand-off table of ``pnt_1200`` now ends "the block takes 1.76% of the
+specification's 3.00% per rail, leaving 1.24%" (it said 1.75% and 1.25%), and
+its idle VDD row reads 4.69 mV. The table of ``pnt`` is unchanged. The README's
+figures (1.26% / 1.62% and 1.35% / 1.76%) stand. ``make drop-goals-bad``
+passed on both grades.
+
 Release 1.2
 -----------
 

@@ -108,7 +108,8 @@ Other checks that the spares touched
 * The hand-off SDC read-back of ``pnt_1200`` found the APB port slacks
   3.14 ps apart at SS, over its 3 ps tolerance: the register nearest the
   ``pclk`` mean at both corners now lies that far from the one nearest at SS
-  alone. The tolerance is 5 ps.
+  alone. The tolerance was 5 ps; it is now derived from the layout
+  (``runs/handoff_sdc.rst``, section "Release 2.0").
 * Equivalence of the placed netlist with the RTL passed with the spares in
   (``make equivalence-placed``: 4,264 cells of the netlist dropped as
   unobservable, the spares among them).

@@ -14,7 +14,7 @@
 
 namespace eval ::handoff_reference {
   # Registers of the clock ranked as at_mean_arrival ranks them: by the offset
-  # from the mean, ties by name, so that the first one is the helper's choice
+  # from the mean, ties by name, so that the first one is at_mean_arrival's choice
   proc nearest {offsets} {
     lindex [lsort -real -index 0 [lsort -index 1 $offsets]] 0
   }

@@ -611,6 +611,186 @@ Findings of the review of release 1.2
        a metal-only change will put its cells.
      - ``make final`` (``build/flow/layout.png``); README picture.
 
+Findings on the change eco2
+---------------------------
+
+The plan of the metal-only change that adds ``STATUS[3]`` and version 3
+(``doc/eco2.rst`` as first written) was reviewed before its patch and script
+were written, against the specification, the interface guide and the spare
+plan. The cases that the review worked through and found sound are listed
+after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - The plan built the flag from nets for ``any_step`` (an OR of the
+       counters' step nets) and ``status_read``. Simulating both released
+       netlists shows that no net carries ``drop_step != 0``,
+       ``abandon_step != 0``, ``any_step`` or ``status_read``, or their
+       complements. The step counts are folded into the counters' adders,
+       so the change is about 22 gates, not 7.
+     - medium
+     - The plan taps the per-slot terms that feed the adders
+       (``admit_refused``, ``drop[i]``, ``abandon[i]``, ``tag_error``, the
+       log-drop condition) and the ``STATUS`` address decode, and builds
+       ``status_read`` from ``cmd_take``, ``cmd_write_q`` and the decode.
+       Each grade takes 24 spares.
+     - Sign-off's ``equiv`` and ``rtl`` on both ECO levels;
+       ``make equivalence-final ECO=eco2``.
+   * - E2
+     - Matching nets by value on uniform random register states cannot see a
+       12-bit address decode: with 4,096 states ``status_read`` is never 1,
+       and 869 nets (scan ports, tie-low nets) match it. A STATUS read would
+       then never clear the flag.
+     - high
+     - The planning script draws whole words for multi-bit registers, often
+       zero, all ones, one-hot or small, over 16,384 states, stops on a
+       constant probe or a term without a net, and the final netlist is
+       proved equal to the patched RTL.
+     - ``make eco-plan ECO=eco2`` and ``make eco-plan-bad``; sign-off's
+       ``equiv`` on both ECO levels.
+   * - E3
+     - The spare cells themselves carry ``dont_touch``. Clearing it on the
+       tie net alone, a disconnect of ``spare_c15_or2_1/A`` fails with
+       ODB-0370 and a connect of an output with ODB-0369.
+     - medium
+     - ``eco/eco2.tcl`` clears ``dont_touch`` on the spare instance only
+       while it moves one of its pins, and sets it back.
+     - ``make final ECO=eco2`` on both grades (the script stops on any such
+       error); ``make spares-check ECO=eco2``.
+   * - E4
+     - At 833 ps, taps on the nets that feed the counters' adders load the
+       counters' own critical paths: ``abandon_count[9]`` went to -12.6 ps
+       with spares of control groups c10 and c12 about 5 um away.
+     - medium
+     - The plan taps the per-slot nets, whose loads are off the adders'
+       critical paths, and takes regular groups where they are closer.
+     - Sign-off's ``slack`` on ``pnt_1200_eco2`` (``runs/eco2.rst``).
+   * - E5
+     - With ``EVENT`` = 1, a ``STATUS`` read that the core takes while
+       ``presetn`` falls clears the flag, and the APB reset drops the
+       answer. A master that holds the transfer gets the read again after
+       the reset, which returns 0, so the event never shows.
+     - medium
+     - The outcome is stated in the interface guide's "Where requests meet"
+       (the flag is cleared if the core took the read before the reset
+       reached the core side, and the answer is lost). Keeping the flag
+       until the answer completes would need a handshake in the core, which
+       a metal-only change should not add.
+     - The errors run of the patched bench, which holds a ``STATUS`` read
+       through ``presetn`` at a sweep of offsets.
+   * - E6
+     - The plan named no ``[frozen]`` table, and sign-off's clock-tree
+       item counts the flop that the tree gains.
+     - medium
+     - ``signoff/pnt_eco2.toml`` and ``signoff/pnt_1200_eco2.toml`` name
+       the flag's spare flop under ``except``, with the reason.
+     - Sign-off's ``frozen`` on both ECO levels.
+   * - E7
+     - The ECO level wrote no spare list, so ``make spares`` would fail and
+       the hand-off would still show the used spares as free.
+     - medium
+     - ``eco/eco2.tcl`` writes the spares that it used, and the spare check
+       of the level writes the hand-off list without them.
+     - ``make spares-check``, ``make spares-check-bad`` and ``make
+       handoff`` with ``ECO=eco2``.
+   * - E8
+     - The plan said a ``STATUS`` read opens the gate through
+       ``cmd_valid``. ``en_seq`` is a register, so the edge that clears the
+       flag is opened by ``cmd_wake`` one cycle earlier.
+     - low
+     - The plan gives the right signal.
+     - ``make enables ECO=eco2`` (the gate schedule over every run).
+   * - E9
+     - The gated count took every spare flop as ungated, the used one too.
+     - low
+     - The count traces a spare flop that a change put on a clock.
+     - ``make counts`` on the ECO levels' final netlists.
+   * - E10
+     - The draft left the testbench, its model and the interface guide as
+       released, so a ``STATUS`` poll after an event would fail the bench.
+     - medium
+     - The patch carries the testbench, the flag model and the interface
+       guide.
+     - Sign-off's ``bench``, ``coverage`` and ``mutants`` on both ECO
+       levels.
+
+The review worked these cases through and found no fault:
+the flag's equation cycle by cycle (an event in the read's cycle, a counter
+clear with an event, a read after a clear, each reset alone, a read during
+core reset); the crossing of bit 3 to ``pclk`` through ``rsp_local_rdata``
+and the response register, under the same rule as the other bits; the
+enable of ``gclk_blk`` in every cycle in which the flag can change; the
+version move; the scan insertion and its parity; shift-mode hold around the
+flag (leaf latencies within a few ps at the fast corner); and the flag's own
+setup at 833 ps (76 to 106 ps of slack before routing).
+
+Findings of the review of release 2.0
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - RX1
+     - The pending row ``bench-run-clear`` began with ``tool:``, but
+       sign-off's help states the twelve-run bar and that an extra bench
+       does not count at a release.
+     - low
+     - The row is the project's own miss on the release grades. The ECO
+       levels' bench runs the clear inside the errors run and has no extra
+       bench.
+     - ``signoff/pending``; sign-off's ``design`` and ``bench`` on the ECO
+       levels.
+   * - RX2
+     - Idle standard-cell power of ``pnt`` rose from 3.206 mW to 3.330 mW
+       (14.0% to 14.6%) with no cause given.
+     - medium
+     - Broken down by category and unit (``runs/idle_power.rst``): 388 hold
+       cells on ``tx_in``, after the transmit clock step missed its lead in
+       the tree with spares. A respin widens that step's buffer choice and
+       fails on a miss. The change must not raise idle power.
+     - ``make power-breakdown`` and ``make power-breakdown-bad``; on each
+       ECO level against its release.
+   * - RX3
+     - The hand-off SDC read-back's tolerance was raised from 3 to 5 ps
+       after a gap of 3.14 ps, without a derivation.
+     - medium
+     - The hand-off SDC names one register a clock for both corners, and
+       the block's own constraints the register nearest the mean at the
+       corner timed. Every budget of a clock moves by the latency difference
+       of those two registers: 3.138 ps late and 2.899 ps early on ``pclk``
+       of ``pnt_1200`` at SS (``runs/handoff_sdc.rst``). The session that
+       writes the SDC derives both registers from the layout, the tolerance
+       is the largest such shift plus 0.01 ps, and each port must move by
+       exactly its clock's shift.
+     - ``make handoff`` and ``make handoff-sdc-bad`` (one port's budget
+       moved by the tolerance plus 1 ps, up and down, must fail) on every
+       level in ``make signoff``.
+   * - RX4
+     - The hand-off power table of ``pnt_1200`` gave VSS at 1.25 times full
+       load as 1.75%, the drop goals and README 1.76%.
+     - low
+     - The map's worst VSS point is 12.285 mV, 1.755%. One path rounded the
+       logged text 1.755 again and gave 1.75%, the other divided the map's
+       value and gave 1.76%. ``make ir``, ``make drop-goals``, ``make
+       ir-point`` and the hand-off table now take the drop from one
+       computation and round once.
+     - ``make ir``, ``make drop-goals``, ``make drop-goals-bad`` and ``make
+       handoff-figures`` on every level in ``make signoff``.
+
 Status at landing
 -----------------
 

@@ -9,8 +9,9 @@ BASE_RESULTS := $(BASE_FLOW_BUILD)/results/asap7/pnt/base
 # Patched copy of the released RTL and testbench, made again when either or the patch
 # changes. The copy's testbench includes its own parts by their path from the project,
 # since one simulator looks in the working folder before the include folders.
+ECO_PATCHED_DOCS := $(addprefix $(PROJECT_ROOT)/,$(shell sed -n 's|^+++ b/\(doc/[^[:space:]]*\).*|\1|p' $(ECO_PATCH)))
 ECO_SOURCE_INPUTS := $(ECO_PATCH) $(PROJECT_ROOT)/eco/eco.mk $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv $(PROJECT_ROOT)/tb/*.sv \
-	$(PROJECT_ROOT)/tb/models/*.sv $(PROJECT_ROOT)/doc/*.rst))
+	$(PROJECT_ROOT)/tb/models/*.sv) $(ECO_PATCHED_DOCS))
 ECO_SOURCE_STEPS = \
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) && \
 	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(PROJECT_ROOT)/doc $(ECO_SOURCES)/ && \

@@ -345,4 +345,30 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -through [get_pins $flag_flop/QN]
 }
 
+# Clock of the flag: insertion delay and skew against the registers that it talks to.
+# Late arrivals are those of the slow corner and early ones those of the fast corner.
+proc clock_pin {cell_name} {
+  set pattern [string map {[ \\[ ] \\]} $cell_name]
+  return [get_pins -of_objects [get_cells $pattern] -filter "lib_pin_name==CLK"]
+}
+
+set response [get_full_name [get_cells -quiet {u_sequencer.rsp_local_rdata\[3\]*}]]
+set launchers {}
+foreach min_max {max min} {
+  set path [lindex [find_timing_paths -from [get_clocks clk] -to [get_pins $flag_flop/D] -path_delay $min_max] 0]
+  lappend launchers [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+}
+set flag_late [get_property [clock_pin $flag_flop] arrival_max_rise]
+set flag_early [get_property [clock_pin $flag_flop] arrival_min_rise]
+puts [format "eco2: clock of %s, insertion delay %.1f ps at the slow corner and %.1f ps at the fast corner" \
+  $flag_flop $flag_late $flag_early]
+foreach {role cell_name} [list response $response "chain previous" $chain_previous "chain following" $chain_following \
+    "latest clk launch into D" [lindex $launchers 0] "earliest clk launch into D" [lindex $launchers 1]] {
+  set pin [clock_pin $cell_name]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  puts [format "eco2: skew against %-22s %-50s %+6.1f ps slow, %+6.1f ps fast" $role $cell_name \
+    [expr {$flag_late - $late}] [expr {$flag_early - $early}]]
+}
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

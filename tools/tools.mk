@@ -19,10 +19,11 @@ $(SYNTH_DIR)/pnt.v: tools/synth.tcl constraints/pnt_func.sdc constraints/pnt_gra
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 	cp constraints/pnt_func.sdc $(SYNTH_DIR)/pnt.sdc
 
-# Synthesis of a change's probe copy, whose netlist its planning script reads
+# Synthesis of a change's probe copy, whose netlist its planning script reads. The
+# script takes only functions from it, so the 1.1 GHz constraints serve every grade.
 $(PROBE_DIR)/synth/pnt.v: tools/synth.tcl constraints/pnt_func.sdc constraints/pnt_grades.tcl $(PROBE_DIR)/patched.stamp
 	@mkdir -p $(PROBE_DIR)/synth
-	PNT_RTL_DIR=$(PROBE_DIR)/rtl $(GATESYN) tools/synth.tcl $(PROBE_DIR)/synth > $(PROBE_DIR)/synth/synth.log 2>&1
+	PNT_GRADE=pnt PNT_RTL_DIR=$(PROBE_DIR)/rtl $(GATESYN) tools/synth.tcl $(PROBE_DIR)/synth > $(PROBE_DIR)/synth/synth.log 2>&1
 
 # Equivalence of a netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the

@@ -109,3 +109,25 @@ pnt_eco2,setup_slack_ns,0.028917
 pnt_eco2,synth_cells,39324
 pnt_eco2,timed_endpoints,28466
 pnt_eco2,wire_length_um,363543
+pnt_1200_eco2,bench_block_cycles,256
+pnt_1200_eco2,bench_cycles,7017
+pnt_1200_eco2,bench_idle_end_ns,94768
+pnt_1200_eco2,bench_idle_start_ns,88328
+pnt_1200_eco2,bench_pass1_end_ns,2030
+pnt_1200_eco2,bench_pass1_latency_cycles,305
+pnt_1200_eco2,bench_pass1_start_ns,553
+pnt_1200_eco2,bench_workload_end_ns,47202
+pnt_1200_eco2,bench_workload_start_ns,41358
+pnt_1200_eco2,cell_area_um2,7180.71
+pnt_1200_eco2,core_area_um2,25718.5
+pnt_1200_eco2,die_area_um2,26459.2
+pnt_1200_eco2,excepted_endpoints,1342
+pnt_1200_eco2,exceptions,17
+pnt_1200_eco2,hold_slack_ns,0.00913
+pnt_1200_eco2,max_delays_ns,0.833
+pnt_1200_eco2,period_ns,0.833
+pnt_1200_eco2,power_mw,75.6597
+pnt_1200_eco2,setup_slack_ns,0.020316
+pnt_1200_eco2,synth_cells,41010
+pnt_1200_eco2,timed_endpoints,28466
+pnt_1200_eco2,wire_length_um,369572

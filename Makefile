@@ -68,7 +68,7 @@ $(FINAL_ODB_NETLIST): $(GRADE_DIR)/flow/final.stamp
 
 .PHONY: equivalence-final
 equivalence-final: $(FINAL_ODB_NETLIST)
-	$(MAKE) equivalence EQ_NETLIST=$(FINAL_ODB_NETLIST) EQ_EXTRA_LIBS="$(SLVT_LIBERTY)"
+	$(MAKE) equivalence EQ_NETLIST=$(FINAL_ODB_NETLIST) EQ_EXTRA_LIBS="$(SLVT_LIBERTY)" $(if $(ECO),EQ_RENAMES=1)
 
 # Sign-off groups for continuous integration, each in its own folder
 SIGNOFF := signoff run signoff/$(LEVEL).toml

@@ -13,6 +13,7 @@ def main():
     parser.add_argument("copy")
     parser.add_argument("--top", default="pnt")
     parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--renames", help="instance and its new name, one pair a line")
     arguments = parser.parse_args()
 
     text = Path(arguments.netlist).read_text()
@@ -32,6 +33,17 @@ def main():
         if not count:
             sys.exit(f"strip_ports: {port} is no output of {arguments.top}")
         print(f"strip_ports: {port} is an inner wire in {arguments.copy}")
+
+    # Give each listed instance its new name, so that the check pairs it by name
+    if arguments.renames:
+        for line in Path(arguments.renames).read_text().splitlines():
+            if not line.strip():
+                continue
+            old, new = line.split()
+            body, count = re.subn(r"^(\s*\w+\s+)\\?" + re.escape(old) + r"(\s*\()", lambda m: m.group(1) + "\\" + new + " " + m.group(2), body, flags=re.M)
+            if count != 1:
+                sys.exit(f"strip_ports: {count} instances named {old}")
+            print(f"strip_ports: {old} renamed {new} in {arguments.copy}")
 
     Path(arguments.copy).write_text(text[:header.start(1)] + ports + text[header.end(1):header.end()] + body)
 

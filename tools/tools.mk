@@ -43,7 +43,10 @@ equivalence: $(SYNTH_DIR)/pnt.v $(EQ_NETLIST)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top pnt $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
-	$(PYTHON) tools/strip_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --port scan_out
+	$(if $(EQ_RENAMES),$(PYTHON) eco/register_names.py --registers eco/$(ECO)_registers.txt \
+	  --used $(FLOW_BUILD)/$(ECO)_spares_used.csv --netlist $(SYNTH_DIR)/pnt.v --out $(EQ_DIR)/renames.txt)
+	$(PYTHON) tools/strip_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --port scan_out \
+	  $(if $(EQ_RENAMES),--renames $(EQ_DIR)/renames.txt)
 	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
 	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
 	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml

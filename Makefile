@@ -140,7 +140,7 @@ signoff-grade:
 	$(MAKE) equivalence-final EQ_BUDGET_S=$(FINAL_EQ_BUDGET_S) > $(FINAL_EQ_LOG) 2>&1 & equivalence=$$!; \
 	mkdir -p build && flock $(SIGNOFF_LOCK) $(SIGNOFF) || status=1; \
 	$(MAKE) counts COUNT_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) $(LEVEL_CHECKS) || status=1; \
+	$(MAKE) -k $(LEVEL_CHECKS) || status=1; \
 	$(MAKE) power || status=1; \
 	$(MAKE) sram-power sram-power-bad || status=1; \
 	$(MAKE) ir drop-goals drop-goals-bad || status=1; \

@@ -124,7 +124,7 @@ ci-eco:
 # An ECO level runs the checks that its change can alter.
 FINAL_NETLIST := $(GRADE_DIR)/flow/results/asap7/pnt/base/6_final.v
 LEVEL_CHECKS := $(if $(ECO),scan-sim-final xprop enables power-partial-check spares-check spares-check-bad \
-	mask-compare mask-compare-bad power-breakdown eco-plan eco-plan-bad,checks scan-sim-final power-partial-check spares-check spares-check-bad \
+	mask-compare mask-compare-bad power-breakdown power-breakdown-bad eco-plan eco-plan-bad,checks scan-sim-final power-partial-check spares-check spares-check-bad \
 	release-layout)
 
 # The equivalence of the routed netlist takes most of an hour, so it runs beside the

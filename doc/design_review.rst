@@ -794,12 +794,23 @@ Findings of the review of release 2.0
 Status at landing
 -----------------
 
+The tests and runs named for E1 to E10 and RX1 to RX4 ran in ``make
+signoff-grade ECO=eco2`` of each grade (``runs/eco2.rst``), in continuous
+integration at 2060ca5 (the patched bench, synthesis and equivalence), or on
+their own at the commits that their records name (``runs/handoff_sdc.rst``,
+``runs/idle_power.rst``). All pass but the idle power check of RX2 on
+``pnt_eco2`` (``eco2-idle-power`` in ``signoff/pending``). The project's own
+equivalence of ``pnt_eco2`` named for E1 was proved on its own at 2060ca5,
+after it had ended undecided in the run. No whole ``make signoff`` of the four
+levels ran to its end for release 2.1. The paragraphs below give the state of
+the earlier releases.
+
 The tests and runs named for SR1 to SR8 and RW1 to RW3 ran in ``make
 signoff`` from a clean checkout of commit 046ee16 (``runs/signoff_release.rst``,
 section "Release 2.0"), which exited with status 0, or in continuous
 integration (``make clear-race``, ``make apb-log-unit`` and their bad
-inputs). The timing dry run of a metal-only change named for SR1 was not
-made. The paragraphs below give the state of the earlier releases.
+inputs). The timing dry run of a metal-only change named for SR1 was made
+by release 2.1's change itself (``runs/eco2.rst``). The paragraphs below give the state of the earlier releases.
 
 The tests and runs named for ER1 to ER9, RV1 and RV2 ran in ``make
 signoff`` from a clean checkout of commit 5426f8f (``runs/signoff_release.rst``,

@@ -378,6 +378,41 @@ windows of 833 ps cycles. At 1.25 times full-load power the grade takes
 its bump footprints. ``build/pnt_1200/handoff/pnt_power.txt`` gives every
 workload.
 
+Release 2.1
+-----------
+
+Release 2.1 changes both grades in metal only, on the layouts of release
+2.0. ``STATUS[3]`` (``EVENT``) is set in every ``clk`` cycle in which one of
+the four event counters takes a step, saturated or not, and a read of
+``STATUS`` returns it and clears it. A link monitor can poll ``STATUS`` in
+one core access in place of reading the four counters. ``ID[3:0]`` reads 3.
+Software that must also run on version 2 reads ``ID`` first: version 2 reads
+0 in bit 3. A ``STATUS`` read that ``presetn`` cuts after the core took it
+clears the flag and loses the answer, so an event can be lost to the monitor
+(the interface guide's "Where requests meet").
+
+Every cell, fill included, and every layer below M1 are those of release 2.0
+(``make mask-compare``), so the base masks of release 2.0 serve release 2.1,
+and the abstract ``pnt.lef`` is unchanged. The metal masks, the netlist, the
+SPEF, both timing views, both SDC files and the scan views are new: take them
+together from the level's ``handoff/`` folder (``build/eco2/handoff/`` and
+``build/pnt_1200/eco2/handoff/``). The flag is the spare flop named in
+``signoff/pnt_eco2.toml`` or ``signoff/pnt_1200_eco2.toml``, in scan chain 4,
+which is now 848 flops long on both grades; ``pnt_scan.stil`` and
+``pnt_scan_chains.csv`` give the order. ``pnt_spares.csv`` lists the 1,912
+spares left.
+
+=================================  ==================  ==================
+figure                             ``pnt_eco2``        ``pnt_1200_eco2``
+=================================  ==================  ==================
+setup at SS / hold at FF           +28.9 / +11.1 ps    +20.3 / +9.1 ps
+``idle`` of full load              14.6%               13.5%
+drop at full load (sign-off)       1.18%               1.32%
+spares left                        1,912               1,912
+=================================  ==================  ==================
+
+These figures come from the runs that ``runs/eco2.rst`` names.
+
 Release 2.0
 -----------
 

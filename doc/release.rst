@@ -1,3 +1,62 @@
+Release 2.1
+===========
+
+Release 2.1 of Erdenet-PNT is the commit that the tag ``v2.1`` marks, and the
+README names its hash. It adds version 3 of the function to both speed grades
+as a change in metal on the routed layouts of release 2.0: ``pnt_eco2`` at
+1.1 GHz and ``pnt_1200_eco2`` at 1.2 GHz. ``STATUS[3]`` (``EVENT``) is set by
+every step of an event counter and cleared by a read of ``STATUS``, and
+``ID[3:0]`` reads 3. Every cell of release 2.0 stays where it is, fill
+included, and only wires and vias from M1 up change, so the base masks of
+release 2.0 serve both releases. The abstracts are release 2.0's.
+
+Changes since 2.0
+-----------------
+
+* The change ``eco2`` (``doc/eco2.rst``, ``runs/eco2.rst``): one patch,
+  ``eco/eco2.patch``, for the RTL, the testbench and the interface and
+  verification guides, applied to a copy; a plan per grade
+  (``eco/eco2_edits_pnt.tcl``, ``eco/eco2_edits_pnt_1200.tcl``) that
+  ``eco/eco2_plan.py`` writes from the released netlist and spare list, and
+  ``make eco-plan`` builds again and compares; and ``eco/eco2.tcl``, which
+  rewires 24 spares and a version tie per grade, routes only the touched nets
+  with every other net held, and times both corners. The configurations
+  ``signoff/pnt_eco2.toml`` and ``signoff/pnt_1200_eco2.toml`` hold a
+  ``[frozen]`` table against release 2.0 and the change's goals.
+* The testbench of version 3 has twelve runs and no extra bench: its errors
+  run also runs the clear and the flag's tests, and a model judges every
+  ``STATUS`` read.
+* ``make mask-compare`` (``runs/mask_compare.rst``) holds every layer below
+  M1 of a change equal to the release's, and ``make mask-compare-bad`` sees
+  it fail on one cell moved by one site.
+* ``make power-breakdown`` (``runs/idle_power.rst``) breaks a workload's
+  standard-cell power down by category and unit, and holds a change's idle
+  power to its release's.
+* The hand-off SDC read-back takes its tolerance from the layout and each
+  port's expected shift (``runs/handoff_sdc.rst``), with ``make
+  handoff-sdc-bad``, and every drop figure comes from one computation.
+* The spare check, the scan chain checks and the gated count take the spares
+  that a change uses.
+
+Sign-off of the release
+-----------------------
+
+Each ECO level ran ``make signoff-grade ECO=eco2`` in one build, at commit
+09e6a0c (``pnt_eco2``) and deed103 (``pnt_1200_eco2``), on release layouts
+that rebuild to release 2.0's final DEF checksums. The sign-off command gave
+SIGNOFF OPEN for both, with 28 groups passed and ``mutants`` (23 of 30, the
+release's draw and survivors) and ``goals`` (only ``cells_added``, a fault of
+the figure) open, both as ``tool:`` rows of ``signoff/pending``. The project's
+checks passed but one: the change raises idle standard-cell power of ``pnt``
+by 0.0024 mW (``eco2-idle-power`` in ``signoff/pending``). The project's own
+equivalence of ``pnt_eco2``'s final netlist first ended undecided and was
+proved after its fix, outside that run.
+
+A whole ``make signoff`` of the four levels from a clean checkout was not run
+to its end for this release, so the release levels were not signed off again;
+their figures are release 2.0's. Figures that rest on estimates are those of
+release 2.0.
+
 Release 2.0
 ===========
 

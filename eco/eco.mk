@@ -49,7 +49,8 @@ ECO_LAYOUT_STEPS = \
 	cp $(BASE_RESULTS)/6_final.spef $(RESULTS)/eco_start.spef && \
 	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc && \
 	cp $(BASE_FLOW_BUILD)/floorplan_gen.tcl $(BASE_FLOW_BUILD)/scan_chains.txt \
-	  $(BASE_FLOW_BUILD)/power_sources.toml $(BASE_FLOW_BUILD)/spares_inserted.csv $(FLOW_BUILD)/ && \
+	  $(BASE_FLOW_BUILD)/power_sources.toml $(BASE_FLOW_BUILD)/spares_inserted.csv \
+	  $(BASE_FLOW_BUILD)/edge_straps.tsv $(FLOW_BUILD)/ && \
 	mkdir -p $(FLOW_BUILD)/logs/asap7/pnt/base && \
 	cp $(BASE_FLOW_BUILD)/logs/asap7/pnt/base/6_1_fill.log $(FLOW_BUILD)/logs/asap7/pnt/base/ && \
 	$(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=$(ECO) && \

@@ -113,6 +113,8 @@ pnt_1200   sign-off, open      +19.4        0      +10.5     1         0      49
 5bc8f1d    sign-off, open      +28.9        0      +11.2     --        0      49,521  6,969       signoff_release
 pnt_1200   sign-off [10]_      +22.1        0      +9.4      --        0      52,045  7,181       spares
 pnt_1200   sign-off, open      +22.1        0      +9.4      --        0      52,045  7,181       signoff_release
+pnt_eco2   sign-off, open      +28.9        0      +11.1     --        0      49,521  6,969       eco2 [11]_
+1200_eco2  sign-off, open      +20.3        0      +9.1      --        0      52,045  7,181       eco2 [11]_
 =========  ==================  ===========  =====  ========  ========  =====  ======  ==========  ===================
 
 .. [1] Ideal clocks and estimated wires.
@@ -141,3 +143,7 @@ pnt_1200   sign-off, open      +22.1        0      +9.4      --        0      52
 .. [10] Whole ``signoff run --record`` on the layout that the flow of commit
    46bf30c builds, the same as in the release run at 046ee16. Every group
    passed but ``mutants``; the figures were recorded at 9a33387.
+
+.. [11] The change ``eco2`` in metal on the release 2.0 layout of each grade,
+   ``make signoff-grade ECO=eco2`` at 09e6a0c and deed103. Cells and area are
+   the release's, since no cell is added or moved.

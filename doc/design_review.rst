@@ -796,7 +796,7 @@ Status at landing
 
 The tests and runs named for E1 to E10 and RX1 to RX4 ran in ``make
 signoff-grade ECO=eco2`` of each grade (``runs/eco2.rst``), in continuous
-integration at 2060ca5 (the patched bench, synthesis and equivalence), or on
+integration at f973b0c (the patched bench, synthesis and equivalence), or on
 their own at the commits that their records name (``runs/handoff_sdc.rst``,
 ``runs/idle_power.rst``). All pass but the idle power check of RX2 on
 ``pnt_eco2`` (``eco2-idle-power`` in ``signoff/pending``). The project's own

@@ -103,11 +103,12 @@ Registers
 =======  ====================  ======  ====  ====================================
 offset   name                  access  side  content
 =======  ====================  ======  ====  ====================================
-0x000    ``ID``                RO      pclk  31:8 ``0x504E54``, 7:4 K, 3:0 version 2
+0x000    ``ID``                RO      pclk  31:8 ``0x504E54``, 7:4 K, 3:0 version 3
 0x004    ``CTRL``              RW      pclk  1:0 ``MODE``: 0 idle, 1 pass1, 2 full
 0x008    ``LOG_CTRL``          RW      pclk  7:0 ``INTERVAL``: 0 off, n logs one
                                              block in n
-0x00C    ``STATUS``            RO      core  1:0 mode in force, 2 a block in flight
+0x00C    ``STATUS``            RO      core  1:0 mode in force, 2 a block in flight,
+                                             3 ``EVENT``, a counter has stepped
 0x010    ``DROP_COUNT``        WC      core  15:0 blocks dropped
 0x014    ``ABANDON_COUNT``     WC      core  15:0 blocks abandoned
 0x018    ``TAG_COUNT``         WC      core  15:0 streams with no waiting block
@@ -143,6 +144,18 @@ Event counters
   ``rst_n`` clears all four. Version 1 of the block (``ID[3:0]`` = 1,
   release 1.1) has read-only counters: a write to them ends with PSLVERR
   and changes nothing.
+
+``EVENT`` flag
+  ``STATUS[3]`` is set in every ``clk`` cycle in which ``DROP_COUNT``,
+  ``ABANDON_COUNT``, ``TAG_COUNT`` or ``LOG_DROP_COUNT`` takes a step,
+  including a step of a saturated counter, which leaves the counter at
+  0xFFFF. A read of ``STATUS`` that reaches the core returns the flag as it
+  stood and clears it in the ``clk`` cycle in which the core takes the read.
+  An event in that cycle sets it again, so that read returns the old value
+  and the next one returns 1. A counter clear leaves the flag alone, and
+  ``rst_n`` clears it. A read of ``STATUS`` while the core is in reset ends
+  with PSLVERR and does not reach the core. Version 2 of the block
+  (``ID[3:0]`` = 2, release 2.0) reads 0 in bit 3.
 
 ``CTRL`` and ``LOG_CTRL``
   A write updates the register and then sends both registers to the core.
@@ -217,6 +230,31 @@ counter clear during ``rst_n``             PSLVERR; the counter is 0 from the
 clear, before it completes                 had already answered; the order is
                                            free, and the counter is 0 from
                                            the reset
+``STATUS`` read and a counter event in    the read returns the flag as it was
+the same ``clk`` cycle                     before that cycle, and the flag is
+                                           set again, so the next read
+                                           returns 1
+counter clear and a counter event in the   ``EVENT`` is set by the event; the
+same ``clk`` cycle                         clear does not change the flag
+counter clear with no event                ``EVENT`` keeps its value
+``STATUS`` read during ``rst_n``           PSLVERR; the flag is 0 from the
+                                           reset
+``rst_n`` asserted during a ``STATUS``     PSLVERR, or no PSLVERR if the core
+read, before it completes                  had already answered; the order is
+                                           free, and the flag is 0 from the
+                                           reset
+``presetn`` asserted during a ``STATUS``   the flag is cleared if the core
+read, with the core out of reset           took the read before the reset
+                                           reached the core side, and the
+                                           answer is lost with the APB side's
+                                           state. If the master holds the
+                                           transfer through the reset, the
+                                           access starts again when the APB
+                                           side leaves reset and returns only
+                                           the events since the first take,
+                                           so an event can be lost to the
+                                           monitor. The order is free
+``presetn`` alone                          ``EVENT`` keeps its value
 log write and a ``LOG_HI`` read of the     both proceed; the order is free,
 same slot region                           and no entry is lost or read twice
 log read during either reset               PSLVERR

@@ -53,6 +53,49 @@ left to the testbench's port checks. In the unit testbench the counters
 belong to the stand-in, and its sweep of both resets never releases the APB
 side first.
 
+Event flag
+----------
+
+The flag ``STATUS[3]`` is judged by a model in the testbench
+(``tb/pnt_tb_model.sv``). The ports show neither the cycle in which the core
+counts an event nor the one in which it takes a read, only a window of each,
+so the model keeps every ``STATUS`` read and every event between two ``rst_n``
+resets and asks whether some placing of the takes and events within their
+windows gives exactly the values read. An event near a read shows in that read
+or in the next one, never in both and never in neither. Every ``STATUS`` read
+of every run goes through it.
+
+The errors run (``+test=errors``) also runs the clear and then the flag's own
+tests, so the bench keeps twelve runs with no extra bench:
+
+=========================================  ===================================
+case                                       check
+=========================================  ===================================
+each counter's event                       a dropped block, a stray stream, an
+                                           abandoned block and lost log entries
+                                           each read 1, then 0
+event of a saturated counter               ``TAG_COUNT`` and ``DROP_COUNT`` at
+                                           0xFFFF read 1 after one more event
+event in the read's own cycle              four sweeps of the event's offset
+                                           against the read; each offset gives
+                                           1 then 0 or 0 then 1, switching once
+counter clear, counter read, ``CTRL``      the flag keeps its value
+write, refused ``STATUS`` write
+``rst_n``, ``presetn``, both               first read after each: 0, the old
+                                           value, 0
+``STATUS`` read during ``rst_n``           PSLVERR
+``presetn`` during a held ``STATUS`` read  a sweep of the reset's offset: the
+                                           flag is kept before the core can
+                                           take the read and lost after it
+                                           takes it, and both are seen
+=========================================  ===================================
+
+``ABANDON_COUNT`` and ``LOG_DROP_COUNT`` are not driven to 0xFFFF, which
+would take about 65,535 blocks or 32,768 refused log writes, so a flag that a
+saturated one of them fails to set would not be seen. The bench takes the
+same-cycle case from port timing and cannot see it happen, so a probe outside
+the bench confirmed that each sweep hits it at both periods.
+
 Scan shift
 ----------
 

@@ -475,6 +475,7 @@ module pnt_sequencer
   logic       config_valid;
   logic [1:0] mode_in_force;
   logic [31:0] local_rdata;
+  logic       event_q;
   logic       local_err;
 
   assign cmd_take = cmd_valid & ~apb_rst;
@@ -496,7 +497,7 @@ module pnt_sequencer
       local_err = !((cmd_config && config_valid) || cmd_counter);
     end else begin
       case (cmd_addr)
-        ADDR_STATUS: local_rdata = {29'd0, any_busy, mode_in_force};
+        ADDR_STATUS: local_rdata = {28'd0, event_q, any_busy, mode_in_force};
         ADDR_DROP: local_rdata = {16'd0, drop_count};
         ADDR_ABANDON: local_rdata = {16'd0, abandon_count};
         ADDR_TAG: local_rdata = {16'd0, tag_count};
@@ -814,6 +815,23 @@ module pnt_sequencer
       abandon_count <= saturating_add(clear_abandon ? 16'd0 : abandon_count, abandon_step);
       tag_count <= saturating_add(clear_tag ? 16'd0 : tag_count, {2'd0, tag_error});
       log_drop_count <= saturating_add(clear_log_drop ? 16'd0 : log_drop_count, log_drop_step);
+    end
+  end
+
+  // Event flag
+  // A read of STATUS returns the flag and clears it, and an event of the read's own
+  // cycle sets it again. A counter clear leaves it alone.
+  logic any_step;
+  logic status_read;
+
+  assign any_step = drop_step != 3'd0 || abandon_step != 3'd0 || tag_error || log_drop_step != 3'd0;
+  assign status_read = cmd_take && !cmd_write && cmd_addr == ADDR_STATUS;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      event_q <= 1'b0;
+    end else begin
+      event_q <= any_step || (event_q && !status_read);
     end
   end
 

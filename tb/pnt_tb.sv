@@ -181,7 +181,7 @@ module pnt_tb;
   initial begin
     real limit_us;
 
-    limit_us = 400.0;
+    limit_us = (test_name == "errors" || test_name == "clear") ? 900.0 : 400.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, limit_us));
@@ -226,12 +226,21 @@ module pnt_tb;
   initial begin wait (started && selected == 4); run_idle_apb(); finish_run(); end
   initial begin wait (started && selected == 5); run_mode_change(); finish_run(); end
   initial begin wait (started && selected == 6); run_latency(); finish_run(); end
-  initial begin wait (started && selected == 7); run_errors(); finish_run(); end
+  // The errors' run goes on with the counter clears and the event flag (the clear's run
+  // also stands alone as +test=clear for the project's own checks)
+  initial begin
+    wait (started && selected == 7);
+    run_errors();
+    restart_both("end of the errors, start of the clears");
+    run_clear();
+    run_flag();
+    finish_run();
+  end
   initial begin wait (started && selected == 8); run_log(); finish_run(); end
   initial begin wait (started && selected == 9); run_reset_core(); finish_run(); end
   initial begin wait (started && selected == 10); run_reset_apb(); finish_run(); end
   initial begin wait (started && selected == 11); run_reset_both(); finish_run(); end
   initial begin wait (started && selected == 12); run_regs(); finish_run(); end
-  initial begin wait (started && selected == 13); run_clear(); finish_run(); end
+  initial begin wait (started && selected == 13); run_clear(); run_flag(); finish_run(); end
 
 endmodule

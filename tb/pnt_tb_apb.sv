@@ -28,10 +28,68 @@
   longint apb_posted = 0;
   longint apb_served = 0;
 
+  // clk cycle of the pclk edge that samples the setup phase, and presetn falls so far
+  longint apb_setup_cycle = 0;
+  int presetn_falls = 0;
+  longint presetn_fall_cycle = -1;
+  longint presetn_rise_cycle = -1;
+
+  // Each reset passes a synchronizer and two flops, and the request a two-flop
+  // synchronizer, so the core sees either two clk edges after it changes
+  localparam int CROSS_EDGES = 2;
+
+  always @(posedge pclk)
+    if (apb_psel && !apb_penable)
+      apb_setup_cycle = cycle;
+
+  // Every STATUS read goes to the event flag's model: bits 31:4 read 0, and bit 3 is
+  // judged against the events around it
+  function automatic void status_seen(longint setup, bit aborted, bit presetn_met, bit one_reset = 1'b0);
+    longint first_take;
+    longint last_take;
+
+    // A read met by a single presetn can have been taken only after its request reached
+    // the core and before the reset did
+    first_take = setup + CROSS_EDGES;
+    last_take = presetn_fall_cycle + CROSS_EDGES - 1;
+    if (aborted) begin
+      // Cut by presetn: the core may or may not have taken it
+      if (setup >= 0 && one_reset && last_take >= first_take)
+        flag_read(first_take, last_take, 1'b0, 1'b1);
+      else if (setup >= 0 && !one_reset)
+        flag_read(setup, cycle, 1'b0, 1'b1);
+      return;
+    end
+    if (apb_err) begin
+      if (apb_rdata !== 32'd0)
+        fail($sformatf("STATUS read with PSLVERR returned %h, expected 0", apb_rdata));
+      return;
+    end
+    if (apb_rdata[31:4] !== 28'd0)
+      fail($sformatf("STATUS read returned %h: bits 31:4 must read 0", apb_rdata));
+    // A transfer held through presetn may have been taken once before the reset
+    if (presetn_met && one_reset) begin
+      if (presetn && presetn_rise_cycle > presetn_fall_cycle) begin
+        if (last_take >= first_take)
+          flag_read(first_take, last_take, 1'b0, 1'b1);
+        flag_read(presetn_rise_cycle, cycle, apb_rdata[3]);
+      end else begin
+        // Answered before the reset reached the APB side
+        flag_read(setup, last_take, apb_rdata[3]);
+      end
+      return;
+    end
+    if (presetn_met)
+      flag_read(setup, cycle, 1'b0, 1'b1);
+    flag_read(setup, cycle, apb_rdata[3]);
+  endfunction
+
   // The master is reset with the slave, so it gives up a transfer when presetn
   // falls, unless through_reset asks it to wait for the slave.
   initial begin : apb_master
     apb_request_t request;
+    longint setup;
+    int falls;
 
     forever begin
       wait (apb_queue.size() > 0);
@@ -42,6 +100,8 @@
       apb_waits = 0;
       apb_rdata = '0;
       apb_err = 1'b0;
+      setup = -1;
+      falls = presetn_falls;
       if (!presetn && !request.through_reset) begin
         apb_aborted = 1'b1;
       end else begin
@@ -55,6 +115,7 @@
 
         // Access phase
         @(negedge pclk);
+        setup = apb_setup_cycle;
         if (!presetn && !request.through_reset) begin
           apb_aborted = 1'b1;
         end else begin
@@ -80,11 +141,15 @@
         if (apb_aborted) begin
           apb_psel = 1'b0;
           apb_penable = 1'b0;
+          if (!request.write && request.addr == A_STATUS)
+            status_seen(setup, 1'b1, 1'b1, presetn_falls == falls + 1);
         end else begin
           apb_rdata = apb_prdata;
           apb_err = apb_pslverr;
           apb_release_at = pcycle + 1;
           apb_done_count++;
+          if (!request.write && request.addr == A_STATUS)
+            status_seen(setup, 1'b0, presetn_falls != falls, presetn_falls == falls + 1);
           if (request.check && request.write)
             write_result(request.addr, request.data, request.expect_err);
           else if (request.check)
@@ -120,7 +185,9 @@
 
     apb_post(write, addr, data, through_reset, check, mask, expect_err);
     ticket = apb_posted;
-    wait (apb_served >= ticket);
+    // One trigger for every call, since each call of a task is a copy of its own
+    while (apb_served < ticket)
+      @(apb_served);
   endtask
 
   task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] data, bit through_reset = 1'b0);
@@ -171,7 +238,11 @@
   logic [31:0] sh_rdata_hi = '0;
 
   // APB reset: registers to defaults, so the core stops admitting blocks
+  always @(posedge presetn) presetn_rise_cycle = cycle;
+
   always @(negedge presetn) begin
+    presetn_falls++;
+    presetn_fall_cycle = cycle;
     if (req_mode != IDLE) begin
       admit_unsure_until = cycle + 30;
       admit_unsure_mode = req_mode;
@@ -216,6 +287,9 @@
   function automatic void read_result(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask, bit expect_err);
     if (apb_aborted)
       return;
+    // STATUS[3] is judged by the event flag's model
+    if (addr == A_STATUS)
+      mask[3] = 1'b0;
     if (apb_err !== expect_err)
       fail($sformatf("read of %s: pslverr %b, expected %b", reg_name(addr), apb_err, expect_err));
     else if (expect_err && apb_rdata !== 32'd0)
@@ -346,7 +420,7 @@
       if (apb_err)
         fail("STATUS read refused");
       else begin
-        if (value[31:3] != 0 || !allowed[value[2:0]])
+        if (value[31:4] != 0 || !allowed[value[2:0]])
           fail($sformatf("STATUS %h not allowed here", value));
         if (int'(value[1:0]) > last_mode)
           fail($sformatf("STATUS mode rose from %0d to %0d", last_mode, value[1:0]));
@@ -420,7 +494,8 @@
     command_queue.push_back(entry);
     commands_posted++;
     ticket = commands_posted;
-    wait (commands_served >= ticket);
+    while (commands_served < ticket)
+      @(commands_served);
   endtask
 
   task automatic load_set(int s);

@@ -363,7 +363,8 @@
 
     start_burst(s, b0, b1, gap_word, gap_len);
     ticket = bursts_posted;
-    wait (bursts_played >= ticket);
+    while (bursts_played < ticket)
+      @(bursts_played);
   endtask
 
   // Wait until the player drives word w of its set
@@ -399,6 +400,7 @@
 
     if (exp_log.size() + LOG_ENTRIES > 64) begin
       exp_log_drop += LOG_ENTRIES;
+      flag_event(cycle - 64, cycle + 3);
       return;
     end
     for (int e = 0; e < LOG_ENTRIES; e++) begin
@@ -680,6 +682,7 @@
       end
     if (w < 0) begin
       tag_unmatched++;
+      flag_event(cycle - 2, cycle + 17);
       note($sformatf("stream with tag %0d names no waiting block, TAG_COUNT expected to count it", t));
       return;
     end
@@ -887,6 +890,8 @@
 
   // Core reset: blocks in flight vanish without being counted
   always @(negedge rst_n) begin
+    // The flag's epoch ends before the blocks in flight are written off
+    flag_epoch_end("rst_n fell");
     core_reset_cycle = cycle;
     for (int i = 0; i < nblk; i++)
       if (blk[i].epoch == epoch && (blk[i].state == B_WAIT || blk[i].state == B_EQ1))
@@ -1037,4 +1042,415 @@
 
   function automatic int count_tag();
     return tag_unmatched;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Event flag, STATUS[3] (version 3)
+  //
+  // The flag is set in every clk cycle in which one of the four counters takes a step,
+  // saturated or not, and a STATUS read that the core takes returns it and clears it; an
+  // event in the read's own cycle sets it again. So a read returns 1 exactly when an
+  // event fell in the cycles from the previous read's take (included) to its own take
+  // (excluded). rst_n clears the flag; presetn and counter clears leave it.
+  //
+  // The ports show neither the cycle in which the core counts an event nor the one in
+  // which it takes a read, only a window of each. The model keeps every STATUS read and
+  // every event of a core epoch (from rst_n rising to rst_n falling, or the end of the
+  // run) and then asks whether some placing of the takes and events within their windows
+  // gives exactly the values read. An event whose window holds a take may fall on either
+  // side of it, but it falls once: it shows in that read or in the next, never in both
+  // and never in neither. An event that is not sure (the bench does not know whether the
+  // core counts it) may also not happen.
+
+  typedef struct {
+    longint first;   // window of the first event, in clk cycles
+    longint last;
+    longint every;   // events of a periodic pattern
+    longint count;
+    bit sure;
+  } flag_event_t;
+
+  typedef struct {
+    longint a;       // window of the take
+    longint b;
+    bit optional;    // cut by presetn: taken or not, value unseen
+    bit value;
+  } flag_read_t;
+
+  flag_event_t flag_events [$];
+  flag_read_t flag_reads [$];
+  longint flag_epoch_start = 0;
+  int flag_epochs = 0;
+  int flag_reads_judged = 0;
+  int flag_reads_either = 0;
+  int flag_reads_wrong = 0;
+  int flag_reads_ignored = 0;
+  int flag_states_most = 0;
+
+  // Judging state: each state is the previous take and the events still to be placed
+  // (window end and sureness), which the previous reads did not have to take
+  longint fs_y [$];
+  int fs_off [$];
+  int fs_n [$];
+  longint fs_pool [$];
+  longint fn_y [$];
+  int fn_off [$];
+  int fn_n [$];
+  longint fn_pool [$];
+  bit fn_seen [string];
+
+  function automatic void flag_event(longint first, longint last, longint every = 1, longint count = 1,
+                                     bit sure = 1'b1);
+    flag_event_t entry;
+
+    if (count <= 0)
+      return;
+    entry.first = first;
+    entry.last = last;
+    entry.every = (every < 1) ? 1 : every;
+    entry.count = count;
+    entry.sure = sure;
+    flag_events.push_back(entry);
+  endfunction
+
+  // A STATUS read that ended without PSLVERR, or one that presetn cut (optional)
+  function automatic void flag_read(longint a, longint b, bit value, bit optional = 1'b0);
+    flag_read_t entry;
+
+    // A read that started before the core's last reset belongs to an epoch already judged
+    if (rst_n !== 1'b1 || a < flag_epoch_start) begin
+      flag_reads_ignored++;
+      return;
+    end
+    entry.a = a;
+    entry.b = b;
+    entry.optional = optional;
+    entry.value = value;
+    flag_reads.push_back(entry);
+  endfunction
+
+  // Events that the block table gives: dropped blocks, and abandoned ones by their cause
+  function automatic void flag_block_events();
+    longint due;
+
+    for (int i = 0; i < nblk; i++) begin
+      if (blk[i].epoch != epoch)
+        continue;
+      due = blk[i].c0 + DEADLINE;
+      if (blk[i].state == B_DROPPED)
+        flag_event(blk[i].c0, blk[i].c0 + 320);
+      else if (blk[i].state == B_WAIT && blk[i].drop)
+        flag_event(blk[i].c0, blk[i].c0 + 320, 1, 1, 1'b0);
+      else if (blk[i].state == B_EQ1 && blk[i].mode == FULL && blk[i].eq1_done) begin
+        if (blk[i].acc == ACC_LOST)
+          flag_event(blk[i].lost_at - 8, blk[i].lost_at + 33);
+        else if (blk[i].acc != ACC_DONE) begin
+          if (cycle >= due)
+            flag_event(due - 8, due + 33);
+        end else if (blk[i].eq2 == EQ2_EITHER && !blk[i].eq2_seen && cycle >= due)
+          flag_event(due - 8, due + 33, 1, 1, cycle > blk[i].c0 + SETTLE);
+      end
+    end
+  endfunction
+
+  function automatic longint flag_floor(longint a, longint b);
+    return (a >= 0) ? a / b : -((b - 1 - a) / b);
+  endfunction
+
+  function automatic longint flag_ceil(longint a, longint b);
+    return -flag_floor(-a, b);
+  endfunction
+
+  function automatic longint flag_max(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic longint flag_min(longint a, longint b);
+    return (a < b) ? a : b;
+  endfunction
+
+  // Pending events are kept as window end * 2 + sure, in rising order
+  function automatic void flag_push_state(longint y, longint pending [$]);
+    string key;
+
+    pending.sort();
+    key = $sformatf("%0d", y);
+    foreach (pending[i])
+      key = {key, $sformatf(" %0d", pending[i])};
+    if (fn_seen.exists(key))
+      return;
+    fn_seen[key] = 1'b1;
+    fn_y.push_back(y);
+    fn_off.push_back(fn_pool.size());
+    fn_n.push_back(pending.size());
+    foreach (pending[i])
+      fn_pool.push_back(pending[i]);
+  endfunction
+
+  // From state s (previous take x), a take in cycle y that reads v: whether some placing
+  // allows it, and with keep set, every state that it can leave (the events deferred
+  // past y). Deferring an event that is not sure costs nothing; of the sure ones that can
+  // be deferred, deferring those whose windows end last is best, so the choices are how
+  // many of them.
+  function automatic bit flag_step(int s, longint y, bit v, ref flag_event_t ev [$], ref int rel [$], input bit keep);
+    longint x;
+    longint w;
+    longint i0;
+    longint i1;
+    longint j0;
+    longint j1;
+    longint n_in;
+    bit sure_inside;
+    longint straddle [$];
+    longint sure_l [$];
+    longint unsure_l [$];
+    longint defer [$];
+    flag_event_t e;
+
+    x = fs_y[s];
+    n_in = 0;
+    sure_inside = 1'b0;
+    for (int k = fs_off[s]; k < fs_off[s] + fs_n[s]; k++) begin
+      if ((fs_pool[k] >> 1) >= y)
+        straddle.push_back(fs_pool[k]);
+      else begin
+        n_in++;
+        if (fs_pool[k][0])
+          sure_inside = 1'b1;
+      end
+    end
+    foreach (rel[q]) begin
+      e = ev[rel[q]];
+      w = e.last - e.first;
+      i0 = flag_max(0, flag_ceil(x - e.first, e.every));
+      i1 = flag_min(e.count - 1, flag_floor(y - 1 - e.first, e.every));
+      if (i1 < i0)
+        continue;
+      j1 = flag_min(i1, flag_floor(y - w - 1 - e.first, e.every));
+      if (j1 >= i0) begin
+        n_in += j1 - i0 + 1;
+        if (e.sure)
+          sure_inside = 1'b1;
+      end
+      j0 = flag_max(i0, flag_ceil(y - w - e.first, e.every));
+      for (longint i = j0; i <= i1; i++)
+        straddle.push_back((e.last + i * e.every) * 2 + longint'(e.sure));
+    end
+
+    // Read 0: nothing may fall before the take, and every event that can still come after
+    // it waits for a later read
+    if (!v) begin
+      if (sure_inside)
+        return 1'b0;
+      if (keep)
+        flag_push_state(y, straddle);
+      return 1'b1;
+    end
+
+    // Read 1: some event falls before the take
+    if (n_in + straddle.size() == 0)
+      return 1'b0;
+    if (!keep)
+      return 1'b1;
+    foreach (straddle[i])
+      if (straddle[i][0])
+        sure_l.push_back(straddle[i]);
+      else
+        unsure_l.push_back(straddle[i]);
+    sure_l.sort();
+    unsure_l.sort();
+    for (int k = 0; k <= sure_l.size(); k++) begin
+      defer = unsure_l;
+      for (int i = sure_l.size() - k; i < sure_l.size(); i++)
+        defer.push_back(sure_l[i]);
+      // With every event deferred, the one that falls here is the earliest that is not sure
+      if (k == sure_l.size() && n_in == 0) begin
+        if (unsure_l.size() == 0)
+          continue;
+        void'(defer.pop_front());
+      end
+      flag_push_state(y, defer);
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string flag_events_near(ref flag_event_t ev [$], input longint from, input longint to);
+    string text;
+    longint i0;
+    longint i1;
+    int shown;
+
+    text = "";
+    shown = 0;
+    foreach (ev[n]) begin
+      i0 = flag_max(0, flag_ceil(from - ev[n].last, ev[n].every));
+      i1 = flag_min(ev[n].count - 1, flag_floor(to - ev[n].first, ev[n].every));
+      for (longint i = i0; i <= i1 && shown < 8; i++) begin
+        text = {text, $sformatf(" [%0d,%0d]", ev[n].first + i * ev[n].every, ev[n].last + i * ev[n].every)};
+        if (!ev[n].sure)
+          text = {text, "?"};
+        shown++;
+      end
+    end
+    return (text.len() == 0) ? " none" : text;
+  endfunction
+
+  // Judge the reads of the epoch that ends now
+  function automatic void flag_judge(string why);
+    flag_event_t ev [$];
+    flag_event_t e;
+    flag_read_t r;
+    longint start;
+    longint xmin;
+    longint w;
+    longint i0;
+    longint i1;
+    longint end_l;
+    longint prev_b;
+    int rel [$];
+    bit cand [longint];
+    longint y;
+    bit allowed [2];
+    bit v;
+    longint empty [$];
+
+    // Events clipped to the epoch: one that may have fallen in the reset is not sure
+    start = flag_epoch_start;
+    foreach (flag_events[n]) begin
+      e = flag_events[n];
+      w = e.last - e.first;
+      if (e.last + (e.count - 1) * e.every < start)
+        continue;
+      i0 = flag_max(0, flag_ceil(start - e.first, e.every));
+      for (longint i = flag_max(0, flag_ceil(start - e.last, e.every)); i < i0 && i < e.count; i++) begin
+        ev.push_back('{first: start, last: e.last + i * e.every, every: 1, count: 1, sure: 1'b0});
+      end
+      if (i0 < e.count)
+        ev.push_back('{first: e.first + i0 * e.every, last: e.last + i0 * e.every, every: e.every,
+                       count: e.count - i0, sure: e.sure});
+    end
+    flag_epochs++;
+
+    fs_y.delete();
+    fs_off.delete();
+    fs_n.delete();
+    fs_pool.delete();
+    fs_y.push_back(start);
+    fs_off.push_back(0);
+    fs_n.push_back(0);
+    prev_b = start;
+
+    foreach (flag_reads[q]) begin
+      r = flag_reads[q];
+
+      // Events that can matter: windows that meet the cycles since the earliest previous take
+      xmin = fs_y[0];
+      foreach (fs_y[s])
+        if (fs_y[s] < xmin)
+          xmin = fs_y[s];
+      rel.delete();
+      foreach (ev[n])
+        if (ev[n].first <= r.b && ev[n].last + (ev[n].count - 1) * ev[n].every >= xmin)
+          rel.push_back(n);
+
+      // Takes that differ for what follows: the window's start, and each cycle after an
+      // event's window starts or ends or a state's previous take
+      cand.delete();
+      cand[r.a] = 1'b1;
+      foreach (fs_y[s])
+        if (fs_y[s] + 1 > r.a && fs_y[s] + 1 <= r.b)
+          cand[fs_y[s] + 1] = 1'b1;
+      foreach (fs_pool[k])
+        if ((fs_pool[k] >> 1) + 1 > r.a && (fs_pool[k] >> 1) + 1 <= r.b)
+          cand[(fs_pool[k] >> 1) + 1] = 1'b1;
+      foreach (rel[q2]) begin
+        e = ev[rel[q2]];
+        for (int side = 0; side < 2; side++) begin
+          end_l = (side == 0) ? e.first : e.last;
+          i0 = flag_max(0, flag_ceil(r.a - end_l, e.every));
+          i1 = flag_min(e.count - 1, flag_floor(r.b - 1 - end_l, e.every));
+          for (longint i = i0; i <= i1; i++)
+            cand[end_l + i * e.every + 1] = 1'b1;
+        end
+      end
+
+      fn_y.delete();
+      fn_off.delete();
+      fn_n.delete();
+      fn_pool.delete();
+      fn_seen.delete();
+      allowed[0] = 1'b0;
+      allowed[1] = 1'b0;
+      foreach (fs_y[s]) begin
+        foreach (cand[c]) begin
+          y = c;
+          if (y <= fs_y[s] || y < r.a || y > r.b)
+            continue;
+          for (int value = 0; value < 2; value++) begin
+            v = value[0];
+            if (flag_step(s, y, v, ev, rel, r.optional || v == r.value))
+              allowed[value] = 1'b1;
+          end
+        end
+      end
+      if (r.optional) begin
+        // The read may not have been taken: keep each state as it was
+        foreach (fs_y[s]) begin
+          empty.delete();
+          for (int k = fs_off[s]; k < fs_off[s] + fs_n[s]; k++)
+            empty.push_back(fs_pool[k]);
+          flag_push_state(fs_y[s], empty);
+        end
+      end else begin
+        flag_reads_judged++;
+        if (allowed[0] && allowed[1])
+          flag_reads_either++;
+        if (!allowed[r.value]) begin
+          flag_reads_wrong++;
+          fail($sformatf("STATUS read taken in cycles %0d to %0d returned EVENT %0d; the model allows %s (judged when %s); events near:%s",
+                         r.a, r.b, r.value, allowed[!r.value] ? $sformatf("only %0d", !r.value) : "no value",
+                         why, flag_events_near(ev, prev_b - 400, r.b)));
+          // Go on from this read as if the value were right, with nothing pending
+          fn_y.delete();
+          fn_off.delete();
+          fn_n.delete();
+          fn_pool.delete();
+          fn_seen.delete();
+          empty.delete();
+          foreach (cand[c])
+            if (c >= r.a && c <= r.b)
+              flag_push_state(c, empty);
+        end
+        prev_b = r.b;
+      end
+      if (fn_y.size() > flag_states_most)
+        flag_states_most = fn_y.size();
+      fs_y = fn_y;
+      fs_off = fn_off;
+      fs_n = fn_n;
+      fs_pool = fn_pool;
+      if (fs_y.size() == 0) begin
+        // Only an optional read can get here with no state; start again after it
+        fs_y.push_back(r.b);
+        fs_off.push_back(0);
+        fs_n.push_back(0);
+      end
+    end
+  endfunction
+
+  // The end of a core epoch: rst_n falls, or the run ends
+  function automatic void flag_epoch_end(string why);
+    flag_block_events();
+    flag_judge(why);
+    flag_events.delete();
+    flag_reads.delete();
+  endfunction
+
+  always @(posedge rst_n) flag_epoch_start = cycle;
+
+  function automatic void flag_summary();
+    flag_epoch_end("end of the run");
+    note($sformatf("event flag: %0d STATUS reads judged over %0d core epochs, %0d of them with an event near enough that either value was allowed, %0d wrong, %0d left out (set up before a core reset), at most %0d model states",
+                   flag_reads_judged, flag_epochs, flag_reads_either, flag_reads_wrong, flag_reads_ignored,
+                   flag_states_most));
   endfunction

@@ -1,6 +1,7 @@
 // Runs
 
-  localparam logic [31:0] ID_VALUE = {24'h504E54, 4'(K), 4'd2};
+  // Version 3: STATUS[3] is the event flag
+  localparam logic [31:0] ID_VALUE = {24'h504E54, 4'(K), 4'd3};
 
   task automatic start_up();
     plan_clear();
@@ -33,10 +34,11 @@
 
   task automatic finish_run();
     drain(100);
+    flag_summary();
     note($sformatf("tx_out checked in %0d cycles", tx_checked));
     if (tx_checked < 100)
       fail("tx_out checked in too few cycles");
-    note($sformatf("%0d eq1 blocks, %0d eq2 blocks", blocks_out[1], blocks_out[2]));
+    note($sformatf("%0d eq1 blocks, %0d eq2 blocks, %0d blocks in the table", blocks_out[1], blocks_out[2], nblk));
     if (worst_block_cycles > 256)
       fail($sformatf("worst block took %0d cycles, limit 256", worst_block_cycles));
     $display("FIGURE block_cycles %0d", worst_block_cycles);
@@ -65,7 +67,7 @@
     forever begin
       apb_access(1'b0, A_STATUS, 32'd0);
       if (!apb_err) begin
-        if (apb_rdata[31:3] != 0 || !allowed[apb_rdata[2:0]])
+        if (apb_rdata[31:4] != 0 || !allowed[apb_rdata[2:0]])
           fail($sformatf("STATUS %h after reset is not allowed here", apb_rdata));
         break;
       end
@@ -288,17 +290,21 @@
     plan(2, S_WRONG_TAG, 20);
     plan(4, S_NORMAL, 200, 100);
     plan(5, S_NORMAL, 44);
+    flag_expect(1'b0, "before the errors");
     play_burst(QAM64, 0, 5);
+    fork flag_poll(); join_none
     repeat (700) @(negedge clk);
 
     // Gap in rx_valid inside block 7, late stream for block 9
     plan(9, S_NORMAL, 600);
     play_burst(QAM64, 6, 9, 7 * 256 + 150, 3);
+    fork flag_poll(); join_none
     repeat (700) @(negedge clk);
 
     // Truncated stream, nothing after it
     plan(12, S_NORMAL, 20, 100);
     play_burst(QAM64, 10, 12);
+    fork flag_poll(); join_none
     repeat (700) @(negedge clk);
 
     // Gapped streams: one in time, one past the deadline
@@ -317,6 +323,8 @@
       fail($sformatf("planned DROP 2 ABANDON 7 TAG 2, bench expects %0d %0d %0d", count_drops(), count_lost(),
                      count_tag()));
     check_blocks(17, 10);
+    flag_expect(1'b1, "after the last errors");
+    flag_expect(1'b0, "after the read that returned them");
   endtask
 
   // Log selection, overflow and reads
@@ -354,8 +362,10 @@
     check_log();
 
     // Every block, 68 of them, while nothing is read: exactly 64 entries are taken
+    flag_expect(1'b0, "before the log is full, with nothing counted");
     set_log(1);
     play_burst(QAM64, 0, 23);
+    fork flag_expect(1'b0, "with at most 48 entries logged"); join_none
     repeat (100) @(negedge clk);
     play_burst(QAM64, 0, 23);
     repeat (100) @(negedge clk);
@@ -365,6 +375,8 @@
       fail($sformatf("bench expects %0d entries and %0d lost, planned 64 and %0d", exp_log.size(), exp_log_drop,
                      68 * LOG_ENTRIES - 64));
     check_counters("log full");
+    flag_expect(1'b1, "after log entries were lost, with no other counter counting");
+    flag_expect(1'b0, "after the read that returned the lost entries");
 
     // Refill from an odd read pointer, so that one entry of space is left over
     check_log(1);
@@ -376,6 +388,8 @@
       fail($sformatf("bench expects %0d entries after the second fill, planned %0d", exp_log.size(),
                      (LOG_ENTRIES == 1) ? 64 : 63));
     check_counters("log refilled");
+    flag_expect(1'b1, "after the refill lost entries");
+    flag_expect(1'b0, "after the read that returned them");
     check_log();
     check_blocks(114, 114);
   endtask
@@ -426,8 +440,11 @@
     // An access and a block start in the first cycles after the reset
     start_burst(QAM64, 8, 12);
     apb_access(1'b0, A_STATUS, 32'd0);
-    if (!apb_err && apb_rdata != 32'd2 && apb_rdata != 32'd0)
+    if (!apb_err && (apb_rdata & ~32'h8) != 32'd2 && (apb_rdata & ~32'h8) != 32'd0)
       fail($sformatf("STATUS %h in the first access after the core reset", apb_rdata));
+    // Block 1 was abandoned before the reset and STATUS not read since: rst_n cleared the flag
+    if (!apb_err && apb_rdata[3] !== 1'b0)
+      fail("EVENT still set in the first STATUS read after rst_n");
     note($sformatf("first access after the core reset: pslverr %b", apb_err));
     repeat (14) @(negedge pclk);
     apb_read(A_LOG_COUNT, 32'd0);
@@ -842,8 +859,10 @@
       i0 = 0;
     if (i1 > count - 1)
       i1 = count - 1;
-    if (i1 >= i0)
+    if (i1 >= i0) begin
       add_events(c, first + i0 * every, first + i0 * every + EVENT_SLACK, every, int'(i1 - i0 + 1), 1, sure);
+      flag_event(first + i0 * every, first + i0 * every + EVENT_SLACK, every, i1 - i0 + 1, sure);
+    end
   endfunction
 
   // Values that a read between cycles read_from and read_to may return
@@ -965,6 +984,7 @@
     // Admitted blocks take sequence numbers, which later log entries show
     if (record) begin
       add_events(CNT_DROP, from + length, from + length + EVENT_SLACK, every, count);
+      flag_event(from + length, from + length + EVENT_SLACK, every, count);
       seq_next += count;
     end
   endfunction
@@ -975,8 +995,10 @@
     stray_from = from;
     stray_every = every;
     stray_count = count;
-    if (record)
+    if (record) begin
       add_events(CNT_TAG, from, from + EVENT_SLACK, every, count);
+      flag_event(from, from + EVENT_SLACK, every, count);
+    end
   endfunction
 
   task automatic wait_cycle(longint target);
@@ -1302,40 +1324,66 @@
     sweep_check(CNT_LOG_DROP, LOG_ENTRIES);
   endtask
 
-  // DROP and TAG at 0xFFFF: a drop and a stray stream in every cycle
+  // DROP and TAG at 0xFFFF: a drop and a stray stream in every cycle. The strays go on
+  // after the drops, and the event flag is read where only one saturated counter steps.
   task automatic clear_saturation();
     localparam int EVENTS = 65535 + 256;
+    localparam int STRAYS = EVENTS + 768;
     longint start;
     int low;
     int high;
 
     start = cycle + 4;
     drive_drops(start, 1, 1, EVENTS);
-    drive_strays(start, 1, EVENTS + 512);
-    note($sformatf("a drop and a stray stream in each of %0d cycles", EVENTS));
+    drive_strays(start, 1, STRAYS);
+    note($sformatf("a drop and a stray stream in each of %0d cycles, strays for %0d more", EVENTS, STRAYS - EVENTS));
     wait_cycle(start + 65535 + 64);
     read_count(CNT_DROP);
     read_count(CNT_TAG);
     if (count_value != 65535)
       fail("TAG_COUNT not saturated");
 
-    // DROP cleared at 0xFFFF with nothing more to count
+    // DROP at 0xFFFF with nothing more to count
     wait_cycle(start + EVENTS + EVENT_SLACK + 2);
     read_count(CNT_DROP);
     if (count_value != 65535)
       fail("DROP_COUNT not saturated");
-    clear_count(CNT_DROP, 32'hFFFF_FFFF);
-    read_count(CNT_DROP);
+
+    // Event flag: only TAG_COUNT steps now, at 0xFFFF, so the second of two reads in a
+    // row sees a step of a saturated counter
+    flag_expect(1'b1, "with both counters at 0xFFFF and strays in every cycle");
+    flag_expect(1'b1, "again, with only TAG_COUNT stepping at 0xFFFF since the read before");
+    read_count(CNT_TAG);
+    if (count_value != 65535)
+      fail("TAG_COUNT left 0xFFFF while it stepped");
 
     // TAG cleared at 0xFFFF while strays still come in every cycle
+    if (cycle + 60 > start + STRAYS)
+      fail("bench plan: the strays end before the clear of TAG_COUNT");
     clear_count(CNT_TAG, 32'h0000_0000);
-    wait_cycle(start + EVENTS + 512 + EVENT_SLACK + 2);
+    wait_cycle(start + STRAYS + EVENT_SLACK + 2);
     read_count(CNT_TAG, 1'b0);
     count_range(CNT_TAG, xfer_setup, cycle, low, high);
     note($sformatf("TAG_COUNT %0d after a clear at 0xFFFF with strays running (model %0d to %0d)", count_value,
                    low, high));
+
+    // Event flag: one drop with DROP_COUNT at 0xFFFF and nothing else counting sets it,
+    // and the counter stays at 0xFFFF
+    flag_expect(1'b1, "after the strays ended");
+    flag_expect(1'b0, "with no event since the read before");
+    flag_cause(CNT_DROP);
+    read_count(CNT_DROP);
+    if (count_value != 65535)
+      fail("DROP_COUNT left 0xFFFF after a drop at saturation");
+    flag_expect(1'b1, "after one drop with DROP_COUNT at 0xFFFF");
+    flag_expect(1'b0, "after the read that returned the drop at saturation");
+
+    // DROP cleared at 0xFFFF with nothing more to count
+    clear_count(CNT_DROP, 32'hFFFF_FFFF);
+    read_count(CNT_DROP);
     clear_count(CNT_TAG, 32'hFFFF_FFFF);
     read_all_counts("saturation");
+    flag_expect(1'b0, "after the clears at saturation");
   endtask
 
   // Clears during rst_n, and in the first cycles after it, with drops and strays
@@ -1618,4 +1666,358 @@
     set_mode(PASS1);
     clear_apb_reset();
     clear_apb_reset_sweep(3);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Event flag, STATUS[3]. Every STATUS read of every run is judged by the flag's model
+  // (pnt_tb_model.sv); the tasks here also say what each read must return where the
+  // ports decide it.
+
+  bit flag_value = 1'b0;
+
+  // Read STATUS; the flag must read v
+  task automatic flag_expect(bit v, string what);
+    apb_access(1'b0, A_STATUS, 32'd0);
+    flag_value = apb_rdata[3];
+    if (apb_aborted)
+      fail($sformatf("STATUS read %s aborted", what));
+    else if (apb_err)
+      fail($sformatf("STATUS read %s: unexpected PSLVERR", what));
+    else if (apb_rdata[3] !== v)
+      fail($sformatf("EVENT reads %0d %s, expected %0d (STATUS %h)", apb_rdata[3], what, v, apb_rdata));
+  endtask
+
+  // Read STATUS; the model alone judges the flag
+  task automatic flag_poll();
+    apb_access(1'b0, A_STATUS, 32'd0);
+    flag_value = apb_rdata[3];
+    if (!apb_aborted && apb_err)
+      fail("STATUS read: unexpected PSLVERR");
+  endtask
+
+  // One event of a drop or a stray stream from the ports, counted well before the return
+  task automatic flag_cause(int c);
+    if (c == CNT_DROP)
+      drive_drops(cycle + 2, 8, 3, 1);
+    else
+      drive_strays(cycle + 2, 1, 1);
+    wait_cycle(cycle + 40);
+  endtask
+
+  // The first STATUS read after a reset: PSLVERR is allowed for 8 pclk cycles, then the
+  // flag must read v
+  task automatic flag_after_reset(bit v, string which);
+    realtime stop;
+    int refused;
+
+    stop = $realtime + 12 * 10.0;
+    refused = 0;
+    forever begin
+      apb_access(1'b0, A_STATUS, 32'd0);
+      if (!apb_err) begin
+        if (apb_rdata[3] !== v)
+          fail($sformatf("EVENT reads %0d in the first STATUS read after %s, expected %0d", apb_rdata[3], which, v));
+        break;
+      end
+      refused++;
+      if ($realtime > stop) begin
+        fail($sformatf("STATUS reads still refused 12 pclk cycles after %s", which));
+        break;
+      end
+    end
+    note($sformatf("first STATUS read after %s: EVENT %0d, after %0d refused", which, apb_rdata[3], refused));
+  endtask
+
+  // Offsets of the event from the post of a STATUS read, in clk cycles; its setup
+  // phase starts about 11 cycles after the post
+  localparam int FLAG_FIRST = 12;
+  localparam int FLAG_LAST = 34;
+
+  // An event at each offset from a STATUS read, one read after another: an event before
+  // the read's take shows in that read and not the next, one in the take's own cycle or
+  // after it shows only in the next read. Both must be seen at neighbouring offsets, and
+  // neither 1 in both reads nor 0 in both. The core takes the read a fixed number of clk
+  // cycles after the setup while the phase of pclk against clk holds; that phase drifts
+  // (by 1 ps per pclk cycle at 909 ps, 4 ps at 833 ps), so the sweep runs once with
+  // rising offsets and once with falling ones: a shift of the take by one cycle during a
+  // sweep can skip the offset that meets the take in one direction but not in both.
+  task automatic flag_sweep(int c, bit rising);
+    longint event_cycle;
+    longint setup;
+    bit first_read;
+    int before_top;
+    int after_low;
+    int offset;
+    int k;
+    int seen;
+    int wrong;
+
+    flag_poll();
+    before_top = -(1 << 30);
+    after_low = 1 << 30;
+    seen = 0;
+    wrong = 0;
+    for (int n = 0; n <= FLAG_LAST - FLAG_FIRST; n++) begin
+      k = rising ? FLAG_FIRST + n : FLAG_LAST - n;
+      apb_idle();
+      @(posedge pclk);
+      event_cycle = cycle + k;
+      if (c == CNT_TAG)
+        drive_strays(event_cycle, 1, 1);
+      else
+        drive_drops(event_cycle - 3, 64, 3, 1);
+      flag_poll();
+      first_read = flag_value;
+      setup = apb_setup_cycle;
+      offset = int'(event_cycle - setup);
+      wait_cycle(event_cycle + EVENT_SLACK + 2);
+      flag_poll();
+      if (first_read == flag_value) begin
+        fail($sformatf("flag sweep of %s at offset %0d: EVENT read %0d and then %0d, expected 1 in exactly one of the two reads",
+                       count_name(c), offset, first_read, flag_value));
+        wrong++;
+      end else if (first_read) begin
+        if (offset > before_top)
+          before_top = offset;
+      end else if (offset < after_low)
+        after_low = offset;
+      seen++;
+    end
+    if (wrong != 0)
+      fail($sformatf("flag sweep of %s: %0d of %0d offsets gave a wrong pair of reads", count_name(c), wrong, seen));
+    else if (before_top == -(1 << 30) || after_low == (1 << 30))
+      fail($sformatf("flag sweep of %s: %0d reads, but the event did not fall on both sides of a read", count_name(c),
+                     seen));
+    else if (before_top >= after_low)
+      fail($sformatf("flag sweep of %s: event in the read at offset %0d, after it at offset %0d", count_name(c),
+                     before_top, after_low));
+    else if (before_top + 1 != after_low)
+      fail($sformatf("flag sweep of %s: no offset between %0d and %0d, the read's own cycle was not reached",
+                     count_name(c), before_top, after_low));
+    else
+      note($sformatf("flag sweep of %s (%s offsets): %0d reads, the event in the read up to offset %0d, in the next read from offset %0d",
+                     count_name(c), rising ? "rising" : "falling", seen, before_top, after_low));
+  endtask
+
+  // Outcomes of a STATUS read held through presetn with the flag set
+  localparam int CUT_KEPT = 0;
+  localparam int CUT_LOST = 1;
+  localparam int CUT_ANSWERED = 2;
+
+  // Hold a STATUS read through presetn, the flag set before it. With early set, presetn
+  // falls delay clk cycles after the master starts the setup phase, otherwise in the
+  // cycle delay clk cycles after the setup edge. The offset is counted from the setup
+  // edge's cycle to the fall's.
+  task automatic flag_cut_read(bit early, int delay, output int offset, output int outcome);
+    longint setup;
+    longint fall;
+    bit answered;
+
+    flag_cause(CNT_TAG);
+    apb_post(1'b0, A_STATUS, 32'd0, 1'b1);
+    wait (apb_phase == 1);
+    if (early) begin
+      repeat (delay) @(negedge clk);
+    end else begin
+      @(posedge pclk);
+      setup = cycle;
+      wait_cycle(setup + delay);
+    end
+    #0.173;
+    presetn = 1'b0;
+    fall = cycle;
+    #(RESET_NS * 1.0);
+    answered = !apb_busy;
+    presetn = 1'b1;
+    apb_idle();
+    offset = int'(fall - apb_setup_cycle);
+
+    // Classify by what came back, then check it against the offset
+    outcome = apb_rdata[3] ? CUT_KEPT : CUT_LOST;
+    if (answered)
+      outcome = CUT_ANSWERED;
+    if (apb_aborted || apb_err)
+      fail($sformatf("STATUS read held through presetn at offset %0d: aborted %b, pslverr %b", offset,
+                     apb_aborted, apb_err));
+    else if (answered && !apb_rdata[3])
+      fail($sformatf("STATUS read answered before presetn at offset %0d returned EVENT 0", offset));
+    else if (offset <= 0 && outcome != CUT_KEPT)
+      fail($sformatf("EVENT lost to presetn at offset %0d, before the read could reach the core", offset));
+    flag_expect(1'b0, $sformatf("after the read held through presetn at offset %0d", offset));
+  endtask
+
+  // presetn at each offset of a held STATUS read, with the flag set: before the core can
+  // take the read, around the take, after it and before the answer reaches pclk, and
+  // after the answer. The flag must be kept below one offset and lost from the next.
+  task automatic flag_apb_reset_sweep();
+    int span;
+    int offset;
+    int outcome;
+    int seen [3];
+    int low [3];
+    int high [3];
+
+    // Time an undisturbed read
+    flag_cause(CNT_TAG);
+    flag_expect(1'b1, "before the presetn sweep");
+    span = int'(cycle - apb_setup_cycle) + 3;
+    note($sformatf("sweeping presetn over %0d clk cycles of a STATUS read", span));
+    for (int o = 0; o < 3; o++) begin
+      seen[o] = 0;
+      low[o] = 1 << 30;
+      high[o] = -(1 << 30);
+    end
+
+    // Sweep the fall from before the setup edge to past the answer
+    for (int n = -6; n <= span; n++) begin
+      if (n < 0)
+        flag_cut_read(1'b1, n + 6, offset, outcome);
+      else
+        flag_cut_read(1'b0, n, offset, outcome);
+      seen[outcome]++;
+      if (offset < low[outcome])
+        low[outcome] = offset;
+      if (offset > high[outcome])
+        high[outcome] = offset;
+    end
+
+    // Check the order of the outcomes
+    if (seen[CUT_KEPT] == 0 || seen[CUT_LOST] == 0)
+      fail($sformatf("presetn sweep of STATUS: the flag was kept at %0d offsets and lost at %0d, expected both",
+                     seen[CUT_KEPT], seen[CUT_LOST]));
+    else if (high[CUT_KEPT] >= low[CUT_LOST] || high[CUT_KEPT] >= low[CUT_ANSWERED])
+      fail($sformatf("presetn sweep of STATUS: kept up to offset %0d, but lost from %0d and answered from %0d",
+                     high[CUT_KEPT], low[CUT_LOST], low[CUT_ANSWERED]));
+    else if (high[CUT_KEPT] + 1 != low[CUT_LOST])
+      fail($sformatf("presetn sweep of STATUS: no offset between %0d and %0d, the take's own cycle was not reached",
+                     high[CUT_KEPT], low[CUT_LOST]));
+    else
+      note($sformatf("presetn sweep of STATUS: the flag kept at offsets %0d to %0d, lost from %0d to %0d, answered from %0d to %0d",
+                     low[CUT_KEPT], high[CUT_KEPT], low[CUT_LOST], high[CUT_LOST], low[CUT_ANSWERED],
+                     high[CUT_ANSWERED]));
+  endtask
+
+  // Both resets, as at the start of a run, so that a run that follows another in the
+  // same simulation starts as it would alone
+  task automatic restart_both(string why);
+    apb_idle();
+    dec_junk = 1'b0;
+    default_lat = 40;
+    plan_clear();
+    #0.311;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(RESET_NS * 1.0);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    for (int p = 1; p <= 2; p++) begin
+      m_on[p] = 1'b0;
+      m_blk[p] = -1;
+      blocks_out[p] = 0;
+    end
+    repeat (10) @(negedge pclk);
+    note($sformatf("both resets: %s", why));
+  endtask
+
+  task automatic run_flag();
+    int first;
+
+    restart_both("start of the event flag's checks");
+    apb_read(A_ID, ID_VALUE);
+    flag_expect(1'b0, "after both resets with nothing counted");
+    flag_expect(1'b0, "again");
+
+    // Each counter's event sets it, and the read returns it and clears it
+    set_mode(PASS1);
+    flag_cause(CNT_DROP);
+    flag_expect(1'b1, "after a dropped block");
+    flag_expect(1'b0, "after the read that returned the drop");
+    flag_cause(CNT_TAG);
+    flag_expect(1'b1, "after a stream with a tag of no waiting block");
+    flag_expect(1'b0, "after the read that returned the tag error");
+    set_mode(FULL);
+    plan(0, S_NONE, 0);
+    first = nblk;
+    start_burst(QAM64, 0, 0);
+    wait (nblk > first);
+    wait_cycle(blk[first].c0 + 700);
+    flag_expect(1'b0, "with a block waiting for its stream");
+    wait_cycle(blk[first].c0 + DEADLINE + 40);
+    flag_expect(1'b1, "after a block was abandoned at its deadline");
+    flag_expect(1'b0, "after the read that returned the abandoned block");
+    read_count(CNT_ABANDON);
+    if (count_value != 1)
+      fail($sformatf("ABANDON_COUNT %0d after one abandoned block", count_value));
+    drain();
+    check_blocks(1, 0);
+    set_mode(PASS1);
+
+    // An event in the read's own cycle is kept
+    flag_sweep(CNT_TAG, 1'b1);
+    flag_sweep(CNT_TAG, 1'b0);
+    flag_sweep(CNT_DROP, 1'b1);
+    flag_sweep(CNT_DROP, 1'b0);
+
+    // Counter clears leave it, set or not; so do counter reads, STATUS writes (refused)
+    // and configuration writes
+    flag_expect(1'b0, "before the clears");
+    for (int c = 0; c < 4; c++)
+      clear_count(c, clear_data(c));
+    flag_expect(1'b0, "after a clear of each counter with the flag clear");
+    flag_cause(CNT_TAG);
+    for (int c = 0; c < 4; c++)
+      clear_count(c, clear_data(c + 1));
+    flag_expect(1'b1, "after a clear of each counter with the flag set");
+    flag_expect(1'b0, "after the read that returned it");
+    flag_cause(CNT_DROP);
+    read_all_counts("flag set");
+    apb_write(A_STATUS, 32'hFFFF_FFFF, 1'b1);
+    apb_write(A_STATUS, 32'h0000_0000, 1'b1);
+    set_mode(PASS1);
+    set_log(0);
+    flag_expect(1'b1, "after counter reads, STATUS writes and configuration writes");
+    flag_expect(1'b0, "after the read that returned it");
+
+    // rst_n alone clears it; a STATUS read during rst_n ends with PSLVERR at once
+    flag_cause(CNT_TAG);
+    #0.37;
+    rst_n = 1'b0;
+    note("rst_n asserted with the flag set");
+    #40.0;
+    apb_access(1'b0, A_STATUS, 32'd0);
+    if (!apb_err || apb_waits > 1 || apb_rdata !== 32'd0)
+      fail($sformatf("STATUS read during rst_n: pslverr %b, data %h after %0d wait states", apb_err, apb_rdata,
+                     apb_waits));
+    #(RESET_NS * 1.0 - 40.0);
+    rst_n = 1'b1;
+    flag_after_reset(1'b0, "rst_n alone, with the flag set before it");
+    flag_expect(1'b0, "again after rst_n");
+    wait_cycle(cycle + 300);
+    flag_cause(CNT_TAG);
+    flag_expect(1'b1, "after a stray stream once out of rst_n");
+
+    // presetn alone leaves it
+    flag_cause(CNT_TAG);
+    pulse_presetn();
+    flag_after_reset(1'b1, "presetn alone, with the flag set before it");
+    flag_expect(1'b0, "after the read that returned it across presetn");
+    pulse_presetn();
+    flag_after_reset(1'b0, "presetn alone, with the flag clear before it");
+
+    // presetn during a STATUS read held through it
+    flag_apb_reset_sweep();
+
+    // Both resets clear it
+    set_mode(PASS1);
+    flag_cause(CNT_DROP);
+    #0.29;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(RESET_NS * 1.0);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    flag_after_reset(1'b0, "both resets, with the flag set before them");
+    apb_read(A_ID, ID_VALUE);
+    apb_read(A_CTRL, 32'd0);
+    read_all_counts("after both resets");
   endtask

@@ -65,9 +65,9 @@ module pnt_apb
   // Version field from tie cells, which a metal-only change can rewire to a new value
   logic [3:0] id_version;
 
-  pnt_tie_high u_id_bit0 (.value(id_version[0]));
-  pnt_tie_high u_id_bit1 (.value(id_version[1]));
-  pnt_tie_low  u_id_bit2 (.value(id_version[2]));
+  pnt_tie_low  u_id_bit0 (.value(id_version[0]));
+  pnt_tie_low  u_id_bit1 (.value(id_version[1]));
+  pnt_tie_high u_id_bit2 (.value(id_version[2]));
   pnt_tie_low  u_id_bit3 (.value(id_version[3]));
 
   logic [31:0] id_word;

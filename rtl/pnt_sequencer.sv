@@ -440,6 +440,10 @@ module pnt_sequencer
     if (proj_done && proj_pending && slot_bit(is_proj, proj_slot)) begin
       done_now[proj_slot] = 1'b1;
     end
+    // A block that meets its deadline in the cycle of its result is abandoned, not
+    // finished: no pass 2, log entry, log drop or step of the log count. (A stream
+    // abandon cannot fall on a pending projection's slot.)
+    done_now = done_now & ~deadline;
   end
 
   assign p2_ready = (is_p2_wait | done_now) & ~deadline;
@@ -602,9 +606,11 @@ module pnt_sequencer
       mode_port <= mode_req;
       if (cmd_take && cmd_config && config_valid) begin
         log_interval <= cmd_wdata[15:8];
-        if (cmd_wdata[16]) begin
-          log_phase <= 8'd0;
-        end
+      end
+      // Only a restart takes precedence over the step of a projection that ends in
+      // the same cycle; the step counts against the interval in force until then
+      if (cmd_take && cmd_config && config_valid && cmd_wdata[16]) begin
+        log_phase <= 8'd0;
       end else if (|done_now && log_interval != 8'd0) begin
         if (log_phase + 8'd1 >= log_interval) begin
           log_phase <= 8'd0;
@@ -910,7 +916,8 @@ module pnt_sequencer
   logic need_proj;
   logic need_seq;
 
-  assign need_input = mode_req_next != MODE_IDLE || mode_req != MODE_IDLE || |is_rx;
+  // A block is received from its admission, which reads the mode one cycle late
+  assign need_input = mode_req_next != MODE_IDLE || mode_req != MODE_IDLE || admit || |is_rx;
   assign need_pilot = need_input || pend_valid;
   assign need_pass1 = rd1_issue_d1 || eq1_valid;
   assign need_pass2 = rd2_issue_d1 || eq2_valid;

@@ -1,7 +1,7 @@
 // Runs
 
   // Version 3: STATUS[3] is the event flag
-  localparam logic [31:0] ID_VALUE = {24'h504E54, 4'(K), 4'd3};
+  localparam logic [31:0] ID_VALUE = {24'h504E54, 4'(K), 4'd4};
 
   task automatic start_up();
     plan_clear();

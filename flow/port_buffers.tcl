@@ -3,8 +3,10 @@
 # Timing-driven global placement takes out the buffers that it counts as inner
 # before it buffers again, and on this netlist it takes the port buffers of
 # both resets with them. Put a buffer back on every data and reset input that
-# lost its own, and keep it from later repairs. Clocks and the scan ports are
-# left as the port buffering and the scan stitch leave them.
+# lost its own, and keep it from later repairs. A repair buffer standing in for
+# the port's own is no port buffer: a later repair may take it out again, as
+# one did on rst_n. Clocks and the scan ports are left as the port buffering
+# and the scan stitch leave them.
 set block [ord::get_db_block]
 set restored {}
 foreach bterm [$block getBTerms] {
@@ -14,8 +16,9 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL"} continue
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
-    set master [[[lindex $loads 0] getInst] getMaster]
-    if {[string match BUF* [$master getName]]} continue
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]
+        && ([string match input* [$inst getName]] || [string match port_buffer_* [$inst getName]])} continue
   }
 
   # Stand the buffer at the pin

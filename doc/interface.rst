@@ -140,7 +140,16 @@ Event counters
   0. The step is the number of blocks or entries that the cycle counts: 1
   for one dropped or abandoned block or one tag error, and 2 for a log
   write refused when the log is full, since a log write carries two
-  entries with K = 6.
+  entries with K = 6. A counter holds the step of an event, and ``EVENT``
+  is set, from the second ``clk`` cycle after the port cycle that causes
+  it (for a deadline, from the second cycle after the block's cycle 1280).
+  ``STATUS[2]`` and the mode in force show an admitted block in the same
+  way, from the second cycle after its cycle 0, until its buffer is freed:
+  from 5 cycles before its last ``eq1`` pair (``pass1``), from 7 cycles
+  before its last ``eq2`` pair (``full``), or from the second cycle after
+  the port cycle that drops or abandons it. A written mode counts in the
+  mode in force from the cycle after the core takes the write, before the
+  write completes.
   ``rst_n`` clears all four. Version 1 of the block (``ID[3:0]`` = 1,
   release 1.1) has read-only counters: a write to them ends with PSLVERR
   and changes nothing.
@@ -165,7 +174,8 @@ Event counters
   is sent when the core leaves reset. A write of ``MODE`` = 3 ends with
   PSLVERR. A write of ``LOG_CTRL`` also restarts the count that selects
   logged blocks: with ``INTERVAL`` = n, the first projection that finishes
-  after the write is logged, then every n-th.
+  after the write is logged, then every n-th. A write of ``CTRL`` leaves the
+  count alone.
 
 Basis tables
   Write ``BASIS_ADDR``, then ``BASIS_WDATA_LO``, then ``BASIS_WDATA_HI``. The
@@ -226,6 +236,10 @@ counter read and counter clear             the handshake takes one core access
                                            since after one issued before it
 counter clear during ``rst_n``             PSLVERR; the counter is 0 from the
                                            reset
+``rst_n`` asserted during a ``CTRL`` or    the write completes without
+``LOG_CTRL`` write                         PSLVERR, the register holds the new
+                                           value, and the core takes it when
+                                           it leaves reset
 ``rst_n`` asserted during a counter        PSLVERR, or no PSLVERR if the core
 clear, before it completes                 had already answered; the order is
                                            free, and the counter is 0 from
@@ -271,16 +285,22 @@ clear, with the core out of reset          took the command before the reset
                                            clears the counter then, so events
                                            counted during the reset are lost.
                                            The order is free
-both resets asserted during a counter      the release order decides: the
-clear held by the master                   held access completes as a clear
-                                           if the core side leaves reset with
-                                           the APB side, and ends with
-                                           PSLVERR if the APB side leaves
-                                           reset first
+both resets asserted during a counter      completes as a clear if ``rst_n``
+clear held by the master                   rises no later than ``presetn``;
+                                           may end with PSLVERR if
+                                           ``presetn`` rises first
+access in the first cycles after           completes as usual until the APB
+``rst_n`` falls                            side sees the core in reset, at
+                                           most 2 ``pclk`` cycles later; then
+                                           PSLVERR
 access in the first cycles after           may end with PSLVERR until the APB
 ``rst_n`` rises                            side sees the core out of reset
                                            (at most 8 ``pclk`` cycles); the
-                                           order is free
+                                           order is free. A ``CTRL`` or
+                                           ``LOG_CTRL`` write there may
+                                           complete at once or through the
+                                           handshake; its value is the one
+                                           that the core takes
 stream with a tag of no waiting block      dropped, ``TAG_COUNT`` +1
 ``dec_sob`` during a stream                old stream's block abandoned,
                                            ``ABANDON_COUNT`` +1, new stream

@@ -41,7 +41,7 @@ closes a burst).
    ``eq2_*``.
 
 Throughput is one block per 256 cycles in each pass. K is fixed at synthesis
-(parameter ``K``, legal 3 to 6, default 4).
+(parameter ``K``, legal 3 to 6), and the block is built with K = 6.
 
 Block schedule
 --------------
@@ -96,7 +96,11 @@ A block is dropped, counted in ``DROP_COUNT`` and its buffer freed when
 any of its cycles 1 to 287 other than 256 (the new ``rx_sob`` starts a new
 block), when it has no tail estimate by cycle 304, or when no buffer is free in
 its cycle 0. Samples with ``rx_valid`` high that belong to no block are
-ignored. A dropped block produces no ``eq1`` or ``eq2`` output.
+ignored. A dropped block produces no ``eq1`` or ``eq2`` output. A block
+dropped because no buffer is free is not admitted and takes no sequence
+number. The block that an early ``rx_sob`` starts cannot take the buffer of
+the block that it drops, so with the other five buffers busy it is dropped as
+well.
 
 Buffers and tags
 ~~~~~~~~~~~~~~~~
@@ -112,7 +116,10 @@ block.
 A buffer is freed at the end of the block's last pass: pass 1 for a block
 admitted in ``pass1``, pass 2 for one admitted in ``full``, or when the block
 is dropped or abandoned. A buffer whose pass-2 read ends in cycle t can take a
-block whose cycle 0 is t + 1.
+block whose cycle 0 is t + 1. The read end itself is not seen at the ports: a
+buffer can take a new block whose cycle 0 is no earlier than 6 cycles before
+the last ``eq1`` pair of a ``pass1`` block, or 8 cycles before the last
+``eq2`` pair of a ``full`` block, that held it.
 
 Decision streams
 ~~~~~~~~~~~~~~~~
@@ -145,7 +152,8 @@ register state, so one timing mode (``func``) times all of them.
 mode       behaviour
 =========  ===========================================================
 ``idle``   No block is admitted. Link down. Only the transmit pipeline,
-           the always-on wake logic and the APB side run.
+           the always-on wake logic and the APB side run. Blocks that
+           start are ignored and not counted.
 ``pass1``  Blocks are admitted for pass 1 only (QPSK and 16-QAM
            profiles). Detector, projection, basis tables and pass 2 are
            stopped: gated, and fed no toggles.
@@ -424,7 +432,11 @@ flight. Both resets may be asserted together.
   for log reads. When the core leaves reset, the APB side sends the
   configuration (``CTRL`` and ``LOG_CTRL``) again; blocks are admitted from
   the first block start after the core has taken it, and the count that
-  selects logged blocks restarts. A block whose ``rx_sob`` arrives before
+  selects logged blocks restarts. The core has taken it at most 6 ``pclk``
+  cycles after ``rst_n`` rises: four ``pclk`` edges through the reset's
+  synchronizer and retiming flops (five if the first edge comes too close
+  to the rise), one to raise the request, and three ``clk`` cycles through
+  the request's synchronizer, so a burst may start from then on. A block whose ``rx_sob`` arrives before
   then is not admitted and not counted. No block is admitted and no stream
   accepted while the core is in reset.
 
@@ -433,9 +445,11 @@ flight. Both resets may be asserted together.
   basis address 0). While the synchronized ``presetn`` is low, the core
   clears its side of the handshake and loads the default configuration, so
   it admits no further block, drains the blocks in flight, and reports
-  ``idle`` once they have finished. The log is emptied on both sides. The APB
-  side holds ``apb_pready`` low while it is in reset, so an access that
-  starts then completes after the reset ends.
+  ``idle`` once they have finished. The log is emptied on both sides. A log
+  write in the cycles in which the reset reaches the core is lost with the
+  log, and its entries may be counted in ``LOG_DROP_COUNT``. The APB side
+  holds ``apb_pready`` low while it is in reset, so an access that starts then
+  completes after the reset ends.
 
 Crossings
 ~~~~~~~~~
@@ -469,7 +483,7 @@ gate                      open for
                           every condition of the gates below
 ``g_input``               a requested mode other than ``idle``, from the cycle in
                           which the core takes the mode write, and a block being
-                          received, until its tail estimate
+                          received, from its first pair until its tail estimate
 ``g_pilot``               the conditions of ``g_input``, and a pending UW estimate,
                           from the last pair of any UW window until its angle
 ``g_rd1``, ``g_rd2``      each cycle in which a pass-1 (pass-2) buffer read is issued

@@ -137,6 +137,7 @@
     int beats;
     int gap_on;
     int gap_off;
+    int last_at;
     int acc;
     int acc_beats;
     longint stream_first;
@@ -173,6 +174,7 @@
   int plan_beats [24];
   int plan_gap_on [24];
   int plan_gap_off [24];
+  int plan_last_at [24];
   int default_lat = 40;
 
   function automatic void plan_clear();
@@ -182,15 +184,19 @@
       plan_beats[i] = 256;
       plan_gap_on[i] = 1;
       plan_gap_off[i] = 0;
+      plan_last_at[i] = -1;
     end
   endfunction
 
-  function automatic void plan(int vec, int kind, int lat, int beats = 256, int gap_on = 1, int gap_off = 0);
+  // last_at holds the stream's last beat back to that cycle of the block (-1: no hold)
+  function automatic void plan(int vec, int kind, int lat, int beats = 256, int gap_on = 1, int gap_off = 0,
+                               int last_at = -1);
     plan_kind[vec] = kind;
     plan_lat[vec] = lat;
     plan_beats[vec] = beats;
     plan_gap_on[vec] = gap_on;
     plan_gap_off[vec] = gap_off;
+    plan_last_at[vec] = last_at;
   endfunction
 
   function automatic int gidx(int b);
@@ -248,6 +254,7 @@
     blk[nblk].beats = plan_beats[v];
     blk[nblk].gap_on = plan_gap_on[v];
     blk[nblk].gap_off = plan_gap_off[v];
+    blk[nblk].last_at = plan_last_at[v];
     blk[nblk].acc = ACC_NONE;
     blk[nblk].acc_beats = 0;
     blk[nblk].stream_first = 0;
@@ -265,6 +272,7 @@
     plan_beats[v] = 256;
     plan_gap_on[v] = 1;
     plan_gap_off[v] = 0;
+    plan_last_at[v] = -1;
     nblk++;
   endfunction
 
@@ -786,6 +794,10 @@
     if (fde_cur < 0)
       return;
     b = fde_cur;
+
+    // Hold the last beat
+    if (blk[b].last_at >= 0 && fde_beat == blk[b].beats - 1 && cycle < blk[b].c0 + blk[b].last_at)
+      return;
 
     // Gap pattern: gap_on beats, then gap_off idle cycles
     if (blk[b].gap_off > 0) begin

@@ -200,6 +200,9 @@
 
   // Mode writes and an APB reset while blocks are in flight
   task automatic run_mode_change();
+    int admitted_full;
+    int admitted_pass1;
+
     load_set(QAM64);
     basis_load();
 
@@ -255,6 +258,80 @@
     set_mode(IDLE);
     apb_read(A_STATUS, 32'd0);
     check_counters("mode change");
+
+    // Writes of idle that meet a block start in the core
+    meet_idle_sweep(FULL, 21, admitted_full);
+    meet_idle_sweep(PASS1, 22, admitted_pass1);
+    check_blocks(15 + admitted_full + admitted_pass1, 13 + admitted_full);
+    apb_read(A_STATUS, 32'd0);
+    check_counters("idle write against block starts");
+  endtask
+
+  // Offsets of a block start from the setup of a write of idle, in clk cycles. The core
+  // takes the write in the middle of the range.
+  localparam int MEET_FIRST = 9;
+  localparam int MEET_LAST = 20;
+
+  // A write of idle against a block start at each offset from the write's setup, one
+  // single-block burst per offset, so that one block starts in the cycle in which the core
+  // takes the write. Each block is either not admitted or admitted with its exact output
+  // in both passes of its mode, and the outcome switches once, from admitted to not
+  // admitted, at neighbouring offsets. Returns the blocks admitted.
+  task automatic meet_idle_sweep(int mode, int vec, output int admitted);
+    int first;
+    longint setup;
+    int offset [$];
+    int highest_in;
+    int lowest_out;
+    string outcome;
+
+    first = nblk;
+    for (int k = MEET_FIRST; k <= MEET_LAST; k++) begin
+      set_mode(mode);
+      wait (!rx_busy);
+      apb_idle();
+
+      // Start the write, then place the block start against its setup edge
+      fork set_mode(IDLE); join_none
+      wait (apb_phase == 1);
+      @(posedge pclk);
+      @(negedge clk);
+      setup = apb_setup_cycle;
+      admit_unsure_until = setup + k;
+      admit_unsure_mode = mode;
+      wait_cycle(setup + k - 1);
+      start_burst(QAM64, vec, vec);
+      offset.push_back(k);
+      wait (nblk == first + offset.size());
+      if (blk[nblk - 1].c0 != setup + k)
+        fail($sformatf("bench plan: block started in cycle %0d, planned %0d", blk[nblk - 1].c0, setup + k));
+      wait (!rx_busy);
+    end
+    drain();
+
+    // Check the order of the outcomes
+    admitted = 0;
+    highest_in = -(1 << 30);
+    lowest_out = 1 << 30;
+    outcome = "";
+    foreach (offset[i]) begin
+      if (blk[first + i].state == B_EQ1) begin
+        admitted++;
+        if (offset[i] > highest_in)
+          highest_in = offset[i];
+      end else if (offset[i] < lowest_out)
+        lowest_out = offset[i];
+      outcome = {outcome, (blk[first + i].state == B_EQ1) ? "A" : "-"};
+    end
+    if (highest_in == -(1 << 30) || lowest_out == (1 << 30))
+      fail($sformatf("idle write against block starts in mode %0d: %0d of %0d blocks admitted, expected both outcomes",
+                     mode, admitted, offset.size()));
+    else if (highest_in + 1 != lowest_out)
+      fail($sformatf("idle write against block starts in mode %0d: admitted up to offset %0d, not admitted from %0d (%s)",
+                     mode, highest_in, lowest_out, outcome));
+    else
+      note($sformatf("idle write against block starts in mode %0d: admitted up to offset %0d, not from offset %0d (offsets %0d to %0d: %s)",
+                     mode, highest_in, lowest_out, MEET_FIRST, MEET_LAST, outcome));
   endtask
 
   // Decision streams after several round-trip delays

@@ -404,9 +404,67 @@
     flag_expect(1'b0, "after the read that returned them");
   endtask
 
+  // Offsets of a block's last decision beat from the setup of a CTRL write, in clk
+  // cycles. The projection ends in the cycle in which the core takes the write in the
+  // middle of the range.
+  localparam int COUNT_FIRST = 2;
+  localparam int COUNT_LAST = 12;
+
+  // A write of CTRL with the mode in force against the end of each projection of a burst,
+  // one offset per block, with one block in three logged. The last beat of each stream is
+  // held back to its offset from the write's setup. Only a write of LOG_CTRL restarts the
+  // count, so the log holds blocks 1, 4, 7 and so on of the burst.
+  task automatic log_count_sweep(output int blocks);
+    int first;
+    int b;
+    longint last_beat;
+    longint setup [$];
+
+    blocks = COUNT_LAST - COUNT_FIRST + 1;
+    set_log(3);
+    first = nblk;
+    for (int v = 0; v < blocks; v++)
+      plan(v, S_NORMAL, 0, 256, 1, 0, DEADLINE);
+    start_burst(QAM64, 0, blocks - 1);
+    for (int k = COUNT_FIRST; k <= COUNT_LAST; k++) begin
+      b = first + k - COUNT_FIRST;
+      wait (nblk > b && blk[b].acc == ACC_RUN);
+      last_beat = blk[b].stream_first + 255;
+
+      // Start the write so that its setup falls at most a pclk cycle after last_beat - k
+      wait_cycle(last_beat - k - 11);
+      apb_idle();
+      @(posedge pclk);
+      fork set_mode(FULL); join_none
+      wait (apb_phase == 1);
+      @(posedge pclk);
+      @(negedge clk);
+      setup.push_back(apb_setup_cycle);
+      if (apb_setup_cycle + k < last_beat || apb_setup_cycle + k <= cycle)
+        fail($sformatf("bench plan: CTRL write set up in cycle %0d, too late for offset %0d", apb_setup_cycle, k));
+      blk[b].last_at = int'(apb_setup_cycle + k - blk[b].c0);
+    end
+    drain();
+
+    // Check the offsets reached and the selection
+    for (int k = COUNT_FIRST; k <= COUNT_LAST; k++) begin
+      b = first + k - COUNT_FIRST;
+      if (blk[b].acc_last - setup[k - COUNT_FIRST] != k)
+        fail($sformatf("bench plan: last beat of %s at offset %0d from the CTRL write, planned %0d", blk_name(b),
+                       blk[b].acc_last - setup[k - COUNT_FIRST], k));
+    end
+    if (exp_log.size() != (blocks + 2) / 3 * LOG_ENTRIES)
+      fail($sformatf("bench expects %0d log entries after the CTRL writes, planned %0d", exp_log.size(),
+                     (blocks + 2) / 3 * LOG_ENTRIES));
+    note($sformatf("CTRL writes at last-beat offsets %0d to %0d, one per block of %0d, %0d entries expected",
+                   COUNT_FIRST, COUNT_LAST, blocks, exp_log.size()));
+    check_log();
+  endtask
+
   // Log selection, overflow and reads
   task automatic run_log();
     logic [63:0] entry;
+    int count_blocks;
 
     load_set(QAM64);
     basis_load();
@@ -438,6 +496,9 @@
     apb_read(A_LOG_COUNT, 32'(exp_log.size()), 32'h7F);
     check_log();
 
+    // CTRL writes against projection ends, one block in three
+    log_count_sweep(count_blocks);
+
     // Every block, 68 of them, while nothing is read: exactly 64 entries are taken
     flag_expect(1'b0, "before the log is full, with nothing counted");
     set_log(1);
@@ -468,7 +529,7 @@
     flag_expect(1'b1, "after the refill lost entries");
     flag_expect(1'b0, "after the read that returned them");
     check_log();
-    check_blocks(114, 114);
+    check_blocks(114 + count_blocks, 114 + count_blocks);
   endtask
 
   // Core reset alone in mid-traffic

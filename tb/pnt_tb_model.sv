@@ -547,11 +547,13 @@
   function automatic int identify_eq2(logic [2:0] tag, logic [47:0] data);
     int b;
 
-    // The oldest block with this tag whose stream was complete, else any with the tag
+    // The oldest block with this tag whose stream was complete, else any with the tag. A
+    // block past its settling time has been abandoned and keeps its tag no longer.
     b = -1;
     for (int i = 0; i < nblk; i++)
       if (blk[i].epoch == epoch && blk[i].state == B_EQ1 && blk[i].mode == FULL && blk[i].eq1_done &&
-          !blk[i].eq2_seen && blk[i].tag == tag && blk[i].acc == ACC_DONE && blk[i].eq2 != EQ2_NO) begin
+          !blk[i].eq2_seen && blk[i].tag == tag && blk[i].acc == ACC_DONE && blk[i].eq2 != EQ2_NO &&
+          !block_lost(i)) begin
         b = i;
         break;
       end

@@ -461,10 +461,74 @@
     check_log();
   endtask
 
+  // First block start free for a stream held to the deadline
+  longint late_next = 0;
+
+  // A block in a burst of its own whose stream runs at the shortest round trip except
+  // for its last beat, held back to cycle k of the block. The next such block starts late
+  // enough that its stream follows this one's last beat.
+  task automatic late_block(int vec, int k);
+    int first;
+
+    plan(vec, S_NORMAL, 0, 256, 1, 0, k);
+    wait_cycle(late_next);
+    wait (!rx_busy);
+    first = nblk;
+    start_burst(QAM64, vec, vec);
+    wait (nblk > first);
+    late_next = blk[first].c0 + k - 556;
+  endtask
+
+  // Last beats in every cycle in which the bench allows both outcomes. Each block is
+  // processed (eq2 and its entries) or abandoned (no entry, no lost entry, no step of the
+  // log count), and the outcome switches once, from processed to abandoned, at
+  // neighbouring cycles. Returns the last cycle processed.
+  task automatic deadline_sweep(output int last_done, output int blocks, output int done);
+    int first;
+    int k_first;
+    int lowest_lost;
+    string outcome;
+
+    k_first = DEADLINE - PROJ_MARGIN;
+    blocks = PROJ_MARGIN;
+    first = nblk;
+    for (int k = k_first; k < DEADLINE; k++)
+      late_block((k - k_first) % 24, k);
+    drain();
+
+    done = 0;
+    last_done = -(1 << 30);
+    lowest_lost = 1 << 30;
+    outcome = "";
+    for (int i = 0; i < blocks; i++) begin
+      if (blk[first + i].acc_last != blk[first + i].c0 + k_first + i)
+        fail($sformatf("bench plan: last beat of %s in its cycle %0d, planned %0d", blk_name(first + i),
+                       blk[first + i].acc_last - blk[first + i].c0, k_first + i));
+      if (blk[first + i].eq2_seen) begin
+        done++;
+        last_done = k_first + i;
+      end else if (k_first + i < lowest_lost)
+        lowest_lost = k_first + i;
+      outcome = {outcome, blk[first + i].eq2_seen ? "P" : "-"};
+    end
+    if (done == 0 || done == blocks)
+      fail($sformatf("deadline sweep: %0d of %0d blocks processed, expected both outcomes", done, blocks));
+    else if (last_done + 1 != lowest_lost)
+      fail($sformatf("deadline sweep: processed up to a last beat in cycle %0d, abandoned from %0d (%s)", last_done,
+                     lowest_lost, outcome));
+    else
+      note($sformatf("deadline sweep: processed up to a last beat in cycle %0d, abandoned from %0d (cycles %0d to %0d: %s)",
+                     last_done, lowest_lost, k_first, DEADLINE - 1, outcome));
+  endtask
+
   // Log selection, overflow and reads
   task automatic run_log();
     logic [63:0] entry;
     int count_blocks;
+    int sweep_blocks;
+    int sweep_done;
+    int last_done;
+    int drops;
 
     load_set(QAM64);
     basis_load();
@@ -499,6 +563,27 @@
     // CTRL writes against projection ends, one block in three
     log_count_sweep(count_blocks);
 
+    // Streams that end at the deadline, every block logged
+    set_log(1);
+    deadline_sweep(last_done, sweep_blocks, sweep_done);
+    check_log();
+
+    // The step of the log count through the next logged block, one block in two: the
+    // block abandoned at the deadline does not step it, so the third block is skipped
+    // and the fourth logged
+    set_log(2);
+    late_block(0, last_done);
+    late_block(1, last_done + 1);
+    wait_cycle(late_next);
+    play_burst(QAM64, 2, 3);
+    drain();
+    if (exp_log.size() != 2 * LOG_ENTRIES)
+      fail($sformatf("bench expects %0d log entries around the abandoned block, planned %0d", exp_log.size(),
+                     2 * LOG_ENTRIES));
+    check_log();
+    check_counters("deadline");
+    flag_expect(1'b1, "after blocks abandoned at their deadline");
+
     // Every block, 68 of them, while nothing is read: exactly 64 entries are taken
     flag_expect(1'b0, "before the log is full, with nothing counted");
     set_log(1);
@@ -516,6 +601,17 @@
     flag_expect(1'b1, "after log entries were lost, with no other counter counting");
     flag_expect(1'b0, "after the read that returned the lost entries");
 
+    // Log full at the deadline: the last block processed loses its entries, the first
+    // one abandoned loses none
+    drops = exp_log_drop;
+    late_block(0, last_done);
+    late_block(1, last_done + 1);
+    drain();
+    if (exp_log_drop != drops + LOG_ENTRIES)
+      fail($sformatf("bench expects %0d entries lost at the deadline, planned %0d", exp_log_drop - drops, LOG_ENTRIES));
+    check_counters("log full at the deadline");
+    flag_expect(1'b1, "after entries lost and a block abandoned at the deadline");
+
     // Refill from an odd read pointer, so that one entry of space is left over
     check_log(1);
     play_burst(QAM64, 0, 23);
@@ -529,7 +625,7 @@
     flag_expect(1'b1, "after the refill lost entries");
     flag_expect(1'b0, "after the read that returned them");
     check_log();
-    check_blocks(114 + count_blocks, 114 + count_blocks);
+    check_blocks(114 + count_blocks + sweep_blocks + 6, 114 + count_blocks + sweep_done + 4);
   endtask
 
   // Core reset alone in mid-traffic

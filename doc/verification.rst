@@ -96,6 +96,64 @@ saturated one of them fails to set would not be seen. The bench takes the
 same-cycle case from port timing and cannot see it happen, so a probe outside
 the bench confirmed that each sweep hits it at both periods.
 
+Requests that meet in the sequencer
+-----------------------------------
+
+Three tests of the testbench drive an input into the ``clk`` cycle in which
+the sequencer takes another decision. The ports do not show that cycle, so
+each test sweeps an offset in ``clk`` cycles across it and accepts at each
+offset only what the specification allows there. The reference model checks every
+output, counter and log entry of the blocks involved, as in any other test.
+Each sweep places its events against a cycle that the bench sees (the ``pclk``
+edge that samples a write's setup phase, or a block's start), so it covers
+every offset at both grades' periods.
+
+==============================  ===============  ======================  ===================
+test                            run              offset swept            result at 0.909
+                                                                         and 0.833 ns
+==============================  ===============  ======================  ===================
+``idle`` written against a      ``mode_change``  block start after the   admitted up to 14
+block start                                      write's setup, 9 to 20  and 15
+stream ending at the deadline   ``log``          last decision beat in   processed up to
+                                                 the block, 1258 to      1272 at both
+                                                 1279
+``CTRL`` written against a      ``log``          last decision beat      the log holds
+projection end                                   after the write's       blocks 1, 4, 7 and
+                                                 setup, 2 to 12          10 at both
+==============================  ===============  ======================  ===================
+
+``idle`` against a block start
+  With ``full`` requested, and then ``pass1``, the run writes ``CTRL`` = 0 and
+  starts a single-block burst at each offset from the write's setup, with no
+  other block being received. A block must either be left out or come out on
+  ``eq1`` (and in ``full`` on ``eq2``) exactly as the model gives it. The
+  outcome must switch once, from admitted to not admitted, between
+  neighbouring offsets, so one block starts in the cycle in which the core
+  takes the write.
+
+Stream ending at the deadline
+  With ``INTERVAL`` = 1, each block of the sweep is a burst of its own whose
+  stream starts in the cycle after its last ``eq1`` pair and holds its last
+  beat back to the block's cycle k. These are the cycles in which the model
+  allows both outcomes. A processed block must give ``eq2`` and its log
+  entries. An abandoned block must give no entry and no step of
+  ``LOG_DROP_COUNT``, and counts in ``ABANDON_COUNT``. The outcome must
+  switch once, between neighbouring cycles. The last processed cycle and the
+  next one are then run twice more. With ``INTERVAL`` = 2 and two plain blocks
+  after them, the log must hold the processed block and the second plain
+  block, since an abandoned block does not step the count that selects logged
+  blocks. With the log full, ``LOG_DROP_COUNT`` must count the entries of the
+  processed block alone.
+
+``CTRL`` against a projection end
+  With ``INTERVAL`` = 3, the run sends a burst of 11 blocks whose streams
+  start in the cycle after the last ``eq1`` pair, and writes ``CTRL`` = 2,
+  the mode in force, once for each block. The last beat of each stream is
+  held back to its offset from the setup of that block's write. Only a write
+  of ``LOG_CTRL`` restarts the count, so the log must hold blocks 1, 4, 7 and
+  10 of the burst. A probe outside the bench found the core taking the write
+  in the cycle of the projection's end at offset 6 (7 at 0.833 ns).
+
 Scan shift
 ----------
 

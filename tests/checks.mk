@@ -18,7 +18,7 @@ RTL_MODELS := $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.sv tests/models/TIEHIx
 
 .PHONY: checks scan-sim scan-sim-final xprop enables
 
-checks: scan-sim xprop enables gate-mutants gate-mutants-bad
+checks: scan-sim xprop enables enables-admission-bad gate-mutants gate-mutants-bad
 
 # ---------------------------------------------------------------------------
 # Scan shift through every chain of a layout netlist
@@ -97,6 +97,26 @@ enables:
 	$(PYTHON) tests/enables/run_enables.py --design $(CHECK_DESIGN) --out $(ENABLE_DIR) \
 	  --simulate "$(SIM_RUN) $(SIM_TOP) pnt_tb $(BENCH_INCLUDE)" --models $(RTL_MODELS) --checker $(ENABLE_CHECKER) \
 	  $(if $(strip $(ENABLE_RUNS)),--runs $(ENABLE_RUNS))
+
+# A copy whose input gate misses the admission cycle must fail the gate check in
+# the run that writes idle across a block's cycle 0
+ENABLE_BAD_DIR := $(CHECKS_DIR)/enables_admission_bad
+ENABLE_BAD_RTL = $(patsubst rtl/%,$(ENABLE_BAD_DIR)/src/rtl/%,$(DESIGN_FILES))
+ENABLE_BAD_RUN := +test=mode_change
+
+.PHONY: enables-admission-bad
+enables-admission-bad:
+	@rm -rf $(ENABLE_BAD_DIR) && mkdir -p $(ENABLE_BAD_DIR)/src && cp -r rtl $(ENABLE_BAD_DIR)/src/
+	@patch -s -d $(ENABLE_BAD_DIR)/src -p1 --no-backup-if-mismatch < tests/cases/gate_admission.patch \
+	  || { echo "enables-admission-bad: FAIL, tests/cases/gate_admission.patch does not apply"; exit 1; }
+	@if $(PYTHON) tests/enables/run_enables.py --design $(CHECK_DESIGN) --rtl $(ENABLE_BAD_RTL) --out $(ENABLE_BAD_DIR)/run \
+	  --simulate "$(SIM_RUN) $(SIM_TOP) pnt_tb $(BENCH_INCLUDE)" --models $(RTL_MODELS) --checker $(ENABLE_CHECKER) \
+	  --runs "$(ENABLE_BAD_RUN)" > $(ENABLE_BAD_DIR)/run.log 2>&1; then \
+	  echo "enables-admission-bad: FAIL, the copy passed"; exit 1; fi
+	@grep -q "g_input" $(ENABLE_BAD_DIR)/run.log $(ENABLE_BAD_DIR)/run/*.log \
+	  || { echo "enables-admission-bad: FAIL, the copy failed with no violation of g_input"; exit 1; }
+	@grep -h -m 3 "g_input" $(ENABLE_BAD_DIR)/run/*.log
+	@echo "enables-admission-bad: the gate check failed on g_input of the copy, as it must"
 
 # ---------------------------------------------------------------------------
 # Mutant probe: each survivor of the sign-off draw, written out by hand as a

@@ -44,6 +44,7 @@ bind pnt pnt_gate_check u_gate_check (
   .mode_in_force    (u_sequencer.mode_in_force),
   .slot_free        (u_sequencer.is_free),
   .slot_rx          (u_sequencer.is_rx),
+  .block_first_pair (u_sequencer.admit),
   .slot_eq1_wait    (u_sequencer.is_eq1_wait),
   .slot_dec_wait    (u_sequencer.is_dec_wait),
   .slot_stream      (u_sequencer.is_stream),

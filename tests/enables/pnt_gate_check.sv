@@ -25,6 +25,7 @@ module pnt_gate_check #(
   input logic [1:0] mode_in_force,
   input logic [5:0] slot_free,
   input logic [5:0] slot_rx,
+  input logic       block_first_pair,
   input logic [5:0] slot_eq1_wait,
   input logic [5:0] slot_dec_wait,
   input logic [5:0] slot_stream,
@@ -181,8 +182,9 @@ module pnt_gate_check #(
     detect_busy = ((slot_eq1_wait & slot_full) | slot_dec_wait | slot_stream | slot_proj) !== '0;
     proj_busy = stream_accept === 1'b1 || stream_active === 1'b1 || proj_pending === 1'b1;
 
-    // Input capture and pilot follow the requested mode and the block being received
-    need[INPUT] = mode_req_next !== 2'd0 || mode_req !== 2'd0 || slot_rx !== '0;
+    // Input capture and pilot follow the requested mode, from the cycle in which the
+    // core takes the write, and the block being received, from its first pair
+    need[INPUT] = mode_req_next !== 2'd0 || mode_req !== 2'd0 || block_first_pair === 1'b1 || slot_rx !== '0;
     need[PILOT] = need[INPUT] || estimate_pending === 1'b1;
 
     // Read registers and the two derotators

@@ -791,6 +791,70 @@ Findings of the review of release 2.0
      - ``make ir``, ``make drop-goals``, ``make drop-goals-bad`` and ``make
        handoff-figures`` on every level in ``make signoff``.
 
+Findings of the review of release 2.1
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - SQ1
+     - A block admitted in the cycle in which the core takes a write of
+       ``idle`` loses the pair of its port cycle 2: admission reads the mode
+       one cycle late, while the input gate's enable read only the requested
+       modes and the receiving slots, so ``g_input`` and ``g_pilot`` held back
+       one edge. Its ``eq1`` (and ``eq2``) pairs are wrong, with no report.
+       The gate schedule check held the same expression and could not see it.
+     - high
+     - The input gate's condition includes the admission cycle. The gate
+       check takes its condition from the schedule's text: a block being
+       received, from its first pair.
+     - Bench run ``mode_change``: a write of ``idle`` against a block start
+       at 12 offsets, from ``full`` and from ``pass1``; ``make enables`` and
+       ``make enables-admission-bad``.
+   * - SQ2
+     - A block whose projection ends in its cycle-1280 deadline cycle is
+       abandoned and logged at once (or counted in ``LOG_DROP_COUNT``), and
+       the count that selects logged blocks steps for it.
+     - medium
+     - A projection result in the cycle of its block's deadline is not taken
+       as finished.
+     - Bench run ``log``: last beats held back to each of the block's
+       cycles 1258 to 1279, then 1272 and 1273 again with ``INTERVAL`` = 2
+       and with the log full.
+   * - SQ3
+     - A ``CTRL`` write that the core takes in the cycle in which a
+       projection ends drops that projection's step of the log count, so every
+       later logged block is one late.
+     - medium
+     - Only a restart (a write of ``LOG_CTRL``) takes precedence over the
+       step; the interval loads apart from it.
+     - Bench run ``log``: a ``CTRL`` write of the mode in force against each
+       projection end of an 11-block burst, at 11 offsets, with ``INTERVAL`` =
+       3.
+
+The rest of the sequencer was read for the same three patterns: a gate
+enable that misses the admission cycle, a result that a deadline or abandon of
+the same cycle should cancel, and an event step that a command of the same
+cycle suppresses. The other unit enables follow states that exist from the
+cycle of their event; stream acceptance and the last beat are already masked
+by the deadline; the event counters count an event of a clear's cycle, and the
+``EVENT`` flag is set by an event of a read's cycle. No other case was found.
+
+A probe of the buffer timing at the ports (cycle 0 of a new block swept
+against the last ``eq1`` or ``eq2`` pair of the block that held its buffer)
+found no legal stimulus in which every buffer is busy at a block start: a
+block that waits for its stream frees its buffer by its deadline, so at most
+five are held when a new block can start. The refusal of a block for want of
+a buffer (``DROP_COUNT``) is therefore not reached by the bench, and a mutant
+there may survive for that reason. This is listed here as an open weakness; no
+test was written for it.
+
 Status at landing
 -----------------
 

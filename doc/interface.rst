@@ -103,7 +103,7 @@ Registers
 =======  ====================  ======  ====  ====================================
 offset   name                  access  side  content
 =======  ====================  ======  ====  ====================================
-0x000    ``ID``                RO      pclk  31:8 ``0x504E54``, 7:4 K, 3:0 version 3
+0x000    ``ID``                RO      pclk  31:8 ``0x504E54``, 7:4 K, 3:0 version 4
 0x004    ``CTRL``              RW      pclk  1:0 ``MODE``: 0 idle, 1 pass1, 2 full
 0x008    ``LOG_CTRL``          RW      pclk  7:0 ``INTERVAL``: 0 off, n logs one
                                              block in n
@@ -127,6 +127,13 @@ offset   name                  access  side  content
 =======  ====================  ======  ====  ====================================
 
 Reset values are 0 except ``ID``. Unused bits read as 0 and ignore writes.
+Version 4 has the registers and fields of version 3 (release 2.1). Software
+that also runs on version 3 avoids three of its cases: a write of ``idle``
+that the core takes in a block's cycle 0 can give that block wrong ``eq1``
+and ``eq2`` pairs, a block whose projection ends in its cycle-1280 deadline
+cycle is abandoned and logged, and a ``CTRL`` write that the core takes as a
+projection ends drops that projection from the count that selects logged
+blocks.
 Access WC means that a read returns the register and a write of any data
 clears it.
 
@@ -212,6 +219,17 @@ or a mode other than ``idle`` is in force
 mode write while a block is arriving       the block keeps the mode it was
                                            admitted in; the next block start
                                            uses the new mode
+mode write that the core takes in a        the block is admitted in the mode
+block's cycle 0                            requested before the write; the
+                                           ports do not show the cycle in which
+                                           the core takes it, so a write near
+                                           a block start may or may not admit
+                                           that block
+``CTRL`` or ``LOG_CTRL`` write that the    the projection counts under the
+core takes in the cycle in which a         setting before the write; after a
+projection ends                            ``LOG_CTRL`` write the next
+                                           projection to finish is the first
+                                           logged
 mode write with no block arriving          applies to the next ``rx_sob``; the
                                            reported mode follows at once if no
                                            block of a higher mode is in flight

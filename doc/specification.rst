@@ -115,8 +115,8 @@ block.
 
 A buffer is freed at the end of the block's last pass: pass 1 for a block
 admitted in ``pass1``, pass 2 for one admitted in ``full``, or when the block
-is dropped or abandoned. A buffer whose pass-2 read ends in cycle t can take a
-block whose cycle 0 is t + 1. The read end itself is not seen at the ports: a
+is dropped or abandoned. A buffer whose pass-1 or pass-2 read ends in cycle t
+can take a block whose cycle 0 is t or later. The read end itself is not seen at the ports: a
 buffer can take a new block whose cycle 0 is no earlier than 6 cycles before
 the last ``eq1`` pair of a ``pass1`` block, or 8 cycles before the last
 ``eq2`` pair of a ``full`` block, that held it.
@@ -136,7 +136,10 @@ number of cycles.
   before its 256th beat is abandoned at once.
 * A block whose projection has not finished by its cycle 1280 is abandoned:
   the rest of its stream is ignored, pass 2 skips it, ``ABANDON_COUNT``
-  counts it, and its buffer is freed.
+  counts it, and its buffer is freed. The projection finishes in time when
+  the stream's last beat comes in the block's cycle 1272 or earlier; with a
+  last beat from cycle 1273 on, the block is abandoned, and it is neither
+  logged nor counted in ``LOG_DROP_COUNT``.
 * Beats outside an accepted stream are ignored.
 
 A missing, late, truncated or wrongly tagged stream therefore costs exactly

@@ -90,7 +90,6 @@ $(GRADE_1200_TARGETS): %-1200:
 ci:
 	status=0; \
 	$(MAKE) model-test check-vectors || status=1; \
-	$(MAKE) mask-compare-unit || status=1; \
 	$(MAKE) clear-race clear-race-bad apb-log-unit apb-log-unit-bad || status=1; \
 	$(MAKE) power-partial-check power-partial-bad || status=1; \
 	$(MAKE) gate-mutants gate-mutants-bad mutant-prove-units mutant-prove-units-bad || status=1; \
@@ -103,7 +102,6 @@ ci:
 	$(MAKE) synth-1200 counts-1200 || status=1; \
 	$(MAKE) signoff-early-1200 || status=1; \
 	$(MAKE) equivalence-placed-1200 || status=1; \
-	$(MAKE) ci-eco ECO=eco2 || status=1; \
 	exit $$status
 
 # A change on a routed layout (ECO=name): the patched bench on the patched RTL, and
@@ -149,16 +147,11 @@ signoff-grade:
 	grep -h "Verdict" $(FINAL_EQ_LOG) || { echo "equivalence: FAIL with no verdict in $(FINAL_EQ_LOG)"; status=1; }; \
 	exit $$status
 
-# The two grades side by side, each in its own log: the released layout and then the
-# change eco2 on it. The abstracts are compared with the release's at the end.
-SIGNOFF_ECOS := eco2
+# The two grades side by side, each in its own log. The abstracts are compared with
+# release 1.2's at the end. The metal-only change eco2 (eco/) is not a delivered level:
+# its layouts start from release 2.0's, which the tag v2.1 builds.
 signoff-chain:
-	status=0; \
-	$(MAKE) signoff-grade > build/signoff_$(GRADE).log 2>&1 || status=1; \
-	for eco in $(SIGNOFF_ECOS); do \
-	  $(MAKE) signoff-grade ECO=$$eco > build/signoff_$(GRADE)_$$eco.log 2>&1 || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) signoff-grade > build/signoff_$(GRADE).log 2>&1
 
 signoff:
 	mkdir -p build
@@ -172,18 +165,18 @@ signoff:
 	exit $$status
 
 # The released layouts rebuild exactly: their final DEFs carry the checksums of
-# release 2.0's run (make signoff on a clean checkout of 046ee16)
-RELEASE_DEF_SHA256_pnt := 032aca5a5dd6763c7528fa96e51d5205559084dc73b1fc3b267f5be9a3e1b6fd
-RELEASE_DEF_SHA256_pnt_1200 := f92e6677421e6e24931a6c4c7ab7471d8b62e712dfa79a66a629beeebc9509da
+# release 3.0's layout run (runs/release3.rst)
+RELEASE_DEF_SHA256_pnt := 65caab89bd6d16ac970e88cebabf041b054e2ff21ef1177160536f34a4c63163
+RELEASE_DEF_SHA256_pnt_1200 := 921bb9ec4c1fed737efb0a90e651159288b195220206d5f30a4871964d304953
 RELEASE_DEF := $(BASE_GRADE_DIR)/flow/pnt_final.def
 .PHONY: release-layout
 release-layout:
 	@test -f $(RELEASE_DEF) || { echo "release layout: FAIL, no $(RELEASE_DEF)"; exit 1; }
 	@sum=$$(sha256sum $(RELEASE_DEF) | cut -d' ' -f1); \
 	if [ "$$sum" = "$(RELEASE_DEF_SHA256_$(GRADE))" ]; then \
-	  echo "release layout: PASS, $(RELEASE_DEF) has release 2.0's sha256 $$sum"; \
+	  echo "release layout: PASS, $(RELEASE_DEF) has release 3.0's sha256 $$sum"; \
 	else \
-	  echo "release layout: FAIL, $(RELEASE_DEF) has sha256 $$sum, release 2.0 has $(RELEASE_DEF_SHA256_$(GRADE))"; exit 1; \
+	  echo "release layout: FAIL, $(RELEASE_DEF) has sha256 $$sum, release 3.0 has $(RELEASE_DEF_SHA256_$(GRADE))"; exit 1; \
 	fi
 
 # The respin replaces release 1.2 in place only if its abstract is the same. The

@@ -237,7 +237,7 @@ log write when the log is full             entries dropped, ``LOG_DROP_COUNT``
                                            counts them
 counter clear and an event of the same     the event is kept: the counter
 counter in the same ``clk`` cycle          holds the event's step
-counter event between the start of a      counted before the clear (and
+counter event between the start of a       counted before the clear (and
 clear and ``apb_pready``                   cleared) or after it (and kept);
                                            the order is free, since the
                                            ports do not show the cycle in
@@ -262,7 +262,7 @@ counter clear during ``rst_n``             PSLVERR; the counter is 0 from the
 clear, before it completes                 had already answered; the order is
                                            free, and the counter is 0 from
                                            the reset
-``STATUS`` read and a counter event in    the read returns the flag as it was
+``STATUS`` read and a counter event in     the read returns the flag as it was
 the same ``clk`` cycle                     before that cycle, and the flag is
                                            set again, so the next read
                                            returns 1

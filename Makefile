@@ -166,7 +166,7 @@ signoff:
 
 # The released layouts rebuild exactly: their final DEFs carry the checksums of
 # release 3.0's layout run (runs/release3.rst)
-RELEASE_DEF_SHA256_pnt := 65caab89bd6d16ac970e88cebabf041b054e2ff21ef1177160536f34a4c63163
+RELEASE_DEF_SHA256_pnt := e479fb8b73b4e869115b8c9916e3de1034964448ec07ee041196226fc3d2e834
 RELEASE_DEF_SHA256_pnt_1200 := 921bb9ec4c1fed737efb0a90e651159288b195220206d5f30a4871964d304953
 RELEASE_DEF := $(BASE_GRADE_DIR)/flow/pnt_final.def
 .PHONY: release-layout

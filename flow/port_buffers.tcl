@@ -23,11 +23,13 @@ foreach bterm [$block getBTerms] {
 
   # Stand the buffer at the pin
   set name [$bterm getName]
+  # Bus bits name the buffer without brackets, which the parasitics' readers escape
+  set label [string map {[ _ ] {}} $name]
   set pins [$bterm getBBox]
   set x [expr {([$pins xMin] + [$pins xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
   set y [expr {([$pins yMin] + [$pins yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
   set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx3_ASAP7_75t_R \
-    -buffer_name "port_buffer_$name" -net_name "port_$name" -location [list $x $y]]
+    -buffer_name "port_buffer_$label" -net_name "port_$label" -location [list $x $y]]
   set_dont_touch $buffer
   lappend restored $name
 }

@@ -378,79 +378,38 @@ windows of 833 ps cycles. At 1.25 times full-load power the grade takes
 its bump footprints. ``build/pnt_1200/handoff/pnt_power.txt`` gives every
 workload.
 
-Release 2.1
------------
+Versions
+--------
 
-Release 2.1 changes both grades in metal only, on the layouts of release
-2.0. ``STATUS[3]`` (``EVENT``) is set in every ``clk`` cycle in which one of
-the four event counters takes a step, saturated or not, and a read of
-``STATUS`` returns it and clears it. A link monitor can poll ``STATUS`` in
-one core access in place of reading the four counters. ``ID[3:0]`` reads 3.
-Software that must also run on version 2 reads ``ID`` first: version 2 reads
-0 in bit 3. A ``STATUS`` read that ``presetn`` cuts after the core took it
-clears the flag and loses the answer, so an event can be lost to the monitor
-(the interface guide's "Where requests meet").
+``ID[3:0]`` gives the version of the function. Software that must run on
+earlier versions reads ``ID`` first.
 
-Every cell, fill included, and every layer below M1 are those of release 2.0
-(``make mask-compare``), so the base masks of release 2.0 serve release 2.1,
-and the abstract ``pnt.lef`` is unchanged. The metal masks, the netlist, the
-SPEF, both timing views, both SDC files and the scan views are new: take them
-together from the level's ``handoff/`` folder (``build/eco2/handoff/`` and
-``build/pnt_1200/eco2/handoff/``). The flag is the spare flop named in
-``signoff/pnt_eco2.toml`` or ``signoff/pnt_1200_eco2.toml``, in scan chain 4,
-which is now 848 flops long on both grades; ``pnt_scan.stil`` and
-``pnt_scan_chains.csv`` give the order. ``pnt_spares.csv`` lists the 1,912
-spares left.
+=======  ========  ================================================================
+version  release   difference for software
+=======  ========  ================================================================
+4        3.0       none in registers; the cases of version 3 below are mended
+3        2.1       ``STATUS[3]`` (``EVENT``), set by every step of an event
+                   counter and cleared by a read of ``STATUS``. A write of
+                   ``idle`` that the core takes in a block's cycle 0 can give
+                   that block wrong output, a block whose projection ends in
+                   its deadline cycle is abandoned and logged, and a ``CTRL``
+                   write taken as a projection ends shifts the logged blocks
+2        2.0       a write to an event counter clears it; ``STATUS[3]`` reads 0
+1        1.0-1.2   a write to an event counter ends with PSLVERR
+=======  ========  ================================================================
 
-=================================  ==================  ==================
-figure                             ``pnt_eco2``        ``pnt_1200_eco2``
-=================================  ==================  ==================
-setup at SS / hold at FF           +28.9 / +11.1 ps    +20.3 / +9.1 ps
-``idle`` of full load              14.6%               13.5%
-drop at full load (sign-off)       1.18%               1.32%
-spares left                        1,912               1,912
-=================================  ==================  ==================
+A ``STATUS`` read that ``presetn`` cuts after the core took it clears the
+flag and loses the answer, so an event can be lost to a monitor that polls
+``STATUS`` (the interface guide's "Where requests meet").
 
-These figures come from the runs that ``runs/eco2.rst`` names.
-
-Release 2.0
------------
-
-Release 2.0 respins the base layers of both grades with version 2 of the
-function in the RTL, spare cells and a grid that feeds every rail end beside
-a macro. A write to ``DROP_COUNT``, ``ABANDON_COUNT``, ``TAG_COUNT`` or
-``LOG_DROP_COUNT`` clears that counter, and ``ID[3:0]`` reads 2
-(``doc/interface.rst``). Software that must run on version 1 as well reads
-``ID`` first: version 1 ends such a write with PSLVERR and changes nothing.
-
-The abstract ``pnt.lef`` of both grades is byte for byte that of release 1.2
-(sha256 ``5df9a03c...``, which ``make abstracts-equal`` holds), so the block
-replaces release 1.2 in place. Placement, the clock tree and the timing views
-are new: take ``pnt_slow.lib``, ``pnt_fast.lib``, the SPEF and the SDC of this
-release together.
-
-The spares are listed in ``pnt_spares.csv``. A metal-only change of the block
-uses them and changes no base layer; it does not change the abstract either.
-The version field is wired from tie cells, so such a change also sets a new
-``ID[3:0]``.
-
-=================================  ==================  ==================
-figure                             ``pnt``             ``pnt_1200``
-=================================  ==================  ==================
-setup at SS / hold at FF           +28.9 / +11.2 ps    +22.1 / +9.4 ps
-standard cells, ``full`` (TT)      22.851 mW           25.469 mW
-``pass1`` / ``idle`` of full load  46.0% / 14.6%       43.5% / 13.5%
-SRAMs by use, ``full`` / ``idle``  34.911 / 1.418 mW   37.984 / 1.418 mW
-drop at 1.25 x full load           1.26% VDD,          1.35% VDD,
-                                   1.62% VSS           1.76% VSS
-placed instances, with spares      49,521              52,045
-spare cells and their ties         1,937 and 206       1,937 and 206
-=================================  ==================  ==================
-
-These figures come from ``make signoff`` on a clean checkout of commit
-046ee16, the run that ``README.rst`` names, with the hand-off files of each
-grade in its ``handoff/`` folder. The SRAM figures are estimates, since the
-macro views carry no power.
+Release 3.0 respins the base layers of both grades. Its abstract ``pnt.lef``
+is byte for byte that of release 1.2 (``make abstracts-equal``), so the block
+replaces earlier releases in place, but placement, the clock tree, the
+netlist, the SPEF, the timing views, the SDC and the scan and spare lists are
+new: take them together from the grade's ``handoff/`` folder. The spares are
+listed in ``pnt_spares.csv``; a metal-only change uses them and changes no
+base layer or the abstract, and the version field is wired from tie cells, so
+such a change also sets a new ``ID[3:0]``.
 
 Not signed off or not checked
 -----------------------------

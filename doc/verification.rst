@@ -231,8 +231,9 @@ counts the edges that each gate's output passes, so a test enable held high
 or a gate left out of the reset shows up even when the enable pin is right.
 
 The checker takes the conditions from the sequencer's slot states, the
-requested mode, the read ports, the stream and projection flags, the command
-handshake and the macros' chip enables, and applies the schedule's latency:
+requested mode, the cycle in which a block's first pair is taken, the read
+ports, the stream and projection flags, the command handshake and the macros'
+chip enables, and applies the schedule's latency:
 
 * a unit gate passes the edge that ends the cycle after its condition, and
   every edge while the core reset is asserted, and never one after a reset
@@ -256,6 +257,13 @@ pilot never returned that angle. The sequencer kept the estimate pending, and
 burst's first angle cleared it (409 cycles in that run, without end if no
 further samples came). Since commit ea01dd7 the sequencer waits only for an
 angle whose window serves a block, and all 12 runs pass.
+
+``g_input`` is open for a block being received from its first pair, as the
+schedule's text gives it, and not from the slot state that the RTL sets a cycle
+later. ``make enables-admission-bad`` runs ``mode_change`` on a copy of the RTL
+whose input gate leaves out the admission cycle (``tests/cases/gate_admission.patch``)
+and passes only when ``g_input`` fails there; at commit 5de6d25 it saw 2
+violations, where a write of ``idle`` met a block start.
 
 Each run prints the edges that every gate passed in each mode in force and in
 each reset, and ends with ``GATES PASS`` or ``GATES FAIL``. A run passes

@@ -115,6 +115,9 @@ pnt_1200   sign-off [10]_      +22.1        0      +9.4      --        0      52
 pnt_1200   sign-off, open      +22.1        0      +9.4      --        0      52,045  7,181       signoff_release
 pnt_eco2   sign-off, open      +28.9        0      +11.1     --        0      49,521  6,969       eco2 [11]_
 1200_eco2  sign-off, open      +20.3        0      +9.1      --        0      52,045  7,181       eco2 [11]_
+2557057    three groups, fail  +27.3        0      +10.2     --        0      --      --          release3 [12]_
+0931c0b    three groups [12]_  +22.7        0      +8.3      --        0      --      --          release3
+pnt_1200   three groups [12]_  +17.5        0      +8.6      --        0      --      --          release3
 =========  ==================  ===========  =====  ========  ========  =====  ======  ==========  ===================
 
 .. [1] Ideal clocks and estimated wires.
@@ -147,3 +150,8 @@ pnt_eco2   sign-off, open      +28.9        0      +11.1     --        0      49
 .. [11] The change ``eco2`` in metal on the release 2.0 layout of each grade,
    ``make signoff-grade ECO=eco2`` at 09e6a0c and deed103. Cells and area are
    the release's, since no cell is added or moved.
+
+.. [12] Release 3.0's respin, ``signoff run --only slack,electrical,clocks``:
+   the first layout of ``pnt`` failed ``electrical`` on the port buffer of
+   ``rst_n``; the flow of 0931c0b mends it, and its ``pnt_1200`` row stands
+   for both commits, whose layouts of that grade are the same.

@@ -598,3 +598,15 @@ first run was made before the gate checker and the schedule landed, the
 other two after; neither change touches the RTL or the sign-off bench. The
 ``mutants`` group failed in every run, so ``signoff/pending`` keeps its row
 with the figure.
+
+Release 3.0
+-----------
+
+``signoff run signoff/pnt.toml --only mutants`` on the RTL of version 4
+(commit cc801cb, build ``build/work/mut_pnt``) drew the same 30 mutants over
+all modules with the same verdicts: 23 caught, 26 and 28 proved equivalent,
+survivors 4, 7, 13, 15, 23, 24 and 30 in the same logic (survivor 30 now at
+``rtl/pnt_sequencer.sv`` line 930). The control draw caught 17 of 20 (one
+proved equivalent, one set aside by rule), against the bar of 14. No mutant
+fell on the lines of the three mends. The proofs still stop at 20 s of
+processor time, so the ``tool:`` rows keep their reason.

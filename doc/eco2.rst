@@ -7,6 +7,11 @@ layouts of release 2.0 and sets ``ID[3:0]`` to 3. The base masks of release
 that release 2.0 placed for it. Every cell of release 2.0 stays where it is,
 fill included.
 
+The function of this change is in the sources since release 3.0, whose layouts
+are a new run, so the patch no longer applies to them. The plan, patch and
+scripts in ``eco/`` and the targets with ``ECO=eco2`` run at the tag
+``v2.1``.
+
 Function
 --------
 

@@ -199,12 +199,15 @@ At most 60 control groups are placed.
 figure (``make spares``)          pnt       pnt_1200
 ================================  ========  ========
 regular groups                    71        71
-control groups                    32        32
-spare cells                       1,937     1,937
-group ties                        206       206
+control groups                    30        33
+spare cells                       1,883     1,964
+group ties                        202       208
 control registers without a
 group within 10 um                0         0
 ================================  ========  ========
+
+These are the layouts of release 3.0 (``runs/release3.rst``); the number of
+control groups follows where placement puts the control registers.
 
 The version ties add eight spares (a TIEHI and a TIELO beside each bit).
 

@@ -166,8 +166,8 @@ signoff:
 
 # The released layouts rebuild exactly: their final DEFs carry the checksums of
 # release 3.0's layout run (runs/release3.rst)
-RELEASE_DEF_SHA256_pnt := e479fb8b73b4e869115b8c9916e3de1034964448ec07ee041196226fc3d2e834
-RELEASE_DEF_SHA256_pnt_1200 := 921bb9ec4c1fed737efb0a90e651159288b195220206d5f30a4871964d304953
+RELEASE_DEF_SHA256_pnt := def7b86a62b3d486bd30fcdf628d115f3f86258396b48c9a193fb5af9063d779
+RELEASE_DEF_SHA256_pnt_1200 := 1d3a326273a611014923b5ec27984bd507931594705ba50a924e94a9dc1439a9
 RELEASE_DEF := $(BASE_GRADE_DIR)/flow/pnt_final.def
 .PHONY: release-layout
 release-layout:

@@ -83,6 +83,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Feeds stand a few rows off their tap's buffer, each on rails of its own: on one
+# netlist all eleven feeds and two leaf buffers of the block clock shared a few
+# rail spans, and that cluster set the worst static drop of the block
+set feed_rows {2 -2 4 -4 6 -6 8 -8 10 -10 12 -12 14 -14 16 -16}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+
 set added 0
 foreach inst $macros {
   foreach pin_name {clk wclk} {
@@ -153,6 +160,11 @@ foreach inst $macros {
         [$feed findITerm A] connect $best_tap
         set best_net $best_tap
         remove_dead_branch $leaf
+        lassign [[[net_driver $best_tap] getInst] getLocation] tap_x tap_y
+        set offset [lindex $feed_rows [expr {($added - 1) % [llength $feed_rows]}]]
+        set feed_y [expr {$tap_y + $offset * $row_height}]
+        set feed_y [expr {max([$core yMin], min([$core yMax] - $row_height, $feed_y))}]
+        $feed setLocation $tap_x $feed_y
       }
       estimate_parasitics -placement
       set best_arrival [iterm_arrival $clock_pin]

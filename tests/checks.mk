@@ -305,11 +305,11 @@ apb-log-unit:
 	  || { echo "apb-log-unit: FAIL (exit status $$status), see $(APB_LOG_DIR)/apb_log.log"; exit 1; }
 	@echo "apb-log-unit: PASS"
 
-# Copies of the APB unit with the version-1 ID and with read-only counters must
+# Copies of the APB unit with the version-3 ID and with read-only counters must
 # each fail the unit testbench with the expected error
 APB_LOG_BAD_TARGETS := apb-log-unit-bad-id apb-log-unit-bad-counters
-apb-log-unit-bad-id: APB_LOG_BAD_EDIT = s/pnt_tie_low  u_id_bit0/pnt_tie_high u_id_bit0/; s/pnt_tie_high u_id_bit1/pnt_tie_low  u_id_bit1/
-apb-log-unit-bad-id: APB_LOG_BAD_REASON = ERROR: read 000 gave [0-9a-f]*1 err 0 after 0 waits, expected [0-9a-f]*2
+apb-log-unit-bad-id: APB_LOG_BAD_EDIT = s/pnt_tie_low  u_id_bit0/pnt_tie_high u_id_bit0/; s/pnt_tie_low  u_id_bit1/pnt_tie_high u_id_bit1/; s/pnt_tie_high u_id_bit2/pnt_tie_low  u_id_bit2/
+apb-log-unit-bad-id: APB_LOG_BAD_REASON = ERROR: read 000 gave [0-9a-f]*3 err 0 after 0 waits, expected [0-9a-f]*4
 apb-log-unit-bad-counters: APB_LOG_BAD_EDIT = s/(apb_pwrite & (hit_counter | hit_basis_wdata_hi))/(apb_pwrite \& hit_basis_wdata_hi)/
 apb-log-unit-bad-counters: APB_LOG_BAD_REASON = ERROR: clear of 010 with 00000000 gave err 1
 

@@ -28,7 +28,7 @@ module apb_log_tb;
   localparam logic [11:0] ADDR_LOG_LO         = 12'h040;
   localparam logic [11:0] ADDR_LOG_HI         = 12'h044;
 
-  localparam logic [31:0] ID_WORD = {24'h504E54, 4'(K), 4'h2};
+  localparam logic [31:0] ID_WORD = {24'h504E54, 4'(K), 4'h4};
 
   // Clocks
   logic clk = 1'b0;

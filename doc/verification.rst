@@ -39,7 +39,7 @@ on any mismatch, or if a clear never meets an event of each counter. ``make
 clear-race-bad`` shows it failing on a copy of the RTL in which the clear
 wins, which the testbench itself passes. ``make apb-log-unit`` runs the unit
 testbench of the APB side and the log against a stand-in for the core, and
-``make apb-log-unit-bad`` shows it failing on copies with the version-1 ID
+``make apb-log-unit-bad`` shows it failing on copies with the version-3 ID
 (its tie cells rewired) and with read-only counters. All four run in
 continuous integration.
 

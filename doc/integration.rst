@@ -38,10 +38,10 @@ file                       content
 =========================  =================================================
 
 The views of the release are those that ``make handoff`` and ``make spares``
-build on the commit that ``README.rst`` names as release 2.0, for each grade.
-The figures in the sections below the section "Release 2.0" come from the
-earlier releases that each names, and the section "Release 2.0" gives those
-of the respin where they changed.
+build on the commit that ``README.rst`` names as release 3.0, for each grade.
+Every figure on this page comes from that release run, ``make signoff`` on a
+clean checkout of commit 043d95c (``pnt_handoff.txt``, ``pnt_model_check.txt``
+and ``pnt_power.txt`` of each grade), unless it names another run.
 
 One SPEF serves both corners because the platform's extraction rules hold a
 single process corner. The hand-off rule checks that before it copies the
@@ -99,24 +99,24 @@ which the table gives as the mean arrival at the registers.
 =========  ===========================  ===========================
 clock      SS                           FF
 =========  ===========================  ===========================
-``clk``    312.1 ps                     171.7 ps
-``pclk``   184.0 ps                     99.0 ps
+``clk``    317.9 ps                     174.0 ps
+``pclk``   167.0 ps                     89.2 ps
 =========  ===========================  ===========================
 
 Balance your tree so that the registers that talk to the block are clocked
 with that offset against the block's pin. The block's own transmit stages
-are clocked off that mean on purpose: the first stage leads it by about
-25 ps and the second trails it by about 20 ps at SS, so that the ``tx_in``
-and ``tx_out`` budgets, which still count from the mean, need almost no
-delay cells inside the block (2 on ``tx_in``, none on ``tx_out``). Each model is written in a session
-of its own, so the fast model carries only fast delays.
+are clocked off that mean on purpose: at SS the first stage leads it by 29
+to 36 ps and the second trails it by 21 to 23 ps, so that the ``tx_in`` and
+``tx_out`` budgets, which still count from the mean, need few delay cells
+inside the block. Each model is written in a session of its own, so the fast
+model carries only fast delays.
 
 The models' delay arcs are nominal, while their setup and hold checks
 already hold the block's 5% on-chip variation. Time each instance with the
 same 5% early and late derates on cells and nets that sign-off uses. With
 those derates the models give the same slack as the block's netlist and
-parasitics to within 0.75 ps at the sampled ports of
-both corners (``pnt_model_check.txt``). The model check fails when the two
+parasitics to within 1.76 ps (``pnt``) and 1.59 ps (``pnt_1200``) at the
+sampled ports of both corners (``pnt_model_check.txt``). The model check fails when the two
 differ by more than 5 ps.
 
 Constraints read back
@@ -147,38 +147,44 @@ read-back's tolerance. ``make handoff-sdc-bad`` moves one port's budget in a
 copy of ``pnt_func.sdc`` by the tolerance and 1 ps, up and down, and requires
 the read-back to fail on that port.
 
-For the release 2.0 layouts the largest shift is 3.14 ps, for ``pclk`` at SS on
-``pnt_1200``: the view counts the APB and ``scan_in[7]``/``scan_out[7]``
-budgets from ``u_apb.resend_pending_q``, whose late latency at SS is 202.17 ps,
-and sign-off from ``u_apb.basis_wdata_lo_q[12]`` at 205.31 ps. The view
-therefore gives those inputs 3.14 ps more setup slack than sign-off and those
-outputs 3.14 ps less, a small share of their 4.5 ns. On ``pnt`` the largest is
-1.26 ps, for ``clk`` at FF. ``runs/handoff_sdc.rst`` (section "Release 2.0")
-gives every register and figure.
+For the release 3.0 layouts the largest shift is 4.23 ps, for ``clk`` in
+``shift`` at SS on ``pnt``: the view counts the ``clk`` budgets of that mode
+from ``u_reset_ctrl.apb_clk_retime_q[1]``, whose late latency at SS is
+347.70 ps, and sign-off from ``u_log.u_rd_ptr_sync.sync_q[6]`` at 351.93 ps.
+The view therefore gives those inputs 4.23 ps more setup slack than sign-off
+and those outputs 4.23 ps less, a small share of the tester's 2 ns. In
+``func`` the largest is 1.16 ps on both grades, and on ``pnt_1200`` the
+largest of all is 1.35 ps, for ``pclk`` in ``shift`` at SS. The files
+``work/sdc_func_reference.txt`` and ``work/sdc_shift_reference.txt`` of each
+grade's ``handoff/`` folder give every register and latency.
 
-These are the worst slacks in ps from ``make handoff`` at commit 227b28a on the
-release 2.0 layouts, hand-off SDC against own SDC:
+These are the worst slacks in ps from ``make handoff`` in the release run,
+hand-off SDC against own SDC:
 
 =======  ======  =====  ==================  ==================
 mode     corner  check  ``pnt``             ``pnt_1200``
 =======  ======  =====  ==================  ==================
-func     SS      setup  +24.15 / +24.15     +17.33 / +17.33
-func     SS      hold   +27.45 / +27.45     +28.38 / +28.38
-func     FF      setup  +220.21 / +218.95   +209.22 / +209.15
-func     FF      hold   +11.55 / +11.55     +11.07 / +11.07
-shift    SS      setup  +671.32 / +671.32   +600.49 / +600.49
-shift    SS      hold   +33.01 / +33.01     +25.18 / +25.18
-shift    FF      setup  +788.49 / +788.49   +714.16 / +714.16
-shift    FF      hold   +12.38 / +12.38     +6.55 / +6.55
+func     SS      setup  +16.77 / +16.77     +14.53 / +14.53
+func     SS      hold   +17.22 / +17.22     +29.33 / +29.33
+func     FF      setup  +251.99 / +251.80   +218.68 / +218.33
+func     FF      hold   +11.06 / +11.06     +11.10 / +11.10
+shift    SS      setup  +649.55 / +649.55   +570.87 / +570.87
+shift    SS      hold   +31.00 / +31.00     +37.56 / +37.56
+shift    FF      setup  +779.01 / +779.01   +701.01 / +701.01
+shift    FF      hold   +11.00 / +8.84      +12.34 / +12.34
 =======  ======  =====  ==================  ==================
 
 The worst setup slack at FF in ``func`` is a port path, so it moves by the
-``clk`` shift at FF (1.26 ps on ``pnt``, 0.07 ps on ``pnt_1200``).
+``clk`` shift at FF (0.19 ps on ``pnt``, 0.35 ps on ``pnt_1200``). The
+worst hold in ``shift`` at FF on ``pnt`` differs by the ``clk`` shift of that
+mode at FF (2.16 ps).
 Note that these are OpenSTA's figures on the flow's SPEF. Sign-off extracts
 its own parasitics, so its slack differs by a few ps.
 
 ``make handoff-damaged`` runs the read-back once on each of three damaged
-copies, where it must fail. At commit 227b28a each one failed on both grades:
+copies, where it must fail. It is not part of ``make signoff`` and was not run
+on the release 3.0 views; at commit 227b28a, on the release 2.0 views, each
+one failed on both grades:
 
 =============================================  ======  ===============================
 damage                                         mode    read-back
@@ -261,16 +267,15 @@ on the M9 straps under each site, with the M8 straps below them.
 
 The static drop limit of 3% per rail at 1.25 times full-load power is shared
 between the block and the levels above it. At that load the block takes
-2.21% on VDD and 2.30% on VSS, fed at its own
-bump footprints, so the package and bumps may take the rest. Their share is
-not analysed here.
+1.30% on VDD and 1.61% on VSS, fed at its own bump footprints, so the package
+and bumps may take the rest. Their share is not analysed here.
 
 ================  ====================  ===================  ====================
 workload          standard cells (TT)   SRAMs, estimated     SRAMs, drop analysis
 ================  ====================  ===================  ====================
-``full``          22.955 mW             34.911 mW            46.430 mW
-``pass1``         10.287 mW (44.8%)     12.252 mW            33.850 mW
-``idle``          3.206 mW (14.0%)      1.418 mW             27.918 mW
+``full``          22.915 mW             34.911 mW            46.418 mW
+``pass1``         10.356 mW (45.2%)     12.252 mW            33.849 mW
+``idle``          3.165 mW (13.8%)      1.418 mW             27.918 mW
 ================  ====================  ===================  ====================
 
 Standard-cell power comes from gate-level activity of each testbench window
@@ -355,26 +360,26 @@ The mean clock arrival at the registers, from the block's clock pin, is:
 =========  ===================  ===================
 clock      SS                   FF
 =========  ===================  ===================
-``clk``    325.7 ps             176.8 ps
-``pclk``   188.5 ps             102.3 ps
+``clk``    343.2 ps             185.8 ps
+``pclk``   183.4 ps             98.1 ps
 =========  ===================  ===================
 
-Balance your tree to these figures when you use the grade. The transmit
-stages lead and trail that mean by 32 and 18 ps at SS.
+Balance your tree to these figures when you use the grade. At SS the
+transmit stages lead that mean by 25 to 31 ps and trail it by 11 to 15 ps.
 
 ================  ====================  ===================  ====================
 workload          standard cells (TT)   SRAMs, estimated     SRAMs, drop analysis
 ================  ====================  ===================  ====================
-``full``          25.687 mW             37.984 mW            50.570 mW
-``pass1``         11.322 mW (44.1%)     13.244 mW            36.829 mW
-``idle``          3.568 mW (13.9%)      1.418 mW             30.358 mW
+``full``          25.937 mW             37.984 mW            50.560 mW
+``pass1``         11.345 mW (43.7%)     13.244 mW            36.829 mW
+``idle``          3.501 mW (13.5%)      1.418 mW             30.358 mW
 ================  ====================  ===================  ====================
 
 The SRAM columns follow the rules of ``pnt`` with the power of an enabled
 cycle scaled by 1.2 / 1.1 (2.73 mW for each 256 x 64 macro and 1.64 mW for
 the log), and with the clock energy and the enabled cycles counted in
 windows of 833 ps cycles. At 1.25 times full-load power the grade takes
-1.70% on VDD and 1.96% on VSS of the specification's 3% per rail, fed at
+1.34% on VDD and 1.80% on VSS of the specification's 3% per rail, fed at
 its bump footprints. ``build/pnt_1200/handoff/pnt_power.txt`` gives every
 workload.
 
@@ -440,12 +445,5 @@ The following were not checked for the hand-off:
   every chain and by tracing the chains in the netlist.
 * The drop in the package and bumps is outside this block.
 
-The figures of ``pnt`` above come from ``make signoff`` and ``make handoff``
-on a clean checkout of commit 04cecb9 (``pnt_handoff.txt``,
-``pnt_model_check.txt`` and ``pnt_power.txt``), the run that release 1.0.1
-names. Those of ``pnt_1200`` come from the run that release 1.1 names, on
-commit afddc35, which rebuilt the layout of ``pnt`` with the same figures.
-The estimated SRAM columns of both grades come from ``make sram-power`` on
-the layouts of commit 013c249, rebuilt with ``make synth final``, whose
-standard-cell power and drop repeat the figures above
-(``runs/sram_power.rst``).
+The figures on this page come from the release run of 043d95c, but for the
+damaged read-backs, which name their own run.

@@ -1,3 +1,57 @@
+Release 3.0
+===========
+
+Release 3.0 of Erdenet-PNT is the commit that the tag ``v3.0`` marks, and the
+README names its hash. It respins both speed grades, ``pnt`` at 1.1 GHz and
+``pnt_1200`` at 1.2 GHz, from the RTL of version 4 of the function: version 3
+(the ``EVENT`` flag of release 2.1) and three mends of the sequencer. The
+outline, pins, pin order, macros, floorplan and power grid are those of
+release 2.0, and both abstracts are release 1.2's file (``make
+abstracts-equal``), so the block replaces releases 2.0 and 2.1 in place. The
+base layers are new.
+
+Changes since 2.1
+-----------------
+
+* The sources carry version 3: the RTL, the testbench of twelve runs and the
+  guides of the change ``eco2``, which release 2.1 held as a patch of its ECO
+  levels. The release levels need no extra bench.
+* Three faults of the sequencer are mended (``runs/release3.rst``): a block
+  admitted as the core takes a write of ``idle`` no longer loses a pair, a
+  block whose projection ends in its deadline cycle is abandoned without a
+  log entry, and a ``CTRL`` write no longer drops a projection from the log
+  count. ``ID[3:0]`` reads 4. The bench tests each one, and each test was seen
+  to fail on a copy with its fault put back.
+* The gate schedule check takes ``g_input``'s condition from the schedule's
+  text, and ``make enables-admission-bad`` sees it fail on a copy whose input
+  gate misses the admission cycle.
+* The port buffer step no longer takes a repair buffer for a port's own, and
+  names its buffers without brackets.
+* The specification and interface guide give K = 6, when a freed buffer can
+  take a new block, when port events show in the counters, ``EVENT``,
+  ``STATUS[2]`` and the mode, the last beat that a projection still meets,
+  the bound on the configuration resent after ``rst_n``, and the outcomes of
+  resets that meet writes and accesses.
+* The change ``eco2`` stays in ``eco/`` and runs at the tag ``v2.1``.
+
+Sign-off of the release
+-----------------------
+
+``make signoff`` on a clean checkout of commit 043d95c took 57 minutes and
+exited with status 0. The sign-off command gave SIGNOFF OPEN for both grades,
+with 28 groups passed and only ``mutants`` open (23 of 30 caught, a ``tool:``
+row of ``signoff/pending``, with release 2.0's draw and survivors). Every
+project check of the target passed on both grades, among them the project's
+own equivalence of each final netlist with the RTL, the gate check's failing
+copy, the drop goals and the final DEF checksums. A first run at 33f7b9c
+failed the drop goal of ``pnt``, which the feed step of the SRAM clocks
+caused and 043d95c mends. The release commit differs from 043d95c in
+documents and in the APB unit testbench, which ``make signoff`` does not run.
+The figures are in ``README.rst`` and ``runs/signoff_release.rst``.
+
+Figures that rest on estimates are those listed below: every path that touches
+an SRAM, the SRAM power by use and the SRAM currents of the drop analysis.
+
 Release 2.1
 ===========
 

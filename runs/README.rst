@@ -118,6 +118,10 @@ pnt_eco2   sign-off, open      +28.9        0      +11.1     --        0      49
 2557057    three groups, fail  +27.3        0      +10.2     --        0      --      --          release3 [12]_
 0931c0b    three groups [12]_  +22.7        0      +8.3      --        0      --      --          release3
 pnt_1200   three groups [12]_  +17.5        0      +8.6      --        0      --      --          release3
+33f7b9c    sign-off, 1 fail    +22.7        0      +8.3      --        0      49,666  6,952       signoff_release [13]_
+pnt_1200   sign-off, open      +17.5        0      +8.6      --        0      52,938  7,275       signoff_release [13]_
+043d95c    sign-off, open      +22.8        0      +9.2      --        0      49,927  6,994       signoff_release
+pnt_1200   sign-off, open      +20.5        0      +10.5     --        0      52,194  7,211       signoff_release
 =========  ==================  ===========  =====  ========  ========  =====  ======  ==========  ===================
 
 .. [1] Ideal clocks and estimated wires.
@@ -155,3 +159,7 @@ pnt_1200   three groups [12]_  +17.5        0      +8.6      --        0      --
    the first layout of ``pnt`` failed ``electrical`` on the port buffer of
    ``rst_n``; the flow of 0931c0b mends it, and its ``pnt_1200`` row stands
    for both commits, whose layouts of that grade are the same.
+
+.. [13] Release 3.0's first ``make signoff`` (33f7b9c): ``pnt`` failed the
+   project's drop goal, not a sign-off group. The rows of 043d95c are the
+   release run, after the feeds of the SRAM clocks were spread.

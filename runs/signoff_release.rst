@@ -181,6 +181,92 @@ the buffer macros, where the rebuilt clock tree now places leaf buffers.
 The cause was not studied further, and the figure stays within the
 specification's 3%.
 
+Release 3.0
+-----------
+
+First run
+~~~~~~~~~
+
+``make signoff`` on a clean checkout of commit 33f7b9c built both respun
+grades and ran the whole sign-off and the project's checks in 51 minutes
+(439 minutes of processor time), and exited with status 2. The sign-off
+command gave **SIGNOFF OPEN pnt** and **SIGNOFF OPEN pnt_1200**, each with 28
+groups passed, ``mutants`` open (23 of 30) and ``record`` passed against the
+figures recorded at 33f7b9c. Every project check passed on both grades but one:
+``make drop-goals`` on ``pnt``::
+
+    drop goals: FAIL VDD drops 13.19 mV (1.88%) at 1.25 times full load, goal 1.80%
+    point: clkbuf_leaf_1__06597_ (BUFx24_ASAP7_75t_R) at (47.250, 146.070) um, drop 13.19 mV
+    segment: 22 pins draw 201.0 uA; the rail alone gives 5.50 mV from the feeds to the point
+
+All eleven feeds that ``flow/macro_clocks.tcl`` adds to clock the SRAMs early
+had taken the two leaf nets of the block clock as their taps, and each feed
+stood at its tap's buffer: eleven buffers of up to ``BUFx24`` and both leaf
+buffers within 2.5 um, on three rail spans. The grid there was at its usual
+level (7.9 mV at the nearer feed); the span added 5.3 mV. The rail ends, the
+other cause of earlier peaks, passed (1.84 um at most). The feed step now
+stands each feed 2, 4, 6 ... rows off its tap's buffer, alternately north and
+south, so that no two feeds share a rail (043d95c). On the rebuilt layouts
+``make ir`` gave 1.30% (VDD) and 1.61% (VSS) on ``pnt`` and 1.34% and 1.80% on
+``pnt_1200``, and ``signoff run --only slack,electrical,clocks`` passed on both.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff`` on a clean checkout of commit 043d95c built both grades
+from synthesis to GDS, ran the whole sign-off of each and the project's own
+checks, and exited with status 0 after 57 minutes (464 minutes of processor
+time, with a run of continuous integration beside it for its last 20). The
+project's own equivalence of each final netlist with the RTL ran beside the
+rest and was proved on both. The ``record`` group compared the figures with
+those recorded at 33f7b9c on the layouts before the feed change, and all 24
+of each grade lay within its 2%. ::
+
+    SIGNOFF OPEN pnt (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN pnt_1200 (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+    abstracts: PASS, the abstracts of 2 levels equal release 1.2's (sha256 5df9a03c944f6bed66142569441100248e3227cf1072c9f9e20de757201ed7e0)
+
+Both grades passed lock, placement, size, structure, grid, design,
+crossings, equiv, electrical, parasitics, slack, corners, macros, lvs,
+coverage, routing, bench (16 of 16, twelve runs and no extra bench), drc,
+gatesim, power, exceptions, constrained, clocks, sdc, ir, rtl, goals and
+record. ``mutants`` stays open at 23 of 30, with the draw and survivors of
+release 2.0.
+
+=====================================  ==================  ==================
+figure                                 ``pnt``             ``pnt_1200``
+=====================================  ==================  ==================
+setup, func at SS / shift at SS        +22.8 / +51.7 ps    +20.5 / +106.4 ps
+hold at FF                             +9.2 ps             +10.5 ps
+sign-off drop at full load             1.21%               1.32%
+drop at 1.25 x full load (make ir)     1.30% / 1.61%       1.34% / 1.80%
+largest rail-end overhang              1.84 um             1.84 um
+standard-cell power full / pass1 /     22.915 / 10.356 /   25.937 / 11.345 /
+idle (TT)                              3.165 mW            3.501 mW
+pass-1 / idle ratio                    45.2% / 13.8%       43.7% / 13.5%
+placed instances (with spares)         49,927              52,194
+gated flops (spares counted)           90.19%              90.14%
+SLVT                                   0.0%                0.3%
+own equivalence of the final netlist   equivalent          equivalent
+enables and gate schedule, bad copy    12 of 12 runs,      12 of 12 runs,
+                                       copy fails          copy fails
+scan shift, placed and final           pass                pass
+spare check, five stages, bad copy     pass                pass
+drop goals and their bad inputs        pass                pass
+hand-off read-backs                    pass                pass
+final DEF checksum (release-layout)    def7b86a...         1d3a3262...
+=====================================  ==================  ==================
+
+Against release 2.0 (``v2.0``), setup fell by 6.1 ps on ``pnt`` and 1.6 ps
+on ``pnt_1200``, hold moved by -2.0 and +1.1 ps, idle power moved from
+3.330 to 3.165 mW on ``pnt`` and from 3.430 to 3.501 mW on ``pnt_1200``, and
+the drop at
+1.25 times full load moved from 1.26/1.62% to 1.30/1.61% and from 1.35/1.76%
+to 1.34/1.80%. The worst drop points at 1.25 times full load are SRAM supply
+pins on ``pnt``'s VSS and both rails of ``pnt_1200``, whose current is the
+estimate, and the ``OR2x2`` ``_70105_`` at (46.71, 145.53) um on ``pnt``'s
+VDD, where the clock feeds stood before.
+
 Release 2.0
 -----------
 

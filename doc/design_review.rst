@@ -858,6 +858,16 @@ test was written for it.
 Status at landing
 -----------------
 
+The tests and runs named for SQ1 to SQ3 ran in ``make signoff`` from a clean
+checkout of commit 043d95c (``runs/signoff_release.rst``, section "Release
+3.0"), which exited with status 0: the bench runs ``mode_change`` and ``log``
+in sign-off's bench, gate-level and mutant runs, and ``make enables`` with
+``make enables-admission-bad`` on both grades. Each test was also run on a copy
+of the RTL with its own fault put back, where it failed (``runs/release3.rst``);
+those copies are not part of ``make signoff``. The refusal of a block for want
+of a buffer stays unreached. The paragraphs below give the state of the
+earlier releases.
+
 The tests and runs named for E1 to E10 and RX1 to RX4 ran in ``make
 signoff-grade ECO=eco2`` of each grade (``runs/eco2.rst``), in continuous
 integration at f973b0c (the patched bench, synthesis and equivalence), or on

@@ -120,7 +120,16 @@ level           setup       hold       electrical    SLVT
 ``pnt_1200``    +17.5 ps    +8.6 ps    pass          796 cells, 1.73%
 ==============  ==========  =========  ============  =======================
 
-Release 2.0 gave +28.9 / +11.2 ps and +22.1 / +9.4 ps. The spare set covers
+Release 2.0 gave +28.9 / +11.2 ps and +22.1 / +9.4 ps.
+
+The first whole ``make signoff`` (33f7b9c) failed the release's drop goal on
+``pnt``: 1.88% on VDD at 1.25 times full load against 1.80%, where all eleven
+feeds of the SRAM clocks stood at the two leaf buffers of the block clock
+(``runs/signoff_release.rst``). With the feeds on rails of their own (043d95c)
+the drop is 1.30% and 1.61% on ``pnt`` and 1.34% and 1.80% on ``pnt_1200``,
+and the release run on a clean checkout of 043d95c gave SIGNOFF OPEN on both
+grades with only ``mutants`` open: setup +22.8 and +20.5 ps, hold +9.2 and
++10.5 ps. The spare set covers
 every control flop within 10 um: 71 regular and 30 control groups, 1,883
 spares and 202 group ties on ``pnt``; 71 and 33 groups, 1,964 spares and 208
 ties on ``pnt_1200`` (release 2.0: 1,937 and 206 on both).

@@ -289,7 +289,7 @@ in which its chip enable is asserted, plus its clock pin's Liberty energy
 (1.345 pJ a toggle at TT, 0.7 V) for every toggle of its gated clock, plus
 its Liberty leakage (128.9 uW). A read of the log on ``pclk`` counts as one
 enabled cycle. The Liberty energy of the address, data and enable pins is
-left out (0.35 mW at full load). In ``idle`` no macro is enabled, so the
+left out (0.34 mW at full load). In ``idle`` no macro is enabled, so the
 1.418 mW is the leakage of the eleven macros. ``make sram-power`` lists each
 macro's enabled cycles, share and power in every workload.
 

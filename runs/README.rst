@@ -20,6 +20,8 @@ ea01dd7    6    39,491  6,145  12,820    90.63  0.0   -27
 bbb21f1    6    39,148  6,144  12,787    90.62  0.0   -99 [4]_
 ea01dd7    6    40,820  6,145  12,775    90.63  0.0   -27 [g]_
 bbb21f1    6    41,043  6,144  12,939    90.62  0.0   -- [h]_
+2557057    6    39,393  6,145  12,666    90.63  0.0   -29 [i]_
+2557057    6    40,934  6,145  12,793    90.63  0.0   -28 [g]_
 =========  ===  ======  =====  ========  =====  ====  =========
 
 .. [4] The netlist of 7887b47 (RTL of ea01dd7), synthesized in the same
@@ -32,6 +34,11 @@ bbb21f1    6    41,043  6,144  12,939    90.62  0.0   -- [h]_
 
 .. [h] The same grade on the RTL of release 1.0.1 (``make synth counts
    GRADE=pnt_1200``, commit 7b6735c). The estimate's slack was not read.
+
+.. [i] The RTL of version 4 (release 3.0), synthesized in the release run of
+   043d95c, at 909 ps and then at 833 ps. The worst path of the estimate
+   runs from the pass-1 output register to the port ``eq1_valid`` (``eq2_valid``
+   at 833 ps), which the estimate charges with the whole clock tree.
 
 Commit ea01dd7 holds the two RTL changes after the freeze, the inverted
 second transmit stage (825cf98) and the sequencer's wait for a pilot angle.

@@ -846,14 +846,11 @@ cycle of their event; stream acceptance and the last beat are already masked
 by the deadline; the event counters count an event of a clear's cycle, and the
 ``EVENT`` flag is set by an event of a read's cycle. No other case was found.
 
-A probe of the buffer timing at the ports (cycle 0 of a new block swept
-against the last ``eq1`` or ``eq2`` pair of the block that held its buffer)
-found no legal stimulus in which every buffer is busy at a block start: a
-block that waits for its stream frees its buffer by its deadline, so at most
-five are held when a new block can start. The refusal of a block for want of
-a buffer (``DROP_COUNT``) is therefore not reached by the bench, and a mutant
-there may survive for that reason. This is listed here as an open weakness; no
-test was written for it.
+A block is refused for want of a buffer (counted in ``DROP_COUNT``) when an
+early ``rx_sob`` drops a block while the other five buffers are held, since
+the block that the ``rx_sob`` starts cannot take the dropped block's buffer;
+the testbench does not drive that case, so it is an open weakness and a mutant
+there may survive.
 
 Status at landing
 -----------------
@@ -864,9 +861,8 @@ checkout of commit 043d95c (``runs/signoff_release.rst``, section "Release
 in sign-off's bench, gate-level and mutant runs, and ``make enables`` with
 ``make enables-admission-bad`` on both grades. Each test was also run on a copy
 of the RTL with its own fault put back, where it failed (``runs/release3.rst``);
-those copies are not part of ``make signoff``. The refusal of a block for want
-of a buffer stays unreached. The paragraphs below give the state of the
-earlier releases.
+those copies are not part of ``make signoff``. The paragraphs below give the
+state of the earlier releases.
 
 The tests and runs named for E1 to E10 and RX1 to RX4 ran in ``make
 signoff-grade ECO=eco2`` of each grade (``runs/eco2.rst``), in continuous

@@ -147,8 +147,14 @@ simulations of the bench on the RTL of 2557057:
   block's cycle 2. A probe from the ports, with a new burst's cycle 0 swept
   against the last pair of the block that held the lowest busy buffer,
   confirmed it: cycle 0 at the last ``eq1`` pair - 6 takes that buffer, - 7
-  the next one; - 8 and - 9 for ``eq2``. The same probe found no legal
-  stimulus in which every buffer is busy at a block start.
+  the next one; - 8 and - 9 for ``eq2``. The same probe found no stimulus in
+  which every buffer is busy at a block start, and release 3.0's README and
+  design review concluded from it that the refusal of a block for want of a
+  buffer cannot be reached. That conclusion was wrong: the probe only moved a
+  new burst's cycle 0, and an early ``rx_sob`` that drops a block while the
+  other five buffers are held gets the block that it starts refused (the
+  specification, "Bursts and gaps"). The two documents were corrected after
+  the release; no run was made for it.
 * Over the runs ``reset_core``, ``reset_both``, ``errors`` and ``regs``, the
   core took the configuration resent after ``rst_n`` 5 ``pclk`` edges after
   ``rst_n`` rose, at most 54 ns; a first edge too close to the rise adds

@@ -90,7 +90,7 @@ $(GRADE_1200_TARGETS): %-1200:
 ci:
 	status=0; \
 	$(MAKE) model-test check-vectors || status=1; \
-	$(MAKE) clear-race clear-race-bad apb-log-unit apb-log-unit-bad || status=1; \
+	$(MAKE) clear-race clear-race-bad apb-log-unit apb-log-unit-bad pslverr-reset-bad || status=1; \
 	$(MAKE) power-partial-check power-partial-bad || status=1; \
 	$(MAKE) gate-mutants gate-mutants-bad mutant-prove-units mutant-prove-units-bad || status=1; \
 	$(MAKE) mutant-prove-apb-env mutant-prove-apb-env-bad || status=1; \

@@ -23,6 +23,8 @@ command                         what it judges
                                 the event's step
 ``make apb-log-unit``           the APB side and the log against a stand-in for
                                 the core
+``make pslverr-reset-bad``      the testbench's ``presetn`` sweep fails on a copy
+                                whose APB reset keeps ``apb_pslverr``
 ``make spares-check``           the spare cells at every layout stage
 ``make drop-goals``             the drop and rail-end goals of release 2.0
 ==============================  =====================================================
@@ -52,6 +54,35 @@ sequencer's own event signals, so a fault in the detection of an event is
 left to the testbench's port checks. In the unit testbench the counters
 belong to the stand-in, and its sweep of both resets never releases the APB
 side first.
+
+APB reset over an error response
+--------------------------------
+
+The interface's "Output data when not valid" says that after reset every
+output but ``tx_out`` is zero until the first block or APB response. The
+testbench's bus checks hold ``apb_pslverr`` to it: from the ``pclk`` edge
+at which ``presetn`` has risen until the first edge with ``apb_pready``
+high, ``apb_pslverr`` must be low. The checks apply after every
+``presetn`` of every run.
+
+The run ``reset_apb`` ends with a sweep that gives the case in which this
+matters. The master reads an unmapped address, which the APB side answers
+at once with PSLVERR, and holds the access through the reset. ``presetn``
+falls in each ``pclk`` cycle from four before the access's setup phase to
+three after it, for the specification's minimum of 100 ns, and the bus
+stays idle for 12 ``pclk`` cycles after each reset. The reset reaches the
+APB side two edges after it falls, so one fall meets the edge that drives
+the answer, and the reset's first edge finds ``apb_pslverr`` high. The run
+fails if no access of the sweep was answered while ``presetn`` was low.
+Every access must end with PSLVERR and read data 0.
+
+``make pslverr-reset-bad`` runs ``reset_apb`` on a copy of the RTL
+(``tests/cases/pslverr_reset_kept.patch``) whose APB reset leaves the
+response's error flag as it was. The flag then stays high through the reset
+and, since the APB clock gate closes when the reset ends with the bus idle,
+until the next access; the target passes only if the run fails with this
+check's message. It runs in continuous integration; the check itself runs
+wherever the testbench does.
 
 Event flag
 ----------
@@ -196,6 +227,14 @@ since the transmit pipeline has no reset.
 To see the check fail, pass a copy of the RTL as ``XPROP_RTL``. A copy in
 which ``pnt_derotator`` does not reset ``out_tag`` fails at once, with
 ``eq1_tag`` and ``eq2_tag`` unknown from the first edge after the release.
+
+The run cannot show a register that a reset branch leaves as it was when
+the ordinary branch of the same process clears it. The two retiming flops
+after each reset synchronizer have no reset, so they are unknown for the
+first two edges; an unknown condition takes the ordinary branch in
+simulation, which then clears such a register before the reset acts. The
+copy of ``make pslverr-reset-bad`` passes this run for that reason, and only
+the testbench's ``presetn`` sweep shows it.
 
 Memory enables
 --------------

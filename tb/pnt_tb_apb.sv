@@ -214,6 +214,16 @@
     end
   end
 
+  // Set when presetn rises, cleared by the first response after it
+  bit apb_after_reset = 1'b0;
+  int apb_after_reset_misses = 0;
+  longint presetn_rise_pcycle = 0;
+
+  always @(posedge presetn) begin
+    apb_after_reset = 1'b1;
+    presetn_rise_pcycle = pcycle;
+  end
+
   // Bus checks
   always @(posedge pclk) begin
     if (!presetn)
@@ -227,6 +237,18 @@
                        apb_prdata, apb_psel, apb_penable, apb_pwrite, apb_pready));
       if (presetn_low_edges > 4 && apb_pready !== 1'b0)
         fail("apb_pready high while the APB side is in reset");
+    end
+    // After presetn rises, apb_pslverr is low until the first response (the interface's
+    // "Output data when not valid": after reset, all outputs but tx_out are zero until the
+    // first block or APB response)
+    if (apb_check_on && presetn && apb_after_reset) begin
+      if (apb_pready === 1'b1) begin
+        apb_after_reset = 1'b0;
+      end else if (apb_pslverr !== 1'b0) begin
+        apb_after_reset_misses++;
+        fail($sformatf("apb_pslverr is %b at the pclk edge %0d after presetn rose, before the first response",
+                       apb_pslverr, pcycle - presetn_rise_pcycle));
+      end
     end
   end
 

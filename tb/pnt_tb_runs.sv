@@ -756,6 +756,55 @@
     check_counters("reset_apb");
     check_log();
     check_blocks(6, 5);
+    apb_reset_error_sweep();
+  endtask
+
+  // presetn falls in each pclk cycle from four before the setup phase of an access to three
+  // after it. The access reads an unmapped address, which the APB side answers at once with
+  // PSLVERR, and the master holds it through the reset. The reset reaches the APB side two
+  // edges after it falls (the synchronizer's output passes two flops), so one fall meets the
+  // edge that drives that answer. The bus checks hold apb_pslverr low after each reset until
+  // the next response.
+  localparam logic [11:0] A_UNMAPPED = 12'h034;
+
+  task automatic apb_reset_error_sweep();
+    int answered_in_reset;
+    int misses_before;
+
+    answered_in_reset = 0;
+    misses_before = apb_after_reset_misses;
+    for (int offset = -4; offset <= 3; offset++) begin
+      longint done;
+      bit answered;
+
+      apb_idle();
+      @(negedge pclk);
+      done = apb_done_count;
+      answered = 1'b0;
+      fork
+        begin
+          // The master takes it at the fifth falling edge of pclk from here
+          #40.1;
+          apb_run(1'b0, A_UNMAPPED, 32'd0, 1'b1, 1'b1, 32'hFFFF_FFFF, 1'b1);
+        end
+        begin
+          #((5 + offset) * 10.0 + 0.173);
+          presetn = 1'b0;
+          #(RESET_NS * 1.0);
+          answered = apb_done_count != done;
+          presetn = 1'b1;
+        end
+      join
+      answered_in_reset += answered;
+      // Bus idle after the reset, so that the checks see its first cycles
+      repeat (12) @(negedge pclk);
+    end
+    note($sformatf("presetn swept over an access that ends with PSLVERR: %0d of 8 answered before the reset reached the APB side, %0d misses after a reset",
+                   answered_in_reset, apb_after_reset_misses - misses_before));
+    if (answered_in_reset == 0)
+      fail("no access of the presetn sweep was answered during presetn, so the case was not reached");
+    apb_read(A_ID, ID_VALUE);
+    apb_read(A_CTRL, 32'd0);
   endtask
 
   localparam logic [63:0] MARK_WORD = 64'h1357_9BDF_2468_ACE0;

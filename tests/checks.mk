@@ -119,6 +119,33 @@ enables-admission-bad:
 	@echo "enables-admission-bad: the gate check failed on g_input of the copy, as it must"
 
 # ---------------------------------------------------------------------------
+# presetn over an access answered at once with PSLVERR: the bench's reset_apb run
+# ends with a sweep of presetn over such an access, and its bus checks hold
+# apb_pslverr low after each reset until the next response. A copy whose APB reset
+# leaves the error flag as it was must fail that check.
+
+PSLVERR_BAD_DIR := $(CHECKS_DIR)/pslverr_reset_bad
+PSLVERR_BAD_RTL = $(patsubst rtl/%,$(PSLVERR_BAD_DIR)/src/rtl/%,$(DESIGN_FILES))
+PSLVERR_BAD_PERIOD = $(shell $(PYTHON) -c "import json; print(json.load(open('$(CHECK_DESIGN)'))['clocks'][0]['period_ns'])")
+
+.PHONY: pslverr-reset-bad
+pslverr-reset-bad:
+	@rm -rf $(PSLVERR_BAD_DIR) && mkdir -p $(PSLVERR_BAD_DIR)/src && cp -r rtl $(PSLVERR_BAD_DIR)/src/
+	@patch -s -d $(PSLVERR_BAD_DIR)/src -p1 --no-backup-if-mismatch < tests/cases/pslverr_reset_kept.patch \
+	  || { echo "pslverr-reset-bad: FAIL, tests/cases/pslverr_reset_kept.patch does not apply"; exit 1; }
+	@echo "pslverr-reset-bad: run reset_apb of the bench on a copy whose APB reset keeps the error flag"
+	@timeout 900 $(SIM_RUN) $(SIM_TOP) pnt_tb $(BENCH_INCLUDE) $(PSLVERR_BAD_RTL) $(RTL_MODELS) tb/pnt_tb.sv \
+	  +test=reset_apb +period_ns=$(PSLVERR_BAD_PERIOD) > $(PSLVERR_BAD_DIR)/run.log 2>&1; \
+	  echo "exit status $$?" >> $(PSLVERR_BAD_DIR)/run.log
+	@! grep -q "^BENCH PASS$$" $(PSLVERR_BAD_DIR)/run.log \
+	  || { echo "pslverr-reset-bad: FAIL, the copy passed"; exit 1; }
+	@grep -q "^BENCH FAIL$$" $(PSLVERR_BAD_DIR)/run.log \
+	  || { echo "pslverr-reset-bad: FAIL, the run of the copy ended without a verdict, see $(PSLVERR_BAD_DIR)/run.log"; exit 1; }
+	@grep -m 1 "apb_pslverr is 1 at the pclk edge [0-9]* after presetn rose, before the first response" $(PSLVERR_BAD_DIR)/run.log \
+	  || { echo "pslverr-reset-bad: FAIL, the copy failed for another reason, see $(PSLVERR_BAD_DIR)/run.log"; exit 1; }
+	@echo "pslverr-reset-bad: the bus check failed on the copy, as it must, with $$(grep -c 'after presetn rose' $(PSLVERR_BAD_DIR)/run.log) misses"
+
+# ---------------------------------------------------------------------------
 # Mutant probe: each survivor of the sign-off draw, written out by hand as a
 # change to a copy of the RTL, beside the unchanged design in the bench, with
 # every output compared at every edge over all runs and seven variants

@@ -159,3 +159,26 @@ simulations of the bench on the RTL of 2557057:
   core took the configuration resent after ``rst_n`` 5 ``pclk`` edges after
   ``rst_n`` rose, at most 54 ns; a first edge too close to the rise adds
   one, hence the bound of 6 ``pclk`` cycles in the specification.
+
+After the release: ``presetn`` over an error response
+------------------------------------------------------
+
+A copy of the RTL whose APB reset leaves the response's error flag as it was
+passed every test of continuous integration. The bench gained a check and a
+sweep for it (``doc/verification.rst``, "APB reset over an error
+response"), with no change to the RTL. Runs at commit 6153471:
+
+* ``reset_apb`` on the RTL: pass; 5 of the 8 accesses of the sweep were
+  answered while ``presetn`` was low, and no check missed.
+* ``make pslverr-reset-bad`` (the same run on the copy): the bench fails
+  with 18 misses, from the ``pclk`` edge at which ``presetn`` rose to the
+  next access, at one offset of the sweep. The four-state reset run passes
+  that copy (48,605 output checks, no miss).
+* Sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``
+  groups in continuous integration: all pass but ``mutants``, which gave the
+  same draw and survivors as the release run (22 of 30, sign-off's proof of
+  mutant 26 having run out of time).
+* Sign-off's ``gatesim`` group on a layout rebuilt from that commit: 24 of
+  24 runs passed (522 s).
+* ``make enables`` with the run ``reset_apb``: no memory-enable or
+  clock-gate violation.
